@@ -1,0 +1,730 @@
+======================
+ssw_engine interface
+======================
+
+The ssw_engine block has one clock, clk_core, and every port except rst_core_n
+is synchronous to it. Samples, actuator commands and command packets enter on
+the west edge. The write path and the position-error and status streams leave
+on the east edge, and the clock, reset, scan and memory-test pins are on the
+south edge. The algorithms that produce the results are given in the
+ssw_engine specification.
+
+Cycles and fields
+=================
+
+Cycle c is the clock period between edge c and edge c+1. A value on an input
+pin in cycle c is sampled by its port register at edge c+1. An output register
+loaded at edge c drives its pin in cycle c. Bit 0 is the least significant bit
+of every field, and signed fields are two's complement.
+
+Ports
+=====
+
+Budgets are external delays in the func mode, counted from the mean clock
+arrival at the port registers. The minimum input and output delays are 0 ns.
+Every input is driven by sg13g2_buf_4 and every output drives 20 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 6 6 24 24
+
+   * - Port
+     - Dir
+     - Width
+     - Port register
+     - Budget
+   * - clk_core
+     - in
+     - 1
+     - clock
+     - 8.51 ns period (func), 20 ns (shift, capture)
+   * - rst_core_n
+     - in
+     - 1
+     - reset synchronizer
+     - see the test pin table
+   * - smp_data
+     - in
+     - 48
+     - yes
+     - input 3.8 ns
+   * - smp_valid
+     - in
+     - 1
+     - yes
+     - input 3.8 ns
+   * - act_data
+     - in
+     - 16
+     - yes
+     - input 3.4 ns
+   * - act_valid
+     - in
+     - 1
+     - yes
+     - input 3.4 ns
+   * - cmd_data
+     - in
+     - 32
+     - yes
+     - input 3.4 ns
+   * - cmd_valid
+     - in
+     - 1
+     - yes
+     - input 3.4 ns
+   * - cmd_ready
+     - out
+     - 1
+     - yes, cleared by rst_port_n
+     - output 3.4 ns
+   * - wr_nrz
+     - out
+     - 8
+     - yes
+     - output 4.3 ns
+   * - wr_gate
+     - out
+     - 1
+     - yes, cleared by rst_port_n
+     - output 4.3 ns
+   * - wr_phase
+     - out
+     - 7
+     - yes
+     - output 4.3 ns
+   * - pes_data
+     - out
+     - 16
+     - yes
+     - output 3.4 ns
+   * - pes_valid
+     - out
+     - 1
+     - yes, cleared by rst_port_n
+     - output 3.4 ns
+   * - pes_ready
+     - in
+     - 1
+     - no
+     - input 3.4 ns, 4.85 ns left inside
+   * - sts_data
+     - out
+     - 32
+     - yes
+     - output 3.4 ns
+   * - sts_valid
+     - out
+     - 1
+     - yes, cleared by rst_port_n
+     - output 3.4 ns
+   * - sts_ready
+     - in
+     - 1
+     - no
+     - input 3.4 ns, 4.85 ns left inside
+   * - scan_en
+     - in
+     - 1
+     - no
+     - see the test pin table
+   * - test_mode
+     - in
+     - 1
+     - no
+     - see the test pin table
+   * - scan_in
+     - in
+     - 8
+     - no, chain inputs
+     - see the test pin table
+   * - scan_out
+     - out
+     - 8
+     - last flop of each chain, tied low in the RTL
+     - see the test pin table
+   * - bist_en, bist_wen, bist_ren
+     - in
+     - 1 each
+     - yes
+     - see the test pin table
+   * - bist_sel
+     - in
+     - 3
+     - yes
+     - see the test pin table
+   * - bist_addr
+     - in
+     - 9
+     - yes
+     - see the test pin table
+   * - bist_pattern
+     - in
+     - 8
+     - yes
+     - see the test pin table
+   * - bist_fail
+     - out
+     - 1
+     - yes, cleared by rst_port_n
+     - see the test pin table
+
+pes_ready and sts_ready drive the read side of their FIFO directly. A
+registered ready would let the FIFO act on the previous cycle's ready and send
+a word twice. The 4.85 ns left for them inside the block is the 8.51 ns period
+less the 3.4 ns budget and the 0.26 ns setup uncertainty.
+
+.. list-table:: Test and reset pin budgets
+   :header-rows: 1
+   :widths: 40 30
+
+   * - Pins
+     - Budget
+   * - rst_core_n (assertion and release bound)
+     - to be set with the constraints
+   * - scan_en, test_mode, scan_in, scan_out (shift and capture)
+     - to be set with the constraints
+   * - bist_* (func)
+     - to be set with the constraints
+
+Sample 0 of a beat is the earliest and sits in smp_data[5:0], and sample i sits
+in smp_data[6i+5:6i]. Samples are signed 6-bit values. A beat with smp_valid
+low counts as eight zero samples. The sample bus has no ready and the block
+accepts a beat every cycle. act_data is a signed actuator command, counted
+when act_valid is high.
+
+Reset
+=====
+
+There is one clock domain and one reset, so a reset always covers the whole
+block. rst_core_n is asserted low asynchronously and is released through the
+reset synchronizer, which makes two internal resets.
+
+* rst_port_n follows the assertion at once and is released at the second
+  edge after rst_core_n rises. It clears only the flops of cmd_ready, wr_gate,
+  pes_valid, sts_valid and bist_fail.
+* rst_n follows rst_port_n two edges later, in both assertion and release. It
+  clears every other flop that has a reset.
+
+With test_mode high, both follow rst_core_n directly. rst_core_n must be held
+low for at least 8 cycles of a running clk_core.
+
+.. list-table:: Reset events (rst_core_n falls in cycle a and is high from cycle r on)
+   :header-rows: 1
+   :widths: 50 20
+
+   * - Event
+     - Cycle
+   * - cmd_ready, wr_gate, pes_valid, sts_valid and bist_fail low
+     - from a
+   * - rst_n asserted, wr_nrz and wr_phase 0, every other reset flop cleared
+     - from a+2
+   * - rst_port_n released
+     - r+2
+   * - rst_n released
+     - r+4
+   * - first cycle in which cmd_ready can be high
+     - r+5
+
+No port takes a transfer while the logic behind it is in reset. cmd_ready stays
+low until cycle r+5, and pes_valid and sts_valid stay low until a new word
+arrives. Because the configuration is cleared with run at 0, samples are
+ignored until run is written to 1. Actuator words on the pins up to cycle r+2
+are discarded and words from cycle r+4 on are counted. Whether a word in cycle
+r+3 is counted is free. Note that wr_nrz is 0 whenever wr_gate is low, except
+in cycles a and a+1, where wr_gate has already been cleared and wr_nrz has not.
+
+The memories keep their contents through reset. A memory write requested up to
+and including cycle a is completed with its own address and data. A write
+requested in cycle a+1 is dropped, and no memory access is made from then until
+rst_n is released. A command packet cut by the reset keeps the words that were
+written, and the rest of it is lost together with the skid buffer.
+
+After reset every configuration register is 0, both FIFOs are empty, the
+sticky flags are clear, every channel is idle, the phase accumulator and wedge
+timer are 0, pattern buffer 0 is active, both pattern lengths are 0, no swap is
+pending and the command parser waits for a header.
+
+Command stream
+==============
+
+A word transfers exactly when cmd_valid and cmd_ready are both high in the same
+cycle. cmd_ready is a register. Accepted words pass the port registers into a
+skid buffer of 4 words, and cmd_ready falls early enough that every accepted
+word fits, counting the words that are still on their way into the buffer.
+cmd_ready is also low during reset and while bist_en is high at its port
+register. A sender that holds cmd_valid high with the same word until cmd_ready
+is high loses no word and duplicates none.
+
+Words are executed strictly in stream order. A packet is a header followed by
+count payload words.
+
+.. list-table:: Header word
+   :header-rows: 1
+   :widths: 15 20
+
+   * - Bits
+     - Field
+   * - [31:28]
+     - opcode
+   * - [27:16]
+     - addr
+   * - [15:0]
+     - count
+
+.. list-table:: Opcodes
+   :header-rows: 1
+   :widths: 6 12 22 22 38
+
+   * - Op
+     - Name
+     - addr
+     - count
+     - Action
+   * - 0x0
+     - NOP
+     - 0
+     - 0
+     - none
+   * - 0x1
+     - CFG_WRITE
+     - first register, addr[11:8] = 0
+     - at least 1
+     - word i is written to register (addr + i) mod 256
+   * - 0x2
+     - MAP_LOAD
+     - first spiral, addr[11:10] = 0
+     - at least 1, addr + count at most 1,024
+     - word i is the map entry of spiral n = addr + i, written to bank n[0]
+       (0 even, 1 odd) at address n[9:1]
+   * - 0x3
+     - GAIN_LOAD
+     - first zone, addr[11:8] = 0
+     - at least 1, addr + count at most 256
+     - word i is the gain word of zone addr + i
+   * - 0x4
+     - STATE_LOAD
+     - first wedge, addr[11:9] = 0
+     - even, at least 2, addr + count/2 at most 512
+     - words 2j and 2j+1 are the low and high halves of the state word of
+       wedge addr + j
+   * - 0x5
+     - RRO_LOAD
+     - as STATE_LOAD
+     - as STATE_LOAD
+     - as STATE_LOAD, into the runout memory
+   * - 0x6
+     - PAT_LOAD
+     - first entry, addr[11:8] = 0
+     - even, at least 2, addr + count/2 at most 256
+     - words 2j and 2j+1 are the low and high halves of pattern entry addr + j
+       of the inactive buffer
+   * - 0x7
+     - PAT_LEN
+     - length in bytes, 1 to 2,048
+     - 0
+     - sets the pattern length of the inactive buffer
+   * - 0x8
+     - SWAP
+     - 0
+     - 0
+     - swaps the pattern buffers
+   * - 0x9
+     - FLAGS
+     - 0
+     - 0
+     - sends a FLAGS status word and clears the sticky flags
+   * - 0xA to 0xF
+     -
+     -
+     -
+     - error code 1
+
+A header that breaks the rules of its row is discarded alone. The words after it
+are parsed as headers, and a CMD_ERROR status word reports the error with the
+header's bits [31:16]. The codes are checked in the order of the table below,
+and the first that applies is reported.
+
+.. list-table:: Error codes
+   :header-rows: 1
+   :widths: 8 60
+
+   * - Code
+     - Cause
+   * - 1
+     - opcode 0xA to 0xF
+   * - 2
+     - a reserved addr bit set, a zero or odd count where the row forbids it, a
+       nonzero addr or count where 0 is required, or a PAT_LEN of 0 or over 2,048
+   * - 3
+     - the entries run past the end of the memory
+   * - 4
+     - truncated packet
+
+A packet is truncated when the parser has waited 256 consecutive cycles for its
+next payload word with the skid buffer empty. The wait starts after the last
+accepted word of the packet. The words already written stay written, code 4 is
+reported with the packet's header, and the parser returns to waiting for a
+header.
+
+While its CMD_ERROR or FLAGS word waits to enter the status FIFO, the command
+unit parses nothing further.
+
+Configuration registers
+=======================
+
+CFG_WRITE is the only access. There is no register read. Unused bits are
+written as 0 and ignored, and writes to reserved addresses are ignored without
+an error. A write takes effect in the cycle after the parser executes it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 16 50
+
+   * - Addr
+     - Name
+     - Bits
+     - Use
+   * - 0x00
+     - CTRL
+     - [0] run, [1] learn
+     - run rising restarts the wedge timer at 0, numbers the first wedge 0 and
+       loads START_SPIRAL as the spiral index. learn enables runout learning.
+   * - 0x01
+     - FREQ
+     - [22:0]
+     - frequency word, unsigned
+   * - 0x02
+     - WEDGE_LEN
+     - [15:0]
+     - cycles per wedge, 64 to 65,535
+   * - 0x03
+     - NUM_WEDGES
+     - [9:0]
+     - wedges per revolution, 1 to 512
+   * - 0x04
+     - START_SPIRAL
+     - [9:0]
+     - first spiral index after run rises
+   * - 0x05
+     - THRESH
+     - [21:0]
+     - crossing qualification threshold
+   * - 0x06
+     - SYNC_MARK
+     - [15:0]
+     - sync-mark pattern, bit 15 oldest
+   * - 0x07
+     - PITCH
+     - [12:0]
+     - position units per spiral
+   * - 0x08
+     - SHIFTS
+     - [3:0] ashift, [7:4] lshift
+     - actuator and learning shifts
+   * - 0x09
+     - reserved
+     -
+     - head-skew field of the later revision, ignored in the base revision
+   * - 0x0A to 0xFF
+     - reserved
+     -
+     -
+
+Values outside the stated ranges of WEDGE_LEN and NUM_WEDGES are not supported.
+A legal map keeps max(start, 16) + len at most 32,767, and a legal pattern is
+at most WEDGE_LEN - 32 bytes long.
+
+Memory words
+============
+
+.. list-table:: Memories
+   :header-rows: 1
+   :widths: 14 10 30 22
+
+   * - Instance
+     - Words x bits
+     - Address
+     - Loaded by
+   * - u_map_even
+     - 512 x 32
+     - spiral 2a at address a
+     - MAP_LOAD
+   * - u_map_odd
+     - 512 x 32
+     - spiral 2a+1 at address a
+     - MAP_LOAD
+   * - u_state
+     - 512 x 64
+     - wedge
+     - STATE_LOAD
+   * - u_rro
+     - 512 x 64
+     - wedge
+     - RRO_LOAD
+   * - u_gain
+     - 256 x 32
+     - zone
+     - GAIN_LOAD
+   * - u_pat0, u_pat1
+     - 256 x 64
+     - pattern entry
+     - PAT_LOAD, inactive buffer only
+
+.. list-table:: Word formats
+   :header-rows: 1
+   :widths: 14 18 50
+
+   * - Word
+     - Bits
+     - Field
+   * - map entry
+     - [31:18]
+     - start, cycles after the wedge start, values below 16 taken as 16
+   * -
+     - [17:10]
+     - len, window length in beats, 0 for no window (nothing armed or reported)
+   * -
+     - [9:8]
+     - reserved, ignored
+   * -
+     - [7:0]
+     - zone
+   * - state
+     - [23:0]
+     - p, position, signed
+   * -
+     - [39:24]
+     - v, velocity, signed
+   * -
+     - [51:40]
+     - tp, timing phase, signed
+   * -
+     - [63:52]
+     - tf, timing frequency, signed
+   * - runout
+     - [15:0]
+     - prro, position runout, signed
+   * -
+     - [31:16]
+     - trro, timing runout, signed
+   * -
+     - [63:32]
+     - written as 0 by the estimator, ignored on read
+   * - gain
+     - [7:0], [15:8], [23:16], [31:24]
+     - kp, kv, kt, kf, unsigned, in units of 1/256
+   * - pattern entry
+     - [8k+7:8k]
+     - byte k of the entry, byte 0 sent first
+
+Byte b of a pattern is byte b mod 8 of entry b/8 (rounded down).
+
+Position-error and status streams
+=================================
+
+A word leaves a stream when its valid and ready are both high in the same
+cycle, and words leave in the order they entered. Neither stream ever stalls
+the engine. Each FIFO holds a fixed number of words, counting the word on the
+output register: 16 for position error and 8 for status. A word offered while
+the FIFO holds that many words at the start of the cycle is dropped and sets
+the stream's sticky overflow flag, even if a word leaves in the same cycle.
+
+A position-error word is sent for every crossing whose position is valid. It
+carries the saturated position innovation ip, and its pes_valid can rise in
+cycle E+17 at the earliest, where E is the window end of the crossing.
+
+The status stream has four sources, and each holds one pending word until the
+FIFO takes it. One word enters per cycle, from the pending source of highest
+priority. A word offered to a full FIFO is dropped like a position-error word,
+and its source is free again.
+
+.. list-table:: Status words
+   :header-rows: 1
+   :widths: 6 12 8 56
+
+   * - Kind
+     - Name
+     - Source
+     - Fields ([31:28] kind, other bits 0)
+   * - 0x1
+     - CROSSING
+     - 0
+     - [27] pos_valid, [26] time_valid, [25:16] spiral, [15:7] wedge,
+       [2:0] channel
+   * - 0x2
+     - SKIPPED
+     - 1
+     - [27] reason (0 no idle channel, 1 window-end spacing), [25:16] spiral,
+       [15:7] wedge
+   * - 0x3
+     - SWAP_DONE
+     - 2
+     - [0] new active buffer
+   * - 0x4
+     - CMD_ERROR
+     - 3
+     - [27:24] code, [15:0] header bits [31:16]
+   * - 0x5
+     - FLAGS
+     - 3
+     - [1] status overflow, [0] position-error overflow, both as they were
+       before the clear
+
+A CROSSING word is sent for every crossing that reaches the estimator, valid
+or not. The source number is also the priority, 0 highest.
+
+Write path
+==========
+
+wr_phase is bits [23:17] of the phase accumulator, one cycle after the
+accumulator. Pattern byte k of a wedge that starts in cycle W is on wr_nrz in
+cycle W+4+k, for k from 0 to len - 1, and wr_gate is high exactly in those
+cycles. In every other cycle wr_nrz and wr_gate are 0, and a pattern length of
+0 writes nothing. The wedge start cycle W and the phase accumulator are defined
+in the specification (ssw_engine specification, section Phase accumulator and
+wedge timer).
+
+.. list-table:: Latencies
+   :header-rows: 1
+   :widths: 44 20 10
+
+   * - From, to
+     - Cycles
+     - Limit
+   * - window end E to the crossing's correction on wr_phase
+     - 18, every crossing
+     - 28
+   * - wedge start W to the first NRZ byte
+     - 4, every wedge
+     - 7
+
+The crossing's correction is first seen on wr_phase in cycle E+18. The window
+end E is the cycle in which the last beat of the window is on smp_data.
+
+Memory test
+===========
+
+Memory test uses the functional port of the selected macro. bist_pattern is
+repeated across the word for writes and compares. Addresses of the 256-word
+macros use bist_addr[7:0].
+
+.. list-table:: bist_sel
+   :header-rows: 1
+   :widths: 10 20
+
+   * - Value
+     - Macro
+   * - 0
+     - u_map_even
+   * - 1
+     - u_map_odd
+   * - 2
+     - u_state
+   * - 3
+     - u_rro
+   * - 4
+     - u_gain
+   * - 5
+     - u_pat0
+   * - 6
+     - u_pat1
+   * - 7
+     - none
+
+.. list-table:: Timing from the bist pins (request on the pins in cycle t)
+   :header-rows: 1
+   :widths: 50 20
+
+   * - Event
+     - Edge or cycle
+   * - bist port registers load
+     - edge t+1
+   * - macro input registers load
+     - edge t+2
+   * - macro samples the access, a write is stored
+     - edge t+3
+   * - read data in the read register and compared
+     - cycle t+4
+   * - bist_fail high after a mismatch
+     - from cycle t+5
+   * - a read of a written address returns the new word
+     - read presented in t+1 or later
+   * - bist_fail low after bist_en is low on the pin in cycle t
+     - from cycle t+2
+
+Each read is compared with the bist_pattern presented with that read. bist_fail
+is sticky until bist_en falls.
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 60
+
+   * - Requests
+     - Outcome
+   * - map or gain load word and a scheduler or estimator read of the same
+       macro in one cycle
+     - The read goes first. The load word waits in the command unit, the
+       parser stops, and cmd_ready falls once the skid buffer fills. Words of
+       one packet are written in order.
+   * - state or runout load and a crossing in flight
+     - A load word is not written while any crossing lies between its state
+       read request (cycle E+6) and its write-back request (cycle E+15). A load
+       of the wedge of a crossing in flight is therefore written after that
+       crossing's write-back and is never overwritten by it. A crossing whose
+       state read follows the write reads the loaded word.
+   * - PAT_LOAD, PAT_LEN or SWAP while a swap is pending
+     - The command waits, with the parser stopped, until the swap has taken
+       effect, and every word behind it waits too.
+   * - SWAP with run at 0
+     - The swap takes effect at once and SWAP_DONE is sent. A pending swap
+       also takes effect at once when run falls.
+   * - SWAP with run at 1
+     - The swap takes effect at the next prefetch mark, when the wedge timer
+       passes WEDGE_LEN - 16, and SWAP_DONE is sent then.
+   * - PAT_LOAD and the writer's reads
+     - A load goes only to the inactive buffer. A pattern longer than
+       WEDGE_LEN - 16 bytes is still being sent when a swap at the prefetch
+       mark makes its buffer inactive, and bytes sent after a load to that
+       buffer are unspecified. The host keeps every pattern at most
+       WEDGE_LEN - 32 bytes long.
+   * - next wedge start before the pattern ends
+     - The old pattern stops and the new one starts. No byte of the old
+       pattern is sent from cycle W+4 on.
+   * - command word while the skid buffer is full
+     - No word transfers while cmd_ready is low, so the sender keeps the word.
+       A word is taken exactly when cmd_valid and cmd_ready are high together.
+   * - CFG_WRITE and crossings in flight
+     - The write never waits. Which value of THRESH, SYNC_MARK, PITCH or
+       SHIFTS a crossing already in flight uses is free.
+   * - word offered to a full FIFO
+     - The word is dropped and sets the overflow flag of its stream.
+   * - FLAGS while a FIFO overflows in the same cycle
+     - Whether that drop is reported in the FLAGS word or left set after the
+       clear is free. A FLAGS word that finds the status FIFO full is dropped
+       and sets the status overflow flag.
+   * - status words from several sources
+     - One enters per cycle, by priority. Words of different sources produced
+       within 4 cycles of each other may leave in either order. The order of
+       one source's words is kept. A source whose word is still pending when
+       its next word arrives drops the new word and sets the status overflow
+       flag.
+   * - window ends closer than 12 cycles
+     - A spiral whose window end lies less than 12 cycles from the end of a
+       window that is armed, open, or ended less than 12 cycles before, is not
+       armed. SKIPPED (reason 1) is sent, with no crossing, position error or
+       correction. Ends exactly 12 cycles apart are both taken. The second
+       spiral of a map pair is checked against the first.
+   * - spiral with no idle channel
+     - The spiral is not armed and SKIPPED (reason 0) is sent. The spacing
+       rule is checked first.
+   * - memory test and functional traffic
+     - The engine must be stopped (run at 0) with no crossing in flight and
+       the command stream drained before bist_en rises. cmd_ready is low while
+       bist_en is high at its port register. Functional and load traffic
+       during memory test has an undefined result and is not tested.
+   * - reset and traffic
+     - As given in section Reset. The memories keep their contents.
