@@ -1,0 +1,570 @@
+==========================
+ssw_engine specification
+==========================
+
+The spiral self-servo-write engine follows the pre-written spirals of one
+actuator and writes the product servo wedges. The SoC carries one engine per
+actuator. The engine is a flat block on IHP SG13G2 with about 31,000 standard
+cells and seven single-port SRAM macros, clocked by clk_core at 117.5 MHz
+(8.51 ns). Samples from the read channel enter on the west edge and the write
+path leaves on the east edge, and the floorplan follows that data flow.
+
+The top module and the base sign-off level are both named ssw_engine. The
+revision with head-skew compensation is the level ssw_engine_eco, with the same
+limits. NUM_CHANNELS is the only size parameter. It is 4 as planned, and 3 to
+6 are accepted after trial synthesis. The number of crossings in flight equals
+NUM_CHANNELS. Ports, registers, word formats and the outcome of colliding
+requests are given in the ssw_engine interface.
+
+Data flow
+=========
+
+Every cycle the read channel presents eight 6-bit samples. At each wedge start
+the scheduler reads a pair of spirals from the map and arms an idle
+demodulator channel with the window of each crossing. A channel forms the
+burst sums of every beat, takes their magnitude, integrates it over the window
+into early and late sums, qualifies the crossing against a threshold and times
+its sync mark.
+
+At the end of a window the channel result goes to the Kalman estimator, which
+reads the zone's gains and the state and runout correction, predicts the state
+with the actuator command, corrects it with the measured position and time,
+and writes state and runout back. The position innovation leaves on the
+position-error stream. The timing correction goes to the phase accumulator,
+which drives the 7-bit phase code and advances the wedge timer. The wedge
+generator starts each wedge from that timer and sends one NRZ byte a cycle from
+the active pattern buffer. Command packets load the configuration, the map,
+gains, state, runout and the inactive pattern buffer.
+
+Demodulator channel
+===================
+
+Each channel (ssw_demod) takes the beats k = 0 to len - 1 of its window. With
+samples x0 to x7 of a beat, signed, and integer shifts that truncate, it
+computes::
+
+    I = x0 - x2 + x4 - x6
+    Q = x1 - x3 + x5 - x7
+    L = max(|I|, |Q|)
+    S = min(|I|, |Q|)
+    M = L + (S >> 3) + (S >> 4)                              if 2S <= L
+    M = (L >> 1) + (L >> 2) + (S >> 1) + (S >> 3) + (S >> 4)  otherwise
+
+This is the magnitude approximation L + 3S/16 or 3L/4 + 11S/16 of A
+Programmable Signal Processor for the Experimental Array Radar, section IV.D,
+built from shifts and adds as there. Each shifted term truncates on its own,
+so a model must shift term by term and not divide the sum.
+
+The magnitude is integrated over the window as in the noncoherent integrator
+of section IV.E of the same report. The early sum Esum covers beats k below
+len/2 (rounded down) and the late sum Lsum covers the rest. The crossing is
+qualified (pos_valid) when Esum + Lsum is at least THRESH, and diff = Esum -
+Lsum is its position measurement.
+
+Sample n = 8k + i of the window has the sign bit sgn(n), 1 when negative. The
+sync mark matches at n (n at least 15) when sgn(n-15) to sgn(n) equal SYNC_MARK
+with sgn(n-15) as bit 15. Only samples of the window count. t_meas is the
+smallest matching n (11 bits), and time_valid is pos_valid with at least one
+match.
+
+In cycle 6 of the crossing the channel puts its result on a shared bus for one
+cycle: pos_valid, time_valid, diff (signed 21 bits), t_meas, spiral (10),
+wedge (9), zone (8) and channel (3). Window ends come from one channel at a
+time, so the channel outputs are ORed, and a channel drives zeros when its
+result is not valid.
+
+Scheduler
+=========
+
+The scheduler (ssw_scheduler) holds the spiral index s, loaded from
+START_SPIRAL when run rises. At each wedge start of wedge w it reads spirals s
+and s+1 in one access of both map banks, the even bank at address
+((s+1) mod 1,024) >> 1 and the odd bank at s >> 1. The word-swap select is
+registered from the comparison of the two address registers and travels with
+the read. When the addresses differ the odd word belongs to spiral s, and
+otherwise the even word does. For example s = 1,023 reads even address 0 and
+odd address 511 and swaps. Spirals s and s+1 are then armed in that order for
+wedge w, and s advances by 2, modulo 1,024. The map is read ahead of the
+windows, so these reads lie outside the crossing latency.
+
+A map entry with len = 0 arms nothing and reports nothing. Otherwise the window
+covers the beats on smp_data in cycles W + start' to W + start' + len - 1,
+where start' = max(start, 16) and W is the start cycle of wedge w. The window
+end is E = W + start' + len - 1. The spiral is skipped with reason 1 when E
+lies less than 12 cycles from the end of any window that is armed or open, or
+that ended less than 12 cycles ago. Otherwise it is skipped with reason 0 when
+no channel is idle, and else the lowest-numbered idle channel is armed. A
+channel is busy from arming until its result leaves in cycle 6. With run at 0
+no map read or arming takes place, and armed windows still complete.
+
+Estimator
+=========
+
+The estimator (ssw_estimator) presents its memory addresses in cycle 6 from
+the result bus: gain address zone, runout address wedge, and state read
+address prev_wedge, the wedge of the previous crossing to reach the estimator
+(0 after reset). prev_wedge takes wedge at edge 7. Reading the state of the
+previous crossing gives the prediction the latest state instead of one written
+a revolution earlier. State and runout are written back to the crossing's own
+wedge.
+
+The actuator sum U (signed 24 bits, wrapping) adds sext(act_data) at every
+edge at which the registered act_valid is high. At edge 11 of a crossing the
+prediction takes U, and U restarts from that edge's actuator word. An actuator
+word on the pins in cycle c therefore counts once, for the first crossing whose
+window end E satisfies c <= E + 8.
+
+With state (p, v, tp, tf), runout (prro, trro), gains (kp, kv, kt, kf), ashift,
+lshift and PITCH, the estimator computes the following. ">>>" is an arithmetic
+right shift (floor), sat16 saturates to -32,768 to 32,767, and a width in
+brackets means the result wraps to that width::
+
+    prediction, cycle 11
+      p1  = p + sext(v)                           [24]
+      v1  = v + (U >>> ashift)[15:0]              [16]
+      tp1 = tp + tf                               [12]
+      tf1 = tf
+
+    measurement
+      p_meas = spiral * PITCH + sext(diff >>> 2)  (signed, 26 bits)
+
+    innovations, cycle 12
+      ip = pos_valid  ? sat16(p_meas - p1 - prro) : 0
+      it = time_valid ? sat16(t_meas - tp1 - trro) : 0
+
+    gain products, cycles 13 and 14 (exact, then shifted, each fits 16 bits)
+      gp = (kp * ip) >>> 8
+      gv = (kv * ip) >>> 8
+      gt = (kt * it) >>> 8
+      gf = (kf * it) >>> 8
+
+    update, cycle 15
+      p2  = p1 + sext(gp)                         [24]
+      v2  = v1 + gv                               [16]
+      tp2 = tp1 + gt[11:0]                        [12]
+      tf2 = tf1 + gf[11:0]                        [12]
+      prro2 = learn ? prro + (ip >>> lshift) : prro   [16]
+      trro2 = learn ? trro + (it >>> lshift) : trro   [16]
+      corr  = gt
+
+The write-back registers load at edge 16, and the macros write
+state[wedge] = {tf2, tp2, v2, p2} and rro[wedge] = {32'b0, trro2, prro2} at edge
+17. In cycle 16 the estimator also sends corr and tf2 to the phase
+accumulator, pushes ip to the position-error FIFO when pos_valid is set, and
+offers the CROSSING status word. A crossing without pos_valid still predicts
+and writes back. A crossing without time_valid has it = 0 and so corr = 0, and
+leaves the write clock uncorrected.
+
+state_busy is high from cycle 6 to cycle 15 of every crossing, from its state
+read request up to its write-back request. No state or runout load is issued
+while it is high.
+
+Phase accumulator and wedge timer
+=================================
+
+The phase accumulator (ssw_phase_acc) holds acc (24 bits, unsigned), the wedge
+timer (16 bits), the wedge index (9 bits) and tf_reg, the latest timing
+frequency (signed 12, 0 after reset). Every cycle::
+
+    delta = (run ? FREQ + sext(tf_reg) : 0) + (corr_valid ? sext(corr) << 8 : 0)
+    sum   = acc + delta                  (signed 27 bits)
+    acc      <= sum mod 2^24
+    carry     = floor(sum / 2^24)        (-1, 0 or +1 at legal values)
+    wr_phase <= acc[23:17]
+
+With run at 1 the timer advances by 1 + carry. When the advanced value
+timer_next reaches WEDGE_LEN, the timer takes timer_next - WEDGE_LEN and a
+wedge starts. The wedge index becomes 0 for the first start after run rises,
+and otherwise wedge + 1, returning to 0 at NUM_WEDGES. Otherwise the timer
+takes timer_next. When run rises, the timer is set to 0. The prefetch mark is a
+cycle with run at 1 and no wedge start in which timer < WEDGE_LEN - 16 <=
+timer_next. With run at 0 the timer and wedge index hold, no marks or wedge
+starts occur, and acc still takes corrections. tf_reg takes tf2 with every
+crossing.
+
+The wedge start cycle W is the cycle in which the timer register holds the
+wrapped value. The wedge start event is high in cycle W+1, with the wedge
+index, and the mark event is high in the cycle after the mark. A crossing's
+correction is loaded into acc at edge 17 and shows on wr_phase from cycle 18.
+
+Wedge generator and pattern buffers
+===================================
+
+The two pattern buffers follow the accumulator memory of The System and
+Hardware Design of Real-Time Fan Beam Scatterometer Data Processors, sections
+6.3 and 6.4. There one memory accumulates while the DMA controller unloads the
+other word by word, splitting each word into bytes with byte-select lines.
+Here the command stream loads the inactive buffer while the wedge generator
+(ssw_wedge_gen) unloads the active one a byte per cycle. Each buffer has its
+own pattern length, and PAT_LOAD and PAT_LEN go to the inactive one.
+
+A SWAP command with run at 0 takes effect at once. With run at 1 it sets
+swap pending, and the swap takes effect at the next prefetch mark, or at once
+if run falls first. Pattern commands wait while a swap is pending, so a load
+never reaches the buffer that is about to go live. SWAP_DONE is reported when
+the swap takes effect.
+
+At each prefetch mark, after any pending swap, word 0 of the active buffer is
+read into the prefetch register and that buffer's length is latched for the
+coming wedge. The macro access is therefore outside the wedge path. From the
+wedge start event the writer sends the prefetched word and reads each further
+word at least 3 cycles before it is needed. A wedge start that arrives before
+the pattern ends stops it and starts the new one.
+
+Pipelines
+=========
+
+A register loaded at edge n holds its value in cycle n. In the crossing
+pipeline cycle 0 is the window end E, the cycle in which the last beat of the
+window is on smp_data.
+
+.. list-table:: Crossing pipeline
+   :header-rows: 1
+   :widths: 10 60
+
+   * - Cycle
+     - Stage
+   * - 1
+     - sample port register
+   * - 2
+     - channel input register
+   * - 3
+     - burst sums of the last beat
+   * - 4
+     - larger and smaller component
+   * - 5
+     - magnitude, last add into the window sums
+   * - 6
+     - threshold compare, channel result register
+   * - 7
+     - gain, state and runout address registers at the macro pins, estimator
+       input register
+   * - 8
+     - macro access, read data 6.45 ns after edge 8 at slow
+   * - 9
+     - read registers at the macro edges
+   * - 10
+     - transport registers at the estimator
+   * - 11
+     - prediction with the actuator sum
+   * - 12
+     - innovations
+   * - 13, 14
+     - gain products
+   * - 15
+     - state and runout update, position error, timing correction
+   * - 16
+     - write-back registers at the macro pins, transport to the phase
+       accumulator
+   * - 17
+     - phase accumulator with its correction term
+   * - 18
+     - wr_phase output register
+
+The phase code reflects the crossing from cycle 18, for every crossing, against
+a limit of 28. The 10 spare cycles pay for transport stages that the floorplan
+adds. A stage on the gain, state or runout address and data nets, which cross
+the channels of the macro pin escapes, comes out of them.
+
+The state is read at edge 8 and written back at edge 17, 9 cycles apart. The
+next crossing reads no earlier than edge 20, so its read sees the write-back
+and edges 18 and 19 are free for state and runout loads. The minimum spacing of
+window ends is therefore the read-to-write distance plus 3, which is 9 + 3 = 12
+cycles, and it is also the initiation interval of the estimator. Since no
+crossing waits, the latency is the same for each. A stage added between the
+state read and the write-back raises the distance and the spacing by one
+cycle. Held at 12, the spacing would allow only two such stages, and the
+second would leave the loads no free cycle.
+
+.. list-table:: Wedge pipeline (W is the wedge start cycle)
+   :header-rows: 1
+   :widths: 10 60
+
+   * - Cycle
+     - Stage
+   * - W
+     - wedge timer holds the wrapped value
+   * - W+1
+     - start event register
+   * - W+2
+     - byte select from the prefetch register
+   * - W+3
+     - transport register
+   * - W+4
+     - wr_nrz and wr_gate output registers
+
+The first byte leaves 4 cycles after the wedge start for every wedge, against a
+limit of 7.
+
+Units
+=====
+
+Each module is in its own file under rtl/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 12
+
+   * - Module
+     - Function
+     - Cells (estimate)
+   * - ssw_engine
+     - top, port registers, wiring
+     - 400
+   * - ssw_estimator
+     - Kalman predict and update, runout learning, position error
+     - 4,000
+   * - ssw_demod (x4)
+     - burst sums, magnitude, window integration, threshold, sync timing
+     - 3,750 each
+   * - ssw_scheduler
+     - map reads, channel arming, window-end spacing
+     - 1,500
+   * - ssw_cmd_rx
+     - skid buffer, packet parsing, load requests, error reports
+     - 800
+   * - ssw_config
+     - configuration registers
+     - 1,700
+   * - ssw_phase_acc
+     - phase accumulator, wedge timer, phase code
+     - 400
+   * - ssw_wedge_gen
+     - pattern buffers, prefetch, NRZ and write gate
+     - 1,200
+   * - ssw_stream_fifo (x2)
+     - position-error and status FIFOs
+     - 1,200
+   * - ssw_sram (x7)
+     - macro wrapper with input and read registers, memory-test mux
+     - 2,500
+   * - ssw_mbist
+     - memory-test decode and fail flag
+     - 300
+   * - ssw_reset_sync, ssw_clock_gate
+     - wrappers
+     - 50
+   * - repair
+     - hold buffers into the macros, clock tree and timing repair
+     - 2,000
+
+The total is about 31,000 cells with four channels. Scan flops
+(sg13g2_sdfrbpq_1, 63.5 um2) make up about half of the standard-cell area,
+which comes to about 630,000 um2. Each further channel adds about 3,750 cells.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 18 30
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Contents
+   * - u_map_even, u_map_odd
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 416.64 x 191.34
+     - spiral map, even and odd spirals
+   * - u_state
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 784.48 x 191.34
+     - per-wedge state
+   * - u_rro
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 784.48 x 191.34
+     - per-wedge runout correction
+   * - u_gain
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 416.64 x 118.78
+     - per-zone gains
+   * - u_pat0, u_pat1
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 784.48 x 118.78
+     - wedge patterns
+
+Each macro sits in an ssw_sram wrapper, instantiated as u_macro inside it.
+Address, data and controls come from registers at the macro pins and the read
+data goes into a register at the pins, so no logic lies between a macro and a
+register. A request in cycle c loads the input registers at edge c+1, the
+macro samples it at edge c+2, and the read data is in the read register in
+cycle c+3. The input mux gives memory test priority, then functional accesses
+(reads and write-backs), then command loads. A load waits in the command unit
+until the port is free. The address and data registers have no reset, and the
+enable registers are cleared by rst_n. The macro bit masks are tied to all
+ones, A_DLY to 1 and the macro BIST pins to 0.
+
+At the slow corner the 512x64 macro gives read data 6.45 ns after its clock.
+With 0.26 ns uncertainty, 5% derate on the macro delay and about 0.28 ns setup
+at the read register, 8.51 - 0.26 - 1.05 x 6.45 - 0.28 = 1.2 ns is left for
+the wire from the macro pin to the read register. The read registers are
+therefore placed at the macro pins. The macro inputs need 1.05 ns of hold at
+slow and 0.41 ns at fast, which the input registers' clock-to-output delay
+does not cover, so each input takes one or two delay cells.
+
+Clocks, modes and reset
+=======================
+
+clk_core is the only clock port and there is one clock domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 12 10 10
+
+   * - Mode
+     - Clock
+     - Period
+     - scan_en
+     - test_mode
+   * - func
+     - clk_core
+     - 8.51 ns
+     - 0
+     - 0
+   * - shift
+     - clk_test
+     - 20 ns
+     - 1
+     - 1
+   * - capture
+     - clk_test
+     - 20 ns
+     - 0
+     - 1
+
+Uncertainty is 0.26 ns for setup and 0.05 ns for hold in every mode. Setup is
+signed off at slow (1.08 V, 125 C) and hold at slow and fast.
+
+The reset synchronizer (ssw_reset_sync) has two flops cleared by rst_core_n,
+whose output is rst_port_n, and two more flops without a clear, whose output
+is rst_n. rst_port_n clears only the port valid, ready, write-gate and
+bist_fail flops, so those outputs go quiet as soon as the reset is asserted.
+rst_n clears every other flop with a reset. Its assertion is synchronous so
+that the logic feeding the macro input registers and the enable registers stop
+on the same edge, and the timer checks the path as recovery and removal. In
+test_mode both outputs follow rst_core_n. The minimum reset length and the
+port behaviour are given in the ssw_engine interface, section Reset.
+
+Clock gates are instantiated through ssw_clock_gate, a wrapper of
+sg13g2_slgcp_1 whose scan enable is scan_en. Each demodulator channel is gated
+by its busy or arming state, the configuration registers by a register write,
+and the FIFO storage by a word written.
+
+Floorplan
+=========
+
+The utilization target is 52%, counting standard cells and macros over the
+core. The seven macros cover 2 x 79,720 + 2 x 150,102 + 49,488 + 2 x 93,181 =
+695,500 um2. With 630,000 um2 of cells the core needs (630,000 + 695,500) /
+0.52 = 2.55 mm2, and an aspect of 1.5 gives 1,955 x 1,304 um. The first
+outline is 1,950 x 1,300 um, at 52.3%.
+
+The outline is set again at RTL freeze from the cell area of the first full
+pass, with scan flops and the clock-tree and repair buffers in, so that the
+routed design sits at 52%. The RTL-freeze netlist alone has about 4,960 plain
+flops (49.0 um2, 14.5 um2 less than a scan flop) and no repair buffers, about
+527,000 um2, and an outline from it would leave the routed design at 56%. The
+north macro row needs a die at least 250 + 784.48 + 40 + 784.48 + 20 =
+1,879 um wide, so 1,880 um. At an aspect of 1.5 that width holds 2.36 mm2,
+which at 52% means at least 530,000 um2 of cells. If the first full pass gives
+less, the macro arrangement is redesigned and the utilization is kept.
+
+.. list-table:: Macro placement
+   :header-rows: 1
+   :widths: 22 22 50
+
+   * - Macro
+     - Orientation
+     - Place
+   * - u_map_even
+     - R90, pins east
+     - west edge, north corner
+   * - u_map_odd
+     - R90, pins east
+     - west edge, south corner
+   * - u_state, u_rro
+     - R0, pins south
+     - north row, west to east from x = 250 um
+   * - u_pat0, u_pat1
+     - MX, pins north
+     - south row, west to east from x = 250 um, 40 um above the die edge
+   * - u_gain
+     - R270, pins west
+     - east edge, centred
+
+Each macro has a 20 um halo, and neighbours are 40 um apart. The rows start at
+x = 250 um to clear the 191.34 um width of the rotated map banks by more than
+40 um. The map banks leave 1,300 - 2 x 416.64 = 467 um of the west edge
+between them, about 427 um inside their halos, for the 100 west pins
+(smp_*, act_*, cmd_*), with the sample bus centred. The east edge holds wr_*
+below u_gain and pes_* and sts_* above it. The south pins sit in the strip
+under the pattern row, with clk_core in the gap between u_pat0 and u_pat1.
+
+The demodulator channels fill the west of the band between the rows, stacked
+north to south beside the sample pins. The scheduler sits between the map
+banks. The estimator sits under the pin edges of u_state and u_rro and west of
+u_gain. The wedge generator sits over the pin edges of u_pat0 and u_pat1, and
+the phase accumulator and the FIFOs sit at the east edge. The macros block
+Metal1 to Metal4 and have all pins on one edge, so the west-to-east buses share
+the channels with the macro pin escapes, and pin access at the macro edges is
+the first known risk. Signals route on Metal1 to Metal5. The region around the
+map address registers is kept below 50% density for the head-skew revision.
+
+Power
+=====
+
+Metal1 rails follow the rows. TopMetal1 straps run north-south over the whole
+core, reach the Metal1 rails through stacked vias, and are the block's supply
+pins. Metal5 straps run east-west as a mesh with TopMetal1 and cross the
+Metal4 supply pins of the macros in R0 and MX. The map banks and u_gain are
+rotated, so their Metal4 supply pins run east-west, parallel to Metal5, and
+the TopMetal1 straps reach them through stacked vias instead. TopMetal2 belongs
+to the SoC, whose straps feed the block where they cross TopMetal1, and
+sign-off feeds the grid at the TopMetal1 pins.
+
+Power is estimated at 60 mW at the typical corner, where sign-off computes it.
+The static drop limit is 3% of that corner's 1.2 V supply, 0.03 x 1.2 V =
+36 mV, on VDD and on VSS separately, for about 50 mA of current. The limit is
+the block's own share, and the drop in the SoC's straps above the feed points
+adds to it at the SoC level.
+
+Test
+====
+
+Mux-D scan flops are swapped in after the floorplan and stitched into 8 chains
+of equal length after the first global placement, in placement order. About
+4,960 flops give chains of about 620 flops, which shift in 12.4 us at 50 MHz.
+The scan ports stand in the RTL with scan_out tied low.
+
+Memory test runs with the engine stopped. ssw_mbist registers the bist_* pins,
+selects one macro, and drives its wrapper's functional port through the input
+mux. The wrapper delays the read enable and the pattern by three registers, so
+each read is compared in the cycle its data reaches the read register. Any
+mismatch sets bist_fail until bist_en falls. The timing from the pins is given
+in the ssw_engine interface, section Memory test.
+
+Head-skew revision
+==================
+
+The later revision adds a signed 8-bit per-head radial skew, held in
+configuration register 0x09, which the base revision leaves reserved. The skew
+is added modulo 1,024 to the spiral index ahead of both map addresses, in the
+scheduler between the spiral index register and the map address registers, so
+the register-to-pin paths stay as they are. The word swap follows from the
+address registers, so nothing on the read-data side changes. The change is
+about 100 gates and 8 flops. The base revision leaves that path at least 3 ns
+of slack, and the low-density region around the map address registers leaves
+room to place the new cells with at most 300 existing cells moved. The
+floorplan, macros, pins and clock tree are frozen, and the new flops join the
+nearest clock leaf and scan chain. The revision is proved equivalent to its
+changed RTL and signed off at the same limits.
+
+References
+==========
+
+* A Programmable Signal Processor for the Experimental Array Radar, sections
+  IV.D (vector magnitude unit) and IV.E (integrator).
+* The System and Hardware Design of Real-Time Fan Beam Scatterometer Data
+  Processors, sections 6.3 (detection and accumulation unit) and 6.4
+  (processor controller subsystem, DMA controller).
