@@ -1,0 +1,182 @@
+==========================
+ssw_engine design review
+==========================
+
+The plan was reviewed before design work by working concrete cases through it
+from the requirements alone, and the revised plan was reviewed again in the
+same way. Each row gives a failing case that the review showed, its severity,
+the fix now in the specification, and the testbench run or flow check that
+covers it.
+
+Plan
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 32 23
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A pattern load sent right after a SWAP, before the swap takes effect,
+       still finds the old inactive buffer and overwrites the pattern about to
+       go live. The next wedge is written from a mix of two patterns.
+     - high
+     - Pattern commands wait from a SWAP until the swap takes effect. The swap
+       is reported with SWAP_DONE, and each buffer carries its own length.
+     - patterns (load right after a swap, swap a few cycles before a wedge
+       start, NRZ bytes against the model)
+   * - R2
+     - With the word-swap select taken from s[0], skew +1 on s = 4 reads
+       spirals 6 and 5 unswapped, so every odd skew arms each crossing from a
+       reversed pair.
+     - high
+     - The select comes from the comparison of the two map address registers
+       and travels with the read. The index wraps modulo 1,024, so s = 1,023
+       reads even address 0 and odd address 511 and swaps.
+     - map_index (odd and even start, the 1,023 wrap), and map_index on the
+       head-skew revision with skews -128, -1, +1 and +127
+   * - R3
+     - The map banks (R90) and u_gain (R270) have their Metal4 supply strips
+       parallel to the east-west Metal5 straps, so no via is made and their
+       supply pins stay open.
+     - high
+     - TopMetal1 straps run north-south over the core, with stacked vias to
+       the Metal1 rails and to the rotated macros' Metal4 strips. Metal5
+       crosses only the macros in R0 and MX.
+     - unconnected-supply check of the placement flow in CI, sign-off grid and
+       IR drop
+   * - R4
+     - An outline from the RTL-freeze area (about 527,000 um2, plain flops and
+       no repair) is 1,878 x 1,252 um. The routed design then sits at 56%, and
+       the macro rows need 1,879 um.
+     - high
+     - The outline is set from the first full pass with scan and repair in.
+       The die is at least 1,880 um wide, or the macro arrangement is
+       redesigned.
+     - utilization on the routed layout, floorplan check in CI
+   * - R5
+     - Counting the macro's own cycle, a wedge path through a pattern read is
+       exactly 7 cycles with no margin, while the read data runs about 1.7 mm
+       to the wr_* pins.
+     - medium
+     - Word 0 of the buffer that will be active is prefetched at the mark 16
+       timer counts before the boundary, which leaves a 4-cycle path.
+     - patterns and workload (wedge latency at most 7, spread 0, checked on
+       every wedge)
+   * - R6
+     - The crossing table left out the macro access cycle, so the pipeline is
+       18 cycles, not 17.
+     - medium
+     - The pipeline is 18 cycles with 10 spare.
+     - crossings and workload (crossing latency at most 28, spread 0, checked
+       on every crossing)
+   * - R7
+     - A crossing on wedge 37 reads state[37] at edge 8 and writes it back at
+       edge 17. A load of state[37] written in between is overwritten, and a
+       load reaching the macro at edge 17 meets the write-back on the single
+       port.
+     - medium
+     - Write-backs have priority, and state and runout loads wait while any
+       crossing lies between its state read and its write-back.
+     - loads (loads aimed at the wedge in flight, loaded word survives and is
+       used after the write-back)
+   * - R8
+     - With pes_ready registered, a word taken in one cycle is offered again
+       in the next and sent twice. A cmd_ready from a port register cannot
+       fall in the cycle a collision is seen, so a word is accepted and lost.
+     - medium
+     - pes_ready and sts_ready drive the FIFO read side directly (4.85 ns
+       inside the block). Command words pass into a 4-word skid buffer, and
+       cmd_ready falls while every word in flight still fits.
+     - streams (random ready on both streams), commands (random gaps)
+   * - R9
+     - A reset asserted 0.1 ns after a write edge clears the macro address and
+       data about 0.45 ns after the edge, inside their 0.85 and 1.05 ns hold
+       windows at slow, and a word at an undefined address is overwritten.
+     - medium
+     - Macro address and data registers have no reset. The enable registers
+       are cleared by rst_n, whose assertion is synchronous, so the timer
+       checks the path.
+     - resets (reset in mid-load and in mid-traffic, memories read back
+       unchanged), hold at the macro pins in sign-off
+   * - R10
+     - Memory test compared two cycles after the read, against the previous
+       read's data, so a March sequence fails on a good macro.
+     - medium
+     - Each read is compared in the cycle its data reaches the read register,
+       with the pattern delayed by the same three registers. The timing is
+       given from the bist pins.
+     - memtest (all seven macros pass, and a word loaded through the command
+       stream sets bist_fail against another pattern)
+
+Revised plan
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 32 23
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - With run at 0 the wedge timer never reaches a prefetch mark, so a SWAP
+       stays pending and every pattern command behind it waits for ever.
+     - high
+     - A SWAP with run at 0 takes effect at once, and a pending swap takes
+       effect when run falls.
+     - patterns (swap and load with run at 0, run falling with a swap
+       pending)
+   * - S2
+     - The enable registers stopped on a synchronized reset, while the units
+       that feed the macro input registers were cleared at once. In the cycles
+       between, a write could go out with a cleared address or data.
+     - high
+     - Only the cmd_ready, wr_gate, pes_valid, sts_valid and bist_fail flops
+       keep asynchronous assertion. Every other flop uses rst_n, asserted and
+       released synchronously, so a write requested before the reset
+       completes intact and a later one is dropped.
+     - resets (reset asserted in each cycle of a load, at the 8-cycle
+       minimum), recovery and removal timing in sign-off
+   * - S3
+     - A crossing above the threshold but without a sync-mark match still
+       gave a time innovation, so the write clock was corrected from a time
+       that was never measured.
+     - high
+     - time_valid needs a sync-mark match as well as pos_valid. Without it the
+       time innovation and the correction are 0.
+     - crossings (windows above threshold with no mark, wr_phase against the
+       model)
+   * - S4
+     - The state was read from the crossing's own wedge, last written a
+       revolution earlier, so the prediction ignored every crossing since.
+     - high
+     - The state is read from the wedge of the previous crossing and written
+       back to the crossing's own wedge.
+     - crossings and workload (state words and position error against the
+       model)
+   * - S5
+     - The command port took the word offered in the cycle cmd_ready fell.
+       The sender saw ready low and sent the word again, so it was executed
+       twice.
+     - high
+     - A word transfers exactly when cmd_valid and cmd_ready are high in the
+       same cycle. cmd_ready falls early enough that every word in flight
+       fits the skid buffer.
+     - commands (random gaps, valid held through low ready, every word
+       executed once)
+   * - S6
+     - With the window-end spacing fixed at 12, only two of the ten spare
+       cycles fit between the state read and the write-back. A third places
+       the next crossing's read on the write-back's edge.
+     - medium
+     - The minimum spacing is the read-to-write distance plus 3 (9 + 3 = 12),
+       so a stage added there raises the spacing with it.
+     - crossings (window ends 11 and 12 cycles apart), loads (loads in the
+       free cycles between crossings)
