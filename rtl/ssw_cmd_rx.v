@@ -55,7 +55,7 @@ module ssw_cmd_rx (
     output wire        flags_clear,
 
     output reg         cmd_sts_valid,
-    output reg  [31:0] cmd_sts_word,
+    output wire [31:0] cmd_sts_word,
     input  wire        cmd_sts_taken
 );
 
@@ -79,8 +79,9 @@ module ssw_cmd_rx (
     localparam [3:0] KIND_FLAGS     = 4'h5;
 
     localparam [1:0] PARSE_HEADER  = 2'd0;
-    localparam [1:0] PARSE_EXECUTE = 2'd1;
-    localparam [1:0] PARSE_PAYLOAD = 2'd2;
+    localparam [1:0] PARSE_CHECK   = 2'd1;
+    localparam [1:0] PARSE_EXECUTE = 2'd2;
+    localparam [1:0] PARSE_PAYLOAD = 2'd3;
 
     localparam SEL_MAP_EVEN = 0;
     localparam SEL_MAP_ODD  = 1;
@@ -215,14 +216,26 @@ module ssw_cmd_rx (
     end
 
     wire        op_error = (head_op > OP_FLAGS);
-    wire [3:0]  head_error = op_error ? ERR_OPCODE : field_error ? ERR_FIELD : range_error ? ERR_RANGE : 4'd0;
+    wire [2:0]  check_error = op_error ? ERR_OPCODE[2:0] : field_error ? ERR_FIELD[2:0] : range_error ? ERR_RANGE[2:0] : 3'd0;
+
+    // The checks take a cycle of their own because the range sums are too long to share one
+    // with the execution step.
+    reg  [2:0]  head_error;
+
+    always @(posedge clk) begin
+        if (parse_state == PARSE_CHECK) begin
+            head_error <= check_error;
+        end
+    end
+
     wire        executing = (parse_state == PARSE_EXECUTE);
-    wire        head_bad = (head_error != 4'd0);
+    wire        head_bad = (head_error != 3'd0);
 
     // waits at execution
-    reg        load_valid;
+    reg  [1:0] load_count;
+    wire       load_valid = (load_count != 2'd0);
+    wire       load_room = (load_count != 2'd2);
     wire       load_done;
-    wire       load_free = ~load_valid | load_done;
     wire       swap_hold = swap_pending | swap_req;
     wire       pattern_op = (head_op == OP_PAT_LOAD) | (head_op == OP_PAT_LEN);
     wire       head_wait = ~head_bad & ((pattern_op & swap_hold) | ((head_op == OP_SWAP) & (swap_hold | load_valid)));
@@ -244,7 +257,7 @@ module ssw_cmd_rx (
     wire packet_wide = (packet_op == OP_STATE_LOAD) | (packet_op == OP_RRO_LOAD) | (packet_op == OP_PAT_LOAD);
     wire packet_to_memory = (packet_op != OP_CFG_WRITE);
     wire word_needs_load = packet_to_memory & (~packet_wide | packet_high_half);
-    wire payload_take = in_payload & ~skid_empty & (~word_needs_load | load_free);
+    wire payload_take = in_payload & ~skid_empty & (~word_needs_load | load_room);
     wire payload_last = (packet_remaining == 16'd1);
     wire truncated = in_payload & skid_empty & (idle_cycles == 8'd255);
     wire header_take = (parse_state == PARSE_HEADER) & ~skid_empty & ~cmd_sts_valid;
@@ -266,8 +279,11 @@ module ssw_cmd_rx (
             case (parse_state)
                 PARSE_HEADER: begin
                     if (header_take) begin
-                        parse_state <= PARSE_EXECUTE;
+                        parse_state <= PARSE_CHECK;
                     end
+                end
+                PARSE_CHECK: begin
+                    parse_state <= PARSE_EXECUTE;
                 end
                 PARSE_EXECUTE: begin
                     if (head_done) begin
@@ -278,9 +294,6 @@ module ssw_cmd_rx (
                     if ((payload_take & payload_last) | truncated) begin
                         parse_state <= PARSE_HEADER;
                     end
-                end
-                default: begin
-                    parse_state <= PARSE_HEADER;
                 end
             endcase
         end
@@ -351,10 +364,12 @@ module ssw_cmd_rx (
         end
     end
 
-    // load request register
-    reg [6:0]  load_sel;
-    reg [8:0]  load_addr;
-    reg [63:0] load_wdata;
+    // load queue, two entries
+    reg [6:0]  queue_sel [0:1];
+    reg [8:0]  queue_addr [0:1];
+    reg [63:0] queue_wdata [0:1];
+    reg        queue_write_slot;
+    reg        queue_read_slot;
     reg [6:0]  issue_sel;
     reg [8:0]  issue_addr;
 
@@ -381,10 +396,37 @@ module ssw_cmd_rx (
                 issue_sel[SEL_PAT1] = ~active_buf;
             end
             default: begin
-                issue_sel = 7'd0;
             end
         endcase
     end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            load_count <= 2'd0;
+            queue_write_slot <= 1'b0;
+            queue_read_slot <= 1'b0;
+        end else begin
+            load_count <= load_count + {1'b0, issue_load} - {1'b0, load_done};
+            if (issue_load) begin
+                queue_write_slot <= ~queue_write_slot;
+            end
+            if (load_done) begin
+                queue_read_slot <= ~queue_read_slot;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (issue_load) begin
+            queue_sel[queue_write_slot] <= issue_sel;
+            queue_addr[queue_write_slot] <= issue_addr;
+            queue_wdata[queue_write_slot] <= packet_wide ? {skid_head, packet_low_word} : {32'd0, skid_head};
+        end
+    end
+
+    wire [6:0]  load_sel = queue_sel[queue_read_slot];
+    wire [8:0]  load_addr = queue_addr[queue_read_slot];
+    wire [63:0] load_wdata = queue_wdata[queue_read_slot];
 
     wire [6:0] load_request;
     wire [6:0] load_grant = {pat1_load_ack, pat0_load_ack, gain_load_ack, rro_load_ack, state_load_ack, map_odd_load_ack, map_even_load_ack};
@@ -399,25 +441,6 @@ module ssw_cmd_rx (
     assign load_request[SEL_PAT0] = load_valid & load_sel[SEL_PAT0];
     assign load_request[SEL_PAT1] = load_valid & load_sel[SEL_PAT1];
     assign load_done = |(load_grant & load_request);
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            load_valid <= 1'b0;
-            load_sel <= 7'd0;
-        end else if (issue_load) begin
-            load_valid <= 1'b1;
-            load_sel <= issue_sel;
-        end else if (load_done) begin
-            load_valid <= 1'b0;
-        end
-    end
-
-    always @(posedge clk) begin
-        if (issue_load) begin
-            load_addr <= issue_addr;
-            load_wdata <= packet_wide ? {skid_head, packet_low_word} : {32'd0, skid_head};
-        end
-    end
 
     assign map_even_load_req = load_request[SEL_MAP_EVEN];
     assign map_even_load_addr = load_addr;
@@ -455,14 +478,27 @@ module ssw_cmd_rx (
         end
     end
 
+    // only the fields that vary are held
+    reg        status_flags;
+    reg [2:0]  status_code;
+    reg [15:0] status_field;
+
     always @(posedge clk) begin
         if (truncated) begin
-            cmd_sts_word <= {KIND_CMD_ERROR, ERR_TRUNCATED, 8'd0, packet_header};
+            status_flags <= 1'b0;
+            status_code <= ERR_TRUNCATED[2:0];
+            status_field <= packet_header;
         end else if (emit_error) begin
-            cmd_sts_word <= {KIND_CMD_ERROR, head_error, 8'd0, header[31:16]};
+            status_flags <= 1'b0;
+            status_code <= head_error;
+            status_field <= header[31:16];
         end else if (emit_flags) begin
-            cmd_sts_word <= {KIND_FLAGS, 26'd0, sts_overflow, pes_overflow};
+            status_flags <= 1'b1;
+            status_code <= 3'd0;
+            status_field <= {14'd0, sts_overflow, pes_overflow};
         end
     end
+
+    assign cmd_sts_word = {status_flags ? KIND_FLAGS : KIND_CMD_ERROR, 1'b0, status_code, 8'd0, status_field};
 
 endmodule
