@@ -210,7 +210,6 @@ module ssw_cmd_rx (
                 field_error = ~addr_zero | ~count_zero;
             end
             default: begin
-                field_error = 1'b0;
             end
         endcase
     end
