@@ -1,0 +1,65 @@
+SYNTH_TOOL ?= gatesyn
+LAYOUT_TOOL ?= laypnr
+VIEW_TOOL ?= openroad
+GDS_TOOL ?= klayout
+THREADS ?= 8
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS ?= RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist \
+               RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+
+SYNTH_DIR ?= build/synth
+SYNTH_NETLIST ?= $(SYNTH_DIR)/ssw_engine.v
+FLOW_OUT ?= build/flow
+
+export PLATFORM_DIR SRAM_DIR SRAM_MACROS THREADS SYNTH_DIR SYNTH_NETLIST FLOW_OUT
+
+RTL_FILES := $(wildcard rtl/*.v)
+SDC_FILES := $(wildcard constraints/*.sdc)
+FLOW_SETUP := flow/settings.tcl flow/libraries.tcl flow/constraints.tcl $(SDC_FILES)
+
+.PHONY: synth synth_by_module floorplan place cts route finish pictures
+
+# synthesis
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): tools/synth.tcl $(RTL_FILES) $(SDC_FILES)
+	@mkdir -p $(SYNTH_DIR)
+	$(SYNTH_TOOL) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1
+
+synth_by_module:
+	@mkdir -p build/synth_by_module
+	SYNTH_BY_MODULE=1 SYNTH_DIR=build/synth_by_module $(SYNTH_TOOL) tools/synth.tcl \
+	    > build/synth_by_module/synth.log 2>&1
+
+# layout stages, each from the database of the one before
+define layout_stage
+$(FLOW_OUT)/$(1).odb $(FLOW_OUT)/$(1).def &: flow/$(1).tcl $(2) $(FLOW_SETUP)
+	@mkdir -p $(FLOW_OUT)
+	$(LAYOUT_TOOL) -threads $(THREADS) -exit -log $(FLOW_OUT)/$(1).log flow/$(1).tcl > /dev/null
+endef
+
+$(eval $(call layout_stage,1_floorplan,$(SYNTH_NETLIST)))
+$(eval $(call layout_stage,2_power,$(FLOW_OUT)/1_floorplan.odb))
+$(eval $(call layout_stage,3_scan_swap,$(FLOW_OUT)/2_power.odb))
+$(eval $(call layout_stage,4_global_place,$(FLOW_OUT)/3_scan_swap.odb))
+$(eval $(call layout_stage,5_scan_stitch,$(FLOW_OUT)/4_global_place.odb))
+$(eval $(call layout_stage,6_detail_place,$(FLOW_OUT)/5_scan_stitch.odb))
+$(eval $(call layout_stage,7_cts,$(FLOW_OUT)/6_detail_place.odb))
+$(eval $(call layout_stage,8_global_route,$(FLOW_OUT)/7_cts.odb))
+$(eval $(call layout_stage,9_detail_route,$(FLOW_OUT)/8_global_route.odb))
+$(eval $(call layout_stage,10_eco,$(FLOW_OUT)/9_detail_route.odb))
+$(eval $(call layout_stage,11_finish,$(FLOW_OUT)/10_eco.odb))
+
+floorplan: $(FLOW_OUT)/2_power.odb
+place: $(FLOW_OUT)/6_detail_place.odb
+cts: $(FLOW_OUT)/7_cts.odb
+route: $(FLOW_OUT)/9_detail_route.odb
+finish: $(FLOW_OUT)/ssw_engine.gds
+
+# pictures of the placed design
+pictures: $(FLOW_OUT)/6_detail_place.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_OUT)/6_detail_place.def \
+	    PICTURE_PREFIX=$(FLOW_OUT)/6_detail_place \
+	    $(VIEW_TOOL) -exit scripts/layout_pictures.tcl > $(FLOW_OUT)/pictures.log 2>&1
