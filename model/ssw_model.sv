@@ -567,6 +567,7 @@ package ssw_model_pkg;
     endfunction
 
     function void execute_word(bit [31:0] word, bit unknown_only);
+      if (verbose) $display("model cycle %0d: command word %h%s", now, word, in_packet ? "" : " (header)");
       if (!in_packet) begin
         int code;
         code = header_check(word);
@@ -649,6 +650,7 @@ package ssw_model_pkg;
         end
         execute_word(cmd_queue[0].word, 0);
         void'(cmd_queue.pop_front());
+        last_accept = now;
       end
       if (in_packet && now - last_accept >= TRUNCATE_CYCLES) begin
         command_error(4, packet_header);
@@ -725,7 +727,7 @@ package ssw_model_pkg;
         if (gap < MIN_SPACING) spaced = 0;
       end
       if (!spaced) begin
-        produce_status(1, {4'h2, 1'b1, 1'b0, 10'(index), 7'b0, 9'(wedge), 7'b0});
+        produce_status(1, {4'h2, 1'b1, 1'b0, 10'(index), 9'(wedge), 7'b0});
         count("skip_spacing");
         return;
       end
@@ -733,7 +735,7 @@ package ssw_model_pkg;
       late = pick_channel(wedge_start + 12);
       if (early != late) hazard($sformatf("channel choice for spiral %0d depends on the arming cycle", index));
       if (late < 0) begin
-        produce_status(1, {4'h2, 1'b0, 1'b0, 10'(index), 7'b0, 9'(wedge), 7'b0});
+        produce_status(1, {4'h2, 1'b0, 1'b0, 10'(index), 9'(wedge), 7'b0});
         count("skip_channel");
         return;
       end
@@ -896,7 +898,7 @@ package ssw_model_pkg;
           tf_load = 1;
           tf_value = crossings[i].tf2;
           produce_status(0, {4'h1, crossings[i].pos_valid, crossings[i].time_valid, 10'(crossings[i].spiral),
-                             7'b0, 9'(crossings[i].wedge), 4'b0, 3'(crossings[i].channel)});
+                             9'(crossings[i].wedge), 4'b0, 3'(crossings[i].channel)});
           write_mem(MEM_STATE, crossings[i].wedge, crossings[i].state_new, 0);
           write_mem(MEM_RRO, crossings[i].wedge, crossings[i].rro_new, 0);
           if (!crossings[i].pos_valid) count("crossing_no_position");
@@ -1150,7 +1152,7 @@ package ssw_model_pkg;
       if (pes_expect.size() != 0) fail($sformatf("%0d position-error words never sent, first %h", pes_expect.size(), pes_expect[0].word));
       for (int s = 0; s < 4; s++) begin
         if (sts_offer[s].size() != 0) fail($sformatf("status source %0d still holds words", s));
-        foreach (sts_expect[s][i]) begin
+        for (int i = 0; i < sts_expect[s].size(); i++) begin
           if (!sts_expect[s][i].maybe) begin
             fail($sformatf("status word %h never sent", sts_expect[s][i].word));
             break;
