@@ -1,0 +1,34 @@
+set out $::env(FLOW_OUT)
+source flow/settings.tcl
+read_db $out/9_detail_route.odb
+source flow/libraries.tcl
+set ::clock_tree_built 1
+source flow/constraints.tcl
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers
+lassign [split $signal_layers -] bottom top
+
+# antennas left by the router
+repair_antennas sg13g2_antennanp -ratio_margin $antenna_margin
+detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -or_seed $route_seed
+
+# timing on extracted parasitics
+# repairs route and extract again each round, and a round that loses is undone
+repair_routed_timing -hold_margin $routed_hold_margin \
+    -extract_args [list -ext_model_file $extraction_rules] \
+    -route_args [list -bottom_routing_layer $bottom -top_routing_layer $top -or_seed $route_seed]
+
+extract_parasitics -ext_model_file $extraction_rules
+report_checks -path_delay max -corner slow -group_path_count 20 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 3 > $out/10_setup.rpt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 3 > $out/10_hold.rpt
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/10_electrical.rpt
+check_antennas -report_file $out/10_antennas.rpt
+report_design_area
+
+write_db $out/10_eco.odb
+write_def $out/10_eco.def

@@ -1,0 +1,44 @@
+set out $::env(FLOW_OUT)
+source flow/settings.tcl
+read_db $out/6_detail_place.odb
+source flow/libraries.tcl
+source flow/constraints.tcl
+set_routing_layers -signal $signal_layers
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# clock tree
+# the kit's fanout limit of 8 binds the tree too; the SRAM clock pins hang on
+# the same tree as the flops, and the clock gates are kept as the RTL has them
+estimate_parasitics -placement
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew \
+    -buf_list $cts_buffers -root_buf $cts_root_buffer -no_gate_clones
+
+# port budgets against the tree
+# the constraints are read again once the tree stands, so that port delays
+# count from the mean clock arrival at the registers
+set ::clock_tree_built 1
+source flow/constraints.tcl
+
+# timing repair
+# the SRAM inputs need about 1 ns of hold at slow, which the margin covers
+estimate_parasitics -placement
+repair_timing -setup -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_clock_skew -digits 3 > $out/7_clock_skew.rpt
+report_checks -path_delay max -corner slow -group_path_count 20 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 3 > $out/7_setup.rpt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 3 > $out/7_hold.rpt
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/7_electrical.rpt
+report_design_area
+
+write_db $out/7_cts.odb
+write_def $out/7_cts.def

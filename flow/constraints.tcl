@@ -1,0 +1,2 @@
+read_sdc constraints/ssw_engine.sdc
+source $platform/setRC.tcl

@@ -1,0 +1,72 @@
+# outline
+# the core starts on whole sites and rows, so tracks at 0.48 and 0.42 from
+# the die origin meet the cell pins
+set die_area {0 0 1950 1300}
+set core_area {10.08 11.34 1939.92 1288.44}
+set track_pitch {0.48 0.42}
+
+# macros: unit, master, orientation, lower left corner of the turned outline
+set macro_places {
+    u_map_even RM_IHPSG13_1P_512x32_c2_bm_bist R90    10.08   863.36
+    u_map_odd  RM_IHPSG13_1P_512x32_c2_bm_bist R90    10.08    20.0
+    u_state    RM_IHPSG13_1P_512x64_c2_bm_bist R0    250.0   1088.66
+    u_rro      RM_IHPSG13_1P_512x64_c2_bm_bist R0   1074.48  1088.66
+    u_pat0     RM_IHPSG13_1P_256x64_c2_bm_bist MX    250.0     40.0
+    u_pat1     RM_IHPSG13_1P_256x64_c2_bm_bist MX   1074.48    40.0
+    u_gain     RM_IHPSG13_1P_256x32_c2_bm_bist R270 1811.22   441.68
+}
+set macro_halo 20.0
+
+# room for the head-skew change beside the map address pins
+set skew_room_units {u_map_even u_map_odd}
+set skew_room_width 120.0
+set skew_room_margin 60.0
+set skew_room_density 40
+
+# pins: ports, edge, span in um
+set pin_groups {
+    {smp_data[*] smp_valid}                               left   600  700
+    {act_data[*] act_valid}                               left   720  840
+    {cmd_data[*] cmd_valid cmd_ready}                     left   460  580
+    {wr_nrz[*] wr_gate wr_phase[*]}                       right  200  420
+    {pes_data[*] pes_valid pes_ready}                     right  880  960
+    {sts_data[*] sts_valid sts_ready}                     right  980 1060
+    {scan_in[*] scan_out[*] scan_en test_mode rst_core_n} bottom 300 1000
+    {bist_*}                                              bottom 1100 1800
+    {clk_core}                                            bottom 1050 1058
+}
+set pin_layers {Metal3 Metal2}
+
+# routing
+# Metal2 takes most of the pin access, so the estimate keeps most of it back
+set signal_layers Metal1-Metal5
+set layer_adjustments {Metal1 0.8 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# placement
+set place_density 0.62
+set place_seed 1
+
+# scan
+# repairs may size a scan flop up, never to another kind
+set scan_masters {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2}
+set scan_chains 8
+set scan_first_stages {u_reset_sync.port_sync\[0\]*}
+
+# clock tree
+set cts_cluster_size 8
+set cts_max_skew 0.25
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_16
+
+# repair
+set hold_margin 0.1
+set route_seed 1
+
+# routed repair
+# extraction by the rules that sign-off uses
+set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set routed_hold_margin 0.05
+set antenna_margin 10
+
+# finish
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
