@@ -46,6 +46,11 @@ if {$mode eq "func"} {
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
+# electrical limits
+# the SRAM views give A_DOUT a load limit of 6.4e-14 pF, the datasheet's 64 fF
+# written in farads, which no wire meets; these pins are held to 64 fF instead
+set_max_capacitance 0.064 [get_pins -hierarchical *u_macro/A_DOUT*]
+
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival $clock_name]
 
