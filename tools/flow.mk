@@ -56,7 +56,15 @@ floorplan: $(FLOW_OUT)/2_power.odb
 place: $(FLOW_OUT)/6_detail_place.odb
 cts: $(FLOW_OUT)/7_cts.odb
 route: $(FLOW_OUT)/9_detail_route.odb
-finish: $(FLOW_OUT)/ssw_engine.gds
+finish: $(FLOW_OUT)/final.def $(FLOW_OUT)/ssw_engine.gds
+
+# final DEF, and the GDS with the cells' and macros' own layouts merged in
+$(FLOW_OUT)/final.def: $(FLOW_OUT)/11_finish.odb
+	@test -f $@
+
+$(FLOW_OUT)/ssw_engine.gds: $(FLOW_OUT)/final.def flow/gds_merge.py
+	$(GDS_TOOL) -zz -rd def_file=$(FLOW_OUT)/final.def -rd gds_file=$@ -r flow/gds_merge.py \
+	    > $(FLOW_OUT)/gds_merge.log 2>&1
 
 # pictures of the placed design
 pictures: $(FLOW_OUT)/6_detail_place.odb
