@@ -515,7 +515,10 @@ package ssw_model_pkg;
         if ((op == 6 || op == 7 || op == 8) && swap_pending) return 1;
         return 0;
       end
-      if ((packet_op == 4 || packet_op == 5) && packet_index[0] && state_busy()) return 1;
+      if ((packet_op == 4 || packet_op == 5) && packet_index[0] && state_busy()) begin
+        count("state_load_deferred");
+        return 1;
+      end
       return 0;
     endfunction
 
