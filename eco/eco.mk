@@ -1,0 +1,58 @@
+ECO_DIR ?= $(BUILD)/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_NETLIST := $(ECO_SYNTH_DIR)/ssw_engine.v
+ECO_PATCH := eco/head_skew.patch
+ECO_COPIED := rtl tb model doc constraints
+
+# base revision's routed and filled database
+ECO_START ?= $(FLOW_OUT)/11_finish.odb
+ECO_START_DEF ?= $(FLOW_OUT)/final.def
+
+# registers whose fan-in cones the revision changes
+ECO_REGISTERS := u_map_even.macro_addr* u_map_odd.macro_addr* u_scheduler.swap_select* u_scheduler.skew*
+ECO_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+    $(foreach macro,$(SRAM_MACROS),$(firstword $(wildcard $(PLATFORM_DIR)/lef/$(macro).lef $(SRAM_DIR)/lef/$(macro).lef)))
+
+.PHONY: eco-src eco-synth eco-layout eco-signoff
+
+# patched copy of the sources
+eco-src: $(ECO_SRC)/.patched
+
+$(ECO_SRC)/.patched: $(ECO_PATCH) $(shell find $(ECO_COPIED) -type f)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r $(ECO_COPIED) $(ECO_SRC)/
+	patch -p1 -d $(ECO_SRC) < $(ECO_PATCH)
+	touch $@
+
+# synthesis of the patched RTL, by the base revision's script
+eco-synth: $(ECO_NETLIST)
+
+$(ECO_NETLIST): $(ECO_SRC)/.patched tools/synth.tcl
+	mkdir -p $(ECO_SYNTH_DIR)
+	cd $(ECO_SRC) && SYNTH_DIR=$(abspath $(ECO_SYNTH_DIR)) \
+	    $(SYNTH_TOOL) $(abspath tools/synth.tcl) > $(abspath $(ECO_SYNTH_DIR))/synth.log 2>&1
+
+# layout change on the base database
+eco-layout: $(ECO_DIR)/final.def $(ECO_DIR)/ssw_engine_eco.gds
+
+$(ECO_DIR)/cones.tcl: $(ECO_NETLIST) $(ECO_START_DEF) flow/eco_cones.py
+	python3 flow/eco_cones.py --netlist $(ECO_NETLIST) --def $(ECO_START_DEF) \
+	    $(foreach lef,$(ECO_LEFS),--lef $(lef)) $(foreach register,$(ECO_REGISTERS),--register '$(register)') \
+	    --out $@ > $(ECO_DIR)/cones.log
+
+$(ECO_DIR)/final.def $(ECO_DIR)/ssw_engine_eco.v &: flow/eco_head_skew.tcl $(ECO_DIR)/cones.tcl $(ECO_START) $(FLOW_SETUP)
+	ECO_START=$(ECO_START) ECO_CONES=$(ECO_DIR)/cones.tcl ECO_SCAN_CHAINS=$(FLOW_OUT)/scan_chains.txt \
+	ECO_OUT=$(ECO_DIR) $(LAYOUT_TOOL) -threads $(THREADS) -exit -log $(ECO_DIR)/eco_head_skew.log \
+	    flow/eco_head_skew.tcl > /dev/null
+
+$(ECO_DIR)/ssw_engine_eco.gds: $(ECO_DIR)/final.def flow/gds_merge.py
+	$(GDS_TOOL) -zz -rd def_file=$< -rd gds_file=$@ -r flow/gds_merge.py > $(ECO_DIR)/gds_merge.log 2>&1
+
+# equivalence of the routed netlist with the patched RTL
+include tools/eco_equiv.mk
+
+# sign-off of the revision
+eco-signoff: eco-src eco-synth eco-layout eco-equiv
+	signoff run signoff/ssw_engine_eco.toml --out $(BUILD)/signoff/ssw_engine_eco

@@ -1,0 +1,227 @@
+--- a/rtl/ssw_scheduler.v
++++ b/rtl/ssw_scheduler.v
+@@ -6,6 +6,9 @@
+ 
+     input  wire                    cfg_run,
+     input  wire [9:0]              cfg_start_spiral,
++    input  wire                    cfg_we,
++    input  wire [7:0]              cfg_addr,
++    input  wire [7:0]              cfg_wdata,
+     input  wire                    wedge_start,
+     input  wire [8:0]              wedge,
+ 
+@@ -66,11 +69,27 @@
+     end
+ end
+ 
++// head skew
++localparam [7:0] ADDR_SKEW = 8'h09;
++
++reg [7:0] skew;
++
++always @(posedge clk or negedge rst_n) begin
++    if (!rst_n)
++        skew <= 8'd0;
++    else if (cfg_we && cfg_addr == ADDR_SKEW)
++        skew <= cfg_wdata;
++end
++
+ // map addresses
++// only the map reads take the skewed index; the armed spiral and the status
++// words keep the unskewed one
++wire [9:0] skewed = spiral + {{2{skew[7]}}, skew};
++
+ assign map_even_en = read_start;
+-assign map_even_addr = spiral[9:1] + {8'd0, spiral[0]};
++assign map_even_addr = skewed[9:1] + {8'd0, skewed[0]};
+ assign map_odd_en = read_start;
+-assign map_odd_addr = spiral[9:1];
++assign map_odd_addr = skewed[9:1];
+ 
+ // swap select
+ reg swap_select;
+--- a/rtl/ssw_engine.v
++++ b/rtl/ssw_engine.v
+@@ -258,6 +258,9 @@
+         .rst_n            (rst_n),
+         .cfg_run          (cfg_run),
+         .cfg_start_spiral (cfg_start_spiral),
++        .cfg_we           (cfg_we),
++        .cfg_addr         (cfg_addr),
++        .cfg_wdata        (cfg_wdata[7:0]),
+         .wedge_start      (wedge_start),
+         .wedge            (wedge),
+         .map_even_en      (map_even_func_en),
+--- a/doc/interface.rst
++++ b/doc/interface.rst
+@@ -423,9 +423,13 @@
+      - [3:0] ashift, [7:4] lshift
+      - actuator and learning shifts
+    * - 0x09
+-     - reserved
+-     -
+-     - head-skew field of the later revision, ignored in the base revision
++     - SKEW
++     - [7:0]
++     - head skew, signed. Spirals s and s+1 of a wedge are armed from the map
++       entries of s + SKEW and s + SKEW + 1, modulo 1,024. Their windows
++       follow those entries, and the spiral numbers in the measurement and
++       the status words stay s and s+1. A new value applies from the next map
++       read.
+    * - 0x0A to 0xFF
+      - reserved
+      -
+--- a/model/ssw_model.sv
++++ b/model/ssw_model.sv
+@@ -148,6 +148,8 @@
+     int cfg_pitch;
+     int cfg_ashift;
+     int cfg_lshift;
++    int cfg_skew;
++    longint skew_written;
+     bit cfg_learn;
+     bit cfg_run;
+ 
+@@ -285,6 +287,8 @@
+       cfg_pitch = 0;
+       cfg_ashift = 0;
+       cfg_lshift = 0;
++      cfg_skew = 0;
++      skew_written = -1000000;
+       cfg_learn = 0;
+       cfg_run = 0;
+       run = 0;
+@@ -549,6 +553,10 @@
+           cfg_ashift = data[3:0];
+           cfg_lshift = data[7:4];
+         end
++        8'h09: begin
++          cfg_skew = int'(sx(data[7:0], 8));
++          skew_written = now;
++        end
+         default: ;
+       endcase
+     endfunction
+@@ -712,7 +720,7 @@
+       int late;
+       bit spaced;
+       window_t window;
+-      entry = map_entry(index, "scheduler");
++      entry = map_entry((index + cfg_skew) & 1023, "scheduler");
+       start = entry[31:18];
+       len = entry[17:10];
+       zone = entry[7:0];
+@@ -766,6 +774,13 @@
+       int first_index;
+       while (recent.size() != 0 && recent[0].last < wedge_start - 40) void'(recent.pop_front());
+       first_index = spiral;
++      if (now - skew_written < 16) hazard("head skew written just before a map read");
++      if (cfg_skew != 0) begin
++        int skewed;
++        skewed = (first_index + cfg_skew) & 1023;
++        count(skewed[0] ? "skewed_pair_odd" : "skewed_pair_even");
++        if (skewed == 1023) count("skewed_pair_wrap");
++      end
+       arm(first_index, wedge_start, wedge);
+       arm((first_index + 1) % 1024, wedge_start, wedge);
+       spiral = (spiral + 2) % 1024;
+--- a/tb/ssw_tb.sv
++++ b/tb/ssw_tb.sv
+@@ -306,6 +306,7 @@
+   int pin_wedge_len;
+   int pin_spiral;
+   int pin_start_spiral;
++  int pin_skew;
+   bit [31:0] map_shadow [1024];
+   longint pin_wedges [$];
+   longint pin_ends [$];
+@@ -374,7 +375,7 @@
+         for (int k = 0; k < 2; k++) begin
+           bit [31:0] entry;
+           int start;
+-          entry = map_shadow[(pin_spiral + k) % 1024];
++          entry = map_shadow[(pin_spiral + pin_skew + k) & 1023];
+           start = entry[31:18];
+           if (start < 16) start = 16;
+           if (entry[17:10] != 0) begin
+@@ -542,7 +543,10 @@
+ 
+   task automatic cfg_write(int address, bit [31:0] values [$]);
+     send_queue.push_back(header(1, address, values.size()));
+-    foreach (values[i]) send_queue.push_back(values[i]);
++    foreach (values[i]) begin
++      send_queue.push_back(values[i]);
++      if (((address + i) & 8'hFF) == 9) pin_skew = int'($signed(values[i][7:0]));
++    end
+   endtask
+ 
+   task automatic map_write(int first, bit [31:0] entries [$]);
+@@ -908,6 +912,43 @@
+     require("crossing_full", 20);
+   endtask
+ 
++  // head skew on the map reads: each skew with an even and an odd skewed
++  // index, and pairs across the wrap at 1023 and 0
++  task automatic run_skew();
++    int cases [$];
++    act_percent = 20;
++    energy_percent = 100;
++    mark_percent = 100;
++    bring_up(150, 6, 0, 600, -1, 0);
++    begin
++      bit [31:0] entries [$];
++      for (int i = 0; i < 1024; i++) entries.push_back(map_word(i[0] ? 60 + (i % 7) : 16 + (i % 5), 20 + (i % 11), i & 8'hFF));
++      entries[2] = map_word(60, 0, 2);
++      entries[1021] = map_word(60, 0, 5);
++      map_write(0, entries);
++    end
++    drain_commands();
++
++    // skew, start index
++    cases = '{-128, 100, -128, 1,   -1, 0,    -1, 513,
++              1, 1022,   1, 1021,   127, 896, 127, 1001};
++    for (int i = 0; i < cases.size(); i += 2) begin
++      cfg_write(4, '{32'(cases[i + 1])});
++      cfg_write(9, '{32'(cases[i])});
++      drain_commands();
++      go(0);
++      wait_wedges(3);
++      halt(0);
++    end
++    cfg_write(9, '{32'd0});
++    drain_commands();
++    require("skewed_pair_even", 8);
++    require("skewed_pair_odd", 8);
++    require("skewed_pair_wrap", 3);
++    require("map_empty", 2);
++    require("crossing_full", 30);
++  endtask
++
+   task automatic run_state();
+     window_t w;
+     act_percent = 60;
+@@ -972,7 +1013,7 @@
+       for (int k = 0; k < 6; k++) begin
+         case (random_range(0, 4))
+           0: send('{header(0, 0, 0)});
+-          1: cfg_write(9, '{random32(), random32()});
++          1: cfg_write(10, '{random32(), random32()});
+           2: read_flags();
+           3: send('{header(1, 12'h300, 1)});
+           default: cfg_write(7, '{32'd100});
+@@ -1324,6 +1365,7 @@
+     pin_keep = 0;
+     pin_wedge_len = 1000;
+     pin_start_spiral = 0;
++    pin_skew = 0;
+     normal_low = 0;
+     normal_high = 127;
+     for (int i = 0; i < 1024; i++) map_shadow[i] = '0;
+@@ -1339,6 +1381,7 @@
+       "workload": run_workload();
+       "patterns": run_patterns();
+       "map": run_map();
++      "skew": run_skew();
+       "state": run_state();
+       "streams": run_streams();
+       "reset": run_reset();
