@@ -13,6 +13,7 @@ ECO_START_DEF ?= $(FLOW_OUT)/final.def
 ECO_REGISTERS := u_map_even.macro_addr* u_map_odd.macro_addr* u_scheduler.swap_select* u_scheduler.skew*
 ECO_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
     $(foreach macro,$(SRAM_MACROS),$(firstword $(wildcard $(PLATFORM_DIR)/lef/$(macro).lef $(SRAM_DIR)/lef/$(macro).lef)))
+ECO_CELL_LIBRARY := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
 .PHONY: eco-src eco-synth eco-layout eco-signoff
 
@@ -39,8 +40,8 @@ eco-layout: $(ECO_DIR)/final.def $(ECO_DIR)/ssw_engine_eco.gds
 
 $(ECO_DIR)/cones.tcl: $(ECO_NETLIST) $(ECO_START_DEF) flow/eco_cones.py
 	python3 flow/eco_cones.py --netlist $(ECO_NETLIST) --def $(ECO_START_DEF) \
-	    $(foreach lef,$(ECO_LEFS),--lef $(lef)) $(foreach register,$(ECO_REGISTERS),--register '$(register)') \
-	    --out $@ > $(ECO_DIR)/cones.log
+	    $(foreach lef,$(ECO_LEFS),--lef $(lef)) --liberty $(ECO_CELL_LIBRARY) \
+	    $(foreach register,$(ECO_REGISTERS),--register '$(register)') --out $@ > $(ECO_DIR)/cones.log
 
 $(ECO_DIR)/final.def $(ECO_DIR)/ssw_engine_eco.v &: flow/eco_head_skew.tcl $(ECO_DIR)/cones.tcl $(ECO_START) $(FLOW_SETUP)
 	ECO_START=$(ECO_START) ECO_CONES=$(ECO_DIR)/cones.tcl ECO_SCAN_CHAINS=$(FLOW_OUT)/scan_chains.txt \

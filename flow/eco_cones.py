@@ -42,6 +42,26 @@ def read_lef(paths):
     return pins
 
 
+def read_functions(paths):
+    functions = defaultdict(dict)
+    for path in paths:
+        cell = None
+        pin = None
+        for line in open(path):
+            found = re.match(r"\s*cell\s*\(\s*\"?(\w+)\"?\s*\)", line)
+            if found:
+                cell = found.group(1)
+                continue
+            found = re.match(r"\s*pin\s*\(\s*\"?(\w+)\"?\s*\)", line)
+            if found:
+                pin = found.group(1)
+                continue
+            found = re.match(r"\s*function\s*:\s*\"([^\"]*)\"", line)
+            if found and cell and pin:
+                functions[cell][pin] = found.group(1)
+    return functions
+
+
 def read_netlist(path):
     text = open(path).read()
     text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
@@ -179,6 +199,79 @@ class Design:
         self.canon_cache[net] = key
         return key
 
+    def table(self, net, functions, limit=6):
+        """Support and truth table of a net over boundary signals, or None."""
+        cache = self.__dict__.setdefault("table_cache", {})
+        if net in cache:
+            return cache[net]
+        cache[net] = None
+        support = self.support(net, limit)
+        if support is None:
+            cache[net] = None
+            return None
+        width = 1 << len(support)
+        mask = (1 << width) - 1
+        patterns = {}
+        for index, key in enumerate(support):
+            pattern = 0
+            for row in range(width):
+                if row >> index & 1:
+                    pattern |= 1 << row
+            patterns[key] = pattern
+        values = {}
+
+        def value(current):
+            key = self.source(current)
+            if key in values:
+                return values[key]
+            if key in patterns:
+                result = patterns[key]
+            elif key[0] == "TIE":
+                result = mask if key[1] == "hi" else 0
+            else:
+                inst, pin = key[1], key[2]
+                text = functions[self.master(inst)][pin]
+                local = {name: value(other) for name, other in self.inputs[inst].items()}
+                expression = re.sub(r"[A-Za-z_][A-Za-z_0-9]*", lambda m: "local[%r]" % m.group(0), text)
+                expression = expression.replace("!", "~").replace("*", "&").replace("+", "|")
+                result = eval(expression) & mask
+            values[key] = result
+            return result
+
+        cache[net] = (support, value(net))
+        return cache[net]
+
+    def support(self, net, limit):
+        cache = self.__dict__.setdefault("support_cache", {})
+        if net in cache:
+            return cache[net]
+        cache[net] = None
+        key = self.source(net)
+        if key[0] == "TIE":
+            result = ()
+        elif key[0] != "GATE":
+            result = (key,)
+        else:
+            inst = key[1]
+            master = self.master(inst)
+            if not self.inputs[inst] or SEQUENTIAL.match(master):
+                result = None
+            else:
+                merged = set()
+                result = ()
+                for other in self.inputs[inst].values():
+                    part = self.support(other, limit)
+                    if part is None:
+                        merged = None
+                        break
+                    merged.update(part)
+                    if len(merged) > limit:
+                        merged = None
+                        break
+                result = tuple(sorted(merged)) if merged is not None else None
+        cache[net] = result
+        return result
+
     def boundary(self, inst):
         master = self.master(inst)
         return SEQUENTIAL.match(master) or TIE.match(master) or not master.startswith("sg13g2_")
@@ -189,12 +282,15 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--liberty", action="append", required=True)
     parser.add_argument("--register", action="append", required=True,
                         help="pattern of a register whose fan-in cone is ported")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     lef = read_lef(args.lef)
+    functions = read_functions(args.liberty)
+    sys.setrecursionlimit(100000)
 
     # new netlist
     port_dirs, new_insts = read_netlist(args.netlist)
@@ -274,6 +370,23 @@ def main():
         if key:
             index.setdefault(key, inst)
 
+    # gates of the placed design by the function of small cones
+    known = set()
+    for inst in old.insts:
+        if not old.boundary(inst) and inst in old.output:
+            known.add(inst)
+    tables = {}
+    for inst in known:
+        master = old.master(inst)
+        if BUFFER.match(master) or NO_OUTPUT.match(master) or len(old.output[inst]) != 1:
+            continue
+        net = next(iter(old.output[inst].values()))
+        if old.source(net)[0] != "GATE":
+            continue
+        table = old.table(net, functions)
+        if table and table[0]:
+            tables.setdefault(table, net)
+
     # new signals as keys of the placed design
     mapped = {}
 
@@ -298,8 +411,15 @@ def main():
             continue
         key = signature(new, inst, new_key)
         match = index.get(key) if key and all(k[1][0] != "NEW" for k in key[2]) else None
+        same = None
+        if not match and len(new.output[inst]) == 1:
+            table = new.table(next(iter(new.output[inst].values())), functions)
+            if table and all(k[0] != "CELL" or k[1] in old.insts for k in table[0]):
+                same = tables.get(table)
         if match:
             mapped_gates[inst] = {pin: old.source(net) for pin, net in old.output[match].items()}
+        elif same:
+            mapped_gates[inst] = {pin: old.source(same) for pin in new.output[inst]}
         else:
             mapped_gates[inst] = {pin: ("NEW", inst, pin) for pin in new.output[inst]}
 

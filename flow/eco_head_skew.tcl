@@ -32,10 +32,15 @@ proc driver_of {net} {
     return ""
 }
 
+# antenna diodes are no loads
+proc is_diode {inst} {
+    string match {sg13g2_antennanp*} [[$inst getMaster] getName]
+}
+
 proc load_count {net} {
     set count [llength [$net getBTerms]]
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} { incr count }
+        if {[$iterm isInputSignal] && ![is_diode [$iterm getInst]]} { incr count }
     }
     return $count
 }
@@ -281,6 +286,12 @@ while {[llength $queue] > 0} {
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
             set output [$iterm getNet]
+            foreach load [$output getITerms] {
+                if {[is_diode [$load getInst]]} {
+                    odb::dbInst_destroy [$load getInst]
+                    incr removed
+                }
+            }
             $iterm disconnect
             dict set destroyed $output 1
             odb::dbNet_destroy $output
