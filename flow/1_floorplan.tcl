@@ -80,5 +80,10 @@ foreach {ports edge begin end} $pin_groups {
 lassign $pin_layers horizontal vertical
 place_pins -hor_layers $horizontal -ver_layers $vertical
 
+# routing layers
+# signals stay on Metal1 to Metal5; TopMetal1 carries the supply straps and
+# TopMetal2 belongs to the SoC
+set_routing_layers -signal $signal_layers
+
 write_db $out/1_floorplan.odb
 write_def $out/1_floorplan.def
