@@ -17,6 +17,7 @@ check_placement -verbose
 estimate_parasitics -placement
 report_checks -path_delay max -corner slow -group_path_count 20 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 3 > $out/6_setup.rpt
+report_checks -path_delay max -corner slow -group_path_count 200 -format end -digits 3 > $out/6_setup_ends.rpt
 report_checks -path_delay min -corner fast -group_path_count 10 -digits 3 > $out/6_hold.rpt
 report_worst_slack -max -digits 3
 report_tns -max -digits 3
