@@ -232,7 +232,7 @@ foreach item $pending {
     [$inst findITerm $pin] connect [nearest_net [buffered_nets $net] $x $y]
 }
 
-# clock, scan enable and reset of the new flops
+# clock and scan enable of the new flops
 # each flop joins the nearest leaf of the functional clock tree that drives
 # fewer than 8 sinks, so the tree itself keeps its cells and places
 set clock_root [[$block findBTerm clk_core] getNet]
@@ -257,7 +257,7 @@ foreach flop $new_flops {
 }
 
 # dead gates
-# the old cones of the reconnected registers lose their loads; cells whose
+# the old cones of the reconnected registers lose their loads, and cells whose
 # outputs drive nothing go, back to the registers, ports and macros
 set removed 0
 set destroyed [dict create]
@@ -304,8 +304,8 @@ puts "eco cells added [llength $added], removed $removed"
 global_connect
 
 # scan chains
-# each new flop follows the nearest flop of a chain that is not yet longer
-# than the shortest by 2, so the chains stay within a few flops of each other
+# each new flop follows the nearest flop of a chain that is at most one flop
+# longer than the shortest, so the chains stay within two flops of each other
 set chain_of [dict create]
 set chains [dict create]
 set chain_file [open $::env(ECO_SCAN_CHAINS)]
@@ -395,8 +395,8 @@ lock_base PLACED
 check_placement -verbose
 
 # routes of the changed nets
-# nets of new, moved and resized cells; the spliced scan nets and the new
-# register inputs are among them
+# nets of new, moved and resized cells, the spliced scan nets and the new
+# register inputs among them
 set touched {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
