@@ -1,0 +1,74 @@
+BUILD ?= build
+SIGNOFF_OUT ?= $(BUILD)/signoff
+
+# files whose content is unchanged keep the date of their last build
+CONTENT_DATES := $(shell python3 scripts/content_dates.py $(BUILD)/content_dates.json)
+
+include tools/flow.mk
+include tools/equiv.mk
+-include tests/tests.mk
+include eco/eco.mk
+
+.DEFAULT_GOAL := finish
+
+.PHONY: ci signoff views bench mutants coverage early netlists check-floorplan check-floorplan-bad \
+        check-floorplan-routed power-sources clean
+
+# routed netlists for the own checks
+netlists: $(BUILD)/netlist/6_detail_place.v $(BUILD)/netlist/final.v
+
+$(BUILD)/netlist/%.v: $(FLOW_OUT)/%.def scripts/write_netlist.tcl
+	DEF=$< NETLIST=$@ openroad -exit -no_init scripts/write_netlist.tcl > $@.log 2>&1
+
+# sign-off groups while working, each in a folder of its own
+bench:
+	signoff run signoff/ssw_engine.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+
+mutants:
+	signoff run signoff/ssw_engine.toml --only mutants -j $(THREADS) --out $(SIGNOFF_OUT)/mutants
+
+coverage:
+	signoff run signoff/ssw_engine.toml --only coverage --out $(SIGNOFF_OUT)/coverage
+
+early: $(FLOW_OUT)/6_detail_place.def
+	signoff run signoff/ssw_engine.toml --early $< --out $(SIGNOFF_OUT)/early
+
+# floorplan and scan targets, and a bad floorplan that the check must refuse
+check-floorplan: $(FLOW_OUT)/6_detail_place.def
+	DEF=$< STAGE=placed openroad -exit -no_init scripts/check_floorplan.tcl
+
+check-floorplan-routed: $(FLOW_OUT)/final.def
+	DEF=$< STAGE=routed openroad -exit -no_init scripts/check_floorplan.tcl
+
+check-floorplan-bad: $(FLOW_OUT)/6_detail_place.def
+	mkdir -p $(BUILD)/negative
+	sed -e '/u_gain\.g_macro\.u_macro/s/ E ;/ N ;/' $< > $(BUILD)/negative/rotated_gain.def
+	! DEF=$(BUILD)/negative/rotated_gain.def STAGE=placed \
+	    openroad -exit -no_init scripts/check_floorplan.tcl > $(BUILD)/negative/check_floorplan.log 2>&1
+	grep -q "FAIL orient_u_gain" $(BUILD)/negative/check_floorplan.log
+	@echo "check_floorplan refuses a turned u_gain"
+
+# supply feed points for the drop analysis
+power-sources: $(FLOW_OUT)/final.def
+	python3 scripts/power_sources.py $< signoff/ssw_engine.power.toml
+
+# continuous integration: sources, bench and mutants, the flow through
+# placement with its equivalence, early sign-off and the floorplan check
+ci:
+	signoff run signoff/ssw_engine.toml --only lock,design,bench,mutants,coverage -j $(THREADS) \
+	    --out $(SIGNOFF_OUT)/ci
+	$(MAKE) place
+	$(MAKE) equivalence
+	signoff run signoff/ssw_engine.toml --early $(FLOW_OUT)/6_detail_place.def --out $(SIGNOFF_OUT)/early
+	$(MAKE) check-floorplan check-floorplan-bad
+	@echo "5 passed, 0 failed"
+
+# every level from the sources to GDS, the sign-off command and the own checks
+signoff: finish netlists
+	signoff run signoff/ssw_engine.toml --out $(SIGNOFF_OUT)/ssw_engine
+	$(MAKE) check-floorplan-routed xstate xstate-bad scan-flush scan-flush-bad
+	$(MAKE) eco-signoff
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/netlist $(BUILD)/signoff $(BUILD)/negative \
+	    $(BUILD)/equiv_run $(BUILD)/tests $(BUILD)/eco
