@@ -10,17 +10,105 @@ gds = "build/flow/ssw_engine.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/ssw_engine.sdc"]
-vars = { MODE = "func" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/ssw_engine.sdc"]
-vars = { MODE = "shift" }
 
 [[mode]]
 name = "capture"
 sdc = ["constraints/ssw_engine.sdc"]
-vars = { MODE = "capture" }
+
+# budgets of the ports that the specification's limits leave out: scan and
+# memory-test pins, and every port in the two test modes
+[[timing.port]]
+name = "bist_*"
+modes = ["func", "shift", "capture"]
+input_ns = [0.0, 3.4]
+output_ns = [0.0, 3.4]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "shift", "capture"]
+input_ns = [0.0, 4.3]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "shift", "capture"]
+input_ns = [0.0, 3.4]
+output_ns = [0.0, 4.3]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func", "shift", "capture"]
+input_ns = [0.0, 3.4]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "smp_*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 3.8]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "act_*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 3.4]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "cmd_*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 3.4]
+output_ns = [0.0, 3.4]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "wr_*"
+modes = ["shift", "capture"]
+output_ns = [0.0, 4.3]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "pes_*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 3.4]
+output_ns = [0.0, 3.4]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "sts_*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 3.4]
+output_ns = [0.0, 3.4]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "rst_core_n"
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "clk_core"
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.macro_pin]]
+name = ["u_*.g_macro.u_macro/A_DOUT*"]
+reason = "the SRAM views state the read-data load limit as 6.4e-14 pF, the datasheet's 64 fF written in farads; the SDC holds these pins to 64 fF"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
