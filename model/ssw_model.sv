@@ -16,6 +16,7 @@ package ssw_model_pkg;
 
   typedef struct {
     bit rst_n;
+    bit test_mode;
     bit [47:0] smp_data;
     bit smp_valid;
     bit [15:0] act_data;
@@ -973,15 +974,16 @@ package ssw_model_pkg;
         reset_rise = now;
       end
 
+      // both resets follow the pin in test mode
       if (in_reset) begin
         if (p.cmd_ready) fail("cmd_ready high during reset");
         if (p.wr_gate) fail("wr_gate high during reset");
         if (p.pes_valid) fail("pes_valid high during reset");
         if (p.sts_valid) fail("sts_valid high during reset");
         if (p.bist_fail) fail("bist_fail high during reset");
-        if (now >= reset_fall + 3 && p.wr_nrz != 0) fail("wr_nrz not zero during reset");
-        if (now >= reset_fall + 3 && p.wr_phase != 0) fail("wr_phase not zero during reset");
-        if (reset_rise >= 0 && now == reset_rise + 4) begin
+        if (now >= reset_fall + (p.test_mode ? 0 : 3) && p.wr_nrz != 0) fail("wr_nrz not zero during reset");
+        if (now >= reset_fall + (p.test_mode ? 0 : 3) && p.wr_phase != 0) fail("wr_phase not zero during reset");
+        if (reset_rise >= 0 && now == reset_rise + (p.test_mode ? 0 : 4)) begin
           if (p.cmd_ready) fail("cmd_ready high in the cycle rst_n releases");
           in_reset = 0;
           started = 1;
