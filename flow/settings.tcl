@@ -1,19 +1,19 @@
 # outline
 # the core starts on whole sites and rows, so tracks at 0.48 and 0.42 from
 # the die origin meet the cell pins
-set die_area {0 0 1950 1300}
-set core_area {10.08 11.34 1939.92 1288.44}
+set die_area {0 0 1922.88 1281.42}
+set core_area {10.08 11.34 1912.80 1270.08}
 set track_pitch {0.48 0.42}
 
 # macros: unit, master, orientation, lower left corner of the turned outline
 set macro_places {
-    u_map_even RM_IHPSG13_1P_512x32_c2_bm_bist R90    10.08   863.36
+    u_map_even RM_IHPSG13_1P_512x32_c2_bm_bist R90    10.08   844.78
     u_map_odd  RM_IHPSG13_1P_512x32_c2_bm_bist R90    10.08    20.0
-    u_state    RM_IHPSG13_1P_512x64_c2_bm_bist R0    250.0   1088.66
-    u_rro      RM_IHPSG13_1P_512x64_c2_bm_bist R0   1074.48  1088.66
+    u_state    RM_IHPSG13_1P_512x64_c2_bm_bist R0    250.0   1070.08
+    u_rro      RM_IHPSG13_1P_512x64_c2_bm_bist R0   1074.48  1070.08
     u_pat0     RM_IHPSG13_1P_256x64_c2_bm_bist MX    250.0     40.0
     u_pat1     RM_IHPSG13_1P_256x64_c2_bm_bist MX   1074.48    40.0
-    u_gain     RM_IHPSG13_1P_256x32_c2_bm_bist R270 1811.22   441.68
+    u_gain     RM_IHPSG13_1P_256x32_c2_bm_bist R270 1784.10   432.39
 }
 set macro_halo 20.0
 
@@ -25,9 +25,9 @@ set skew_room_density 40
 
 # pins: ports, edge, span in um
 set pin_groups {
-    {smp_data[*] smp_valid}                               left   600  700
-    {act_data[*] act_valid}                               left   720  840
-    {cmd_data[*] cmd_valid cmd_ready}                     left   460  580
+    {smp_data[*] smp_valid}                               left   590  690
+    {act_data[*] act_valid}                               left   700  810
+    {cmd_data[*] cmd_valid cmd_ready}                     left   470  580
     {wr_nrz[*] wr_gate wr_phase[*]}                       right  200  420
     {pes_data[*] pes_valid pes_ready}                     right  880  960
     {sts_data[*] sts_valid sts_ready}                     right  980 1060
