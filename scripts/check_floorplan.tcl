@@ -1,15 +1,20 @@
-# usage: openroad -exit -no_init scripts/check_floorplan.tcl (env: DEF, STAGE = placed | routed, SETTINGS)
+# usage: openroad -exit -no_init scripts/check_floorplan.tcl (env: DEF, STAGE = placed | routed, SETTINGS,
+# PLATFORM_DIR, SRAM_DIR, SRAM_MACROS)
 # holds a layout to the floorplan and scan targets of the specification
 
 set def_file $::env(DEF)
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "placed"}]
 set settings_file [expr {[info exists ::env(SETTINGS)] ? $::env(SETTINGS) : "flow/settings.tcl"}]
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(PLATFORM_DIR)
 
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-foreach lef [glob $kit/sg13g2_sram/lef/RM_IHPSG13_1P_*_c2_bm_bist.lef] {
-  read_lef $lef
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+foreach macro $::env(SRAM_MACROS) {
+  set view $platform/lef/$macro.lef
+  if {![file exists $view]} {
+    set view $::env(SRAM_DIR)/lef/$macro.lef
+  }
+  read_lef $view
 }
 read_def $def_file
 
@@ -208,44 +213,47 @@ foreach inst [$block getInsts] {
     incr scan_flops
   }
 }
-for {set chain 0} {$chain < 8} {incr chain} {
-  set bterm [$block findBTerm "scan_in\[$chain\]"]
-  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
-    lappend chain_lengths 0
-    continue
+# traced back from each scan output, since every net has a single driver
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
   }
-  set net [$bterm getNet]
+  return ""
+}
+for {set chain 0} {$chain < 8} {incr chain} {
+  set bterm [$block findBTerm "scan_out\[$chain\]"]
   set length 0
-  set reached_out 0
-  while {1} {
-    set next_net ""
-    foreach iterm [$net getITerms] {
-      set pin [[$iterm getMTerm] getName]
-      set inst [$iterm getInst]
-      set cell [[$inst getMaster] getName]
-      if {$pin eq "SI"} {
-        incr length
-        dict set chained [$inst getName] $chain
-        set next_net [[$inst findITerm Q] getNet]
-        break
-      }
-      if {[$iterm isInputSignal] && [regexp {buf|dly} $cell]} {
-        set next_net [[$inst findITerm X] getNet]
-        break
-      }
-    }
+  set reached_in 0
+  set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+  while {$net ne "NULL" && $net ne ""} {
     foreach bt [$net getBTerms] {
-      if {[$bt getName] eq "scan_out\[$chain\]"} {
-        set reached_out 1
+      if {[$bt getName] eq "scan_in\[$chain\]"} {
+        set reached_in 1
       }
     }
-    if {$reached_out || $next_net eq "" || $next_net eq "NULL"} {
+    if {$reached_in} {
       break
     }
-    set net $next_net
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    set cell [[$inst getMaster] getName]
+    if {[lsearch -exact {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2} $cell] >= 0} {
+      incr length
+      dict set chained [$inst getName] $chain
+      set net [[$inst findITerm SCD] getNet]
+    } elseif {[regexp {^sg13g2_(buf_|dlygate|inv_)} $cell]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      break
+    }
   }
-  if {!$reached_out} {
-    puts "  chain $chain does not reach scan_out\[$chain\] after $length flops"
+  if {!$reached_in} {
+    puts "  chain $chain does not reach scan_in\[$chain\] after $length flops"
     set length -1
   }
   lappend chain_lengths $length
@@ -258,13 +266,13 @@ verdict [expr {[dict size $chained] == $scan_flops && $scan_flops > 0}] scan_cov
   "[dict size $chained] of $scan_flops scan flops on a chain"
 
 # routing layers in the flow settings
-set top_layer ""
+set signal_layers ""
 set settings [open $settings_file]
 foreach line [split [read $settings] "\n"] {
-  regexp {^\s*set\s+max_routing_layer\s+(\S+)} $line -> top_layer
+  regexp {^\s*set\s+signal_layers\s+(\S+)} $line -> signal_layers
 }
 close $settings
-verdict [expr {$top_layer eq "Metal5"}] routing_layers "max_routing_layer $top_layer, Metal5 required"
+verdict [expr {$signal_layers eq "Metal1-Metal5"}] routing_layers "signal layers $signal_layers, Metal1-Metal5 required"
 
 puts "check_floorplan: [expr {$checks - $failures}] passed, $failures failed"
 if {$failures > 0} {

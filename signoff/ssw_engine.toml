@@ -1,4 +1,4 @@
-include = "signoff/ssw_engine.limits.toml"
+include = ["signoff/ssw_engine.limits.toml", "signoff/ssw_engine.power.toml"]
 design = "design.json"
 patience = 3
 
@@ -109,6 +109,23 @@ load_ff = 20
 [[timing.macro_pin]]
 name = ["u_*.g_macro.u_macro/A_DOUT*"]
 reason = "the SRAM views state the read-data load limit as 6.4e-14 pF, the datasheet's 64 fF written in farads; the SDC holds these pins to 64 fF"
+
+# outline set at RTL freeze from the first full pass: 52% of the core for
+# cells and macros, about 1.5 times as wide as tall, wide enough for the rows
+[[goal]]
+figure = "utilisation_pct"
+min = 51.0
+max = 53.0
+
+[[goal]]
+figure = "die_width_um"
+min = 1880.0
+
+[[goal]]
+figure = "outline_aspect"
+value = "die_width_um / die_height_um"
+min = 1.4
+max = 1.6
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
