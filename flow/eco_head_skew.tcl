@@ -233,24 +233,30 @@ foreach item $pending {
 }
 
 # clock and scan enable of the new flops
-# each flop joins the nearest leaf of the functional clock tree that drives
-# fewer than 8 sinks, so the tree itself keeps its cells and places
+# each flop joins the nearest leaf of the ungated clock tree that drives fewer
+# than 8 sinks, so the tree itself keeps its cells and places. A leaf drives
+# flops, macro clock pins or clock gates and no tree buffer. The tree builder
+# fills most flop leaves to 8, so a macro or clock gate leaf can be nearest.
 set clock_root [[$block findBTerm clk_core] getNet]
 set scan_root [[$block findBTerm scan_en] getNet]
 set leaves {}
-foreach net [buffered_nets $clock_root] {
+foreach net [lrange [buffered_nets $clock_root] 1 end] {
+    set sinks 0
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" &&
-            [string match {sg13g2_sdf*} [[[$iterm getInst] getMaster] getName]]} {
-            lappend leaves $net
+        if {![$iterm isInputSignal]} continue
+        if {[string match {sg13g2_buf_*} [[[$iterm getInst] getMaster] getName]]} {
+            set sinks 0
             break
         }
+        incr sinks
     }
+    if {$sinks > 0} { lappend leaves $net }
 }
 set scan_nets [buffered_nets $scan_root]
 foreach flop $new_flops {
     lassign [$flop getLocation] x y
     set leaf [nearest_net $leaves $x $y]
+    if {[load_count $leaf] >= 8} { error "no clock leaf with a sink to spare for [$flop getName]" }
     [$flop findITerm CLK] connect $leaf
     [$flop findITerm SCE] connect [nearest_net $scan_nets $x $y]
     puts "[$flop getName]: clock leaf [$leaf getName] ([load_count $leaf] sinks)"
