@@ -22,7 +22,9 @@ Ports
 
 Budgets are external delays in the func mode, counted from the mean clock
 arrival at the port registers. The minimum input and output delays are 0 ns.
-Every input is driven by sg13g2_buf_4 and every output drives 20 fF.
+Every input is driven by sg13g2_buf_4 and every output drives 20 fF. Every
+functional port keeps its functional budget in the shift and capture modes,
+where it is timed against the 20 ns test clock.
 
 .. list-table::
    :header-rows: 1
@@ -42,7 +44,7 @@ Every input is driven by sg13g2_buf_4 and every output drives 20 fF.
      - in
      - 1
      - reset synchronizer
-     - see the test pin table
+     - bounded to 5.0 ns, see the test and reset pins
    * - smp_data
      - in
      - 48
@@ -127,65 +129,85 @@ Every input is driven by sg13g2_buf_4 and every output drives 20 fF.
      - in
      - 1
      - no
-     - see the test pin table
+     - see the test and reset pins
    * - test_mode
      - in
      - 1
      - no
-     - see the test pin table
+     - see the test and reset pins
    * - scan_in
      - in
      - 8
      - no, chain inputs
-     - see the test pin table
+     - see the test and reset pins
    * - scan_out
      - out
      - 8
      - last flop of each chain, tied low in the RTL
-     - see the test pin table
+     - see the test and reset pins
    * - bist_en, bist_wen, bist_ren
      - in
      - 1 each
      - yes
-     - see the test pin table
+     - see the test and reset pins
    * - bist_sel
      - in
      - 3
      - yes
-     - see the test pin table
+     - see the test and reset pins
    * - bist_addr
      - in
      - 9
      - yes
-     - see the test pin table
+     - see the test and reset pins
    * - bist_pattern
      - in
      - 8
      - yes
-     - see the test pin table
+     - see the test and reset pins
    * - bist_fail
      - out
      - 1
      - yes, cleared by rst_port_n
-     - see the test pin table
+     - see the test and reset pins
 
 pes_ready and sts_ready drive the read side of their FIFO directly. A
 registered ready would let the FIFO act on the previous cycle's ready and send
 a word twice. The 4.85 ns left for them inside the block is the 8.51 ns period
 less the 3.4 ns budget and the 0.26 ns setup uncertainty.
 
-.. list-table:: Test and reset pin budgets
+The test and reset pins have budgets of their own. They hold in every mode.
+
+.. list-table:: Test and reset pin budgets (minimum / maximum external delay)
    :header-rows: 1
-   :widths: 40 30
+   :widths: 34 16 50
 
    * - Pins
      - Budget
-   * - rst_core_n (assertion and release bound)
-     - to be set with the constraints
-   * - scan_en, test_mode, scan_in, scan_out (shift and capture)
-     - to be set with the constraints
-   * - bist_* (func)
-     - to be set with the constraints
+     - Reason
+   * - bist_en, bist_sel, bist_addr, bist_wen, bist_ren, bist_pattern
+     - input 0 / 3.4 ns
+     - Registered at the pins and clocked at the functional period, like the
+       command stream, which leaves 4.85 ns inside the block.
+   * - bist_fail
+     - output 0 / 3.4 ns
+     - as the inputs
+   * - scan_in[7:0]
+     - input 0 / 4.3 ns
+     - The write path's budget, so the one layout constraint at 8.51 ns
+       closes the chain ends. At the 20 ns shift clock 15.4 ns remain inside.
+   * - scan_out[7:0]
+     - output 0 / 4.3 ns
+     - as scan_in
+   * - scan_en, test_mode
+     - input 0 / 3.4 ns
+     - Held constant within each mode. Their buffer trees to every scan
+       enable, clock-gate test enable and reset bypass get 4.85 ns at the
+       functional period.
+   * - rst_core_n
+     - no input delay, paths bounded to 5.0 ns from the pin, no hold check
+     - The assertion is asynchronous, and the release passes the synchronizer
+       or, in test_mode, the bypass straight to the flops.
 
 Sample 0 of a beat is the earliest and sits in smp_data[5:0], and sample i sits
 in smp_data[6i+5:6i]. Samples are signed 6-bit values. A beat with smp_valid
@@ -223,16 +245,21 @@ low for at least 8 cycles of a running clk_core.
      - r+2
    * - rst_n released
      - r+4
-   * - first cycle in which cmd_ready can be high
-     - r+5
+   * - first actuator word counted
+     - r+4
+   * - cmd_ready first high
+     - r+6
 
-No port takes a transfer while the logic behind it is in reset. cmd_ready stays
-low until cycle r+5, and pes_valid and sts_valid stay low until a new word
-arrives. Because the configuration is cleared with run at 0, samples are
-ignored until run is written to 1. Actuator words on the pins up to cycle r+2
-are discarded and words from cycle r+4 on are counted. Whether a word in cycle
-r+3 is counted is free. Note that wr_nrz is 0 whenever wr_gate is low, except
-in cycles a and a+1, where wr_gate has already been cleared and wr_nrz has not.
+No port takes a transfer while the logic behind it is in reset. cmd_ready
+stays low until cycle r+6, and pes_valid and sts_valid stay low until a new
+word arrives. Because the configuration is cleared with run at 0, samples are
+ignored until run is written to 1. An actuator word on the pins before cycle
+r+4 is never counted.
+
+wr_gate is cleared as soon as rst_core_n falls, because its flop takes
+rst_port_n, while wr_nrz is cleared by rst_n. wr_nrz can therefore still show
+a pattern byte in cycles a and a+1 with wr_gate already low. In every other
+cycle wr_nrz is 0 while wr_gate is low.
 
 The memories keep their contents through reset. A memory write requested up to
 and including cycle a is completed with its own address and data. A write
@@ -249,15 +276,27 @@ Command stream
 ==============
 
 A word transfers exactly when cmd_valid and cmd_ready are both high in the same
-cycle. cmd_ready is a register. Accepted words pass the port registers into a
-skid buffer of 4 words, and cmd_ready falls early enough that every accepted
-word fits, counting the words that are still on their way into the buffer.
-cmd_ready is also low during reset and while bist_en is high at its port
-register. A sender that holds cmd_valid high with the same word until cmd_ready
-is high loses no word and duplicates none.
+cycle. cmd_ready is a register, and accepted words pass the port registers
+into a skid buffer of 4 words. cmd_ready is high in a cycle only if the skid
+buffer holds at most 2 words in that cycle. The rule is conservative, because
+up to two accepted words can still be on their way into the buffer. No word is
+lost or duplicated, and a sender that holds cmd_valid high with the same word
+until cmd_ready is high sees each word taken exactly once.
 
-Words are executed strictly in stream order. A packet is a header followed by
-count payload words.
+cmd_ready is also low during reset (section Reset) and while memory test runs.
+It is registered from the bist_en port register, so it falls in the second
+cycle after bist_en rises on the pin. A word accepted in the one cycle between
+is kept in the skid buffer, and its loads wait until memory test ends.
+
+A packet is a header followed by count payload words. The parser spends at
+least 3 cycles on every header (header, check and execute), and one more when
+the header emits a status word. It takes at most one payload word a cycle.
+Load words wait in a queue of two in the command unit until their macro's port
+is free, and the parser takes no payload word while the queue is full.
+
+Words are executed in stream order, with one exception. CFG_WRITE never
+waits, so a register write can take effect before a load word of an earlier
+packet that still waits for its macro.
 
 .. list-table:: Header word
    :header-rows: 1
@@ -361,11 +400,12 @@ and the first that applies is reported.
    * - 4
      - truncated packet
 
-A packet is truncated when the parser has waited 256 consecutive cycles for its
-next payload word with the skid buffer empty. The wait starts after the last
-accepted word of the packet. The words already written stay written, code 4 is
-reported with the packet's header, and the parser returns to waiting for a
-header.
+The parser counts the consecutive cycles in which it waits for a payload word
+with the skid buffer empty, and restarts the count when a word arrives. A
+packet whose last word was on the pin in cycle c, with no word after it, is
+abandoned in cycle c+258, and its CMD_ERROR word (code 4, with the packet's
+header) is offered to the status stream from cycle c+259. The words already
+written stay written, and the parser returns to waiting for a header.
 
 While its CMD_ERROR or FLAGS word waits to enter the status FIFO, the command
 unit parses nothing further.
@@ -430,6 +470,12 @@ an error. A write takes effect in the cycle after the parser executes it.
      - reserved
      -
      -
+
+In the first cycle in which run is 1 the phase accumulator already advances
+and the wedge timer is loaded with 0. The first wedge start after run rises is
+wedge 0. Register 0x09 holds the head skew in bits [7:0], signed, in the
+head-skew revision. The base revision leaves it reserved and ignores it: a
+write has no effect and reports no error.
 
 Values outside the stated ranges of WEDGE_LEN and NUM_WEDGES are not supported.
 A legal map keeps max(start, 16) + len at most 32,767, and a legal pattern is
@@ -520,6 +566,22 @@ Memory words
 
 Byte b of a pattern is byte b mod 8 of entry b/8 (rounded down).
 
+Crossings
+=========
+
+The window end E of a crossing is the cycle in which the last beat of its
+window is on smp_data, and crossing cycle n is cycle E+n. The estimator reads
+the configuration in fixed crossing cycles: PITCH in cycle 7, ashift in cycle
+10, and learn and lshift in cycle 14. A CFG_WRITE that changes one of these
+during a crossing applies to it if the new value has taken effect by that
+cycle. Which values of THRESH and SYNC_MARK a crossing uses while its window
+is open is free.
+
+The channel gives t_meas = 0 when no sync mark matched. The early and late
+window sums are 16 bits wide, which no legal window overflows (at most 128
+beats of a magnitude of at most 179). pes_valid and sts_valid can rise in
+cycle E+17 at the earliest.
+
 Position-error and status streams
 =================================
 
@@ -531,13 +593,12 @@ the FIFO holds that many words at the start of the cycle is dropped and sets
 the stream's sticky overflow flag, even if a word leaves in the same cycle.
 
 A position-error word is sent for every crossing whose position is valid. It
-carries the saturated position innovation ip, and its pes_valid can rise in
-cycle E+17 at the earliest, where E is the window end of the crossing.
+carries the saturated position innovation ip.
 
-The status stream has four sources, and each holds one pending word until the
-FIFO takes it. One word enters per cycle, from the pending source of highest
-priority. A word offered to a full FIFO is dropped like a position-error word,
-and its source is free again.
+The status stream has four sources, and each holds its pending words until
+the FIFO takes them. One word enters per cycle, from the pending source of
+highest priority. A word offered to a full FIFO is dropped like a
+position-error word, and its source goes on with its next word.
 
 .. list-table:: Status words
    :header-rows: 1
@@ -572,7 +633,12 @@ and its source is free again.
        before the clear
 
 A CROSSING word is sent for every crossing that reaches the estimator, valid
-or not. The source number is also the priority, 0 highest.
+or not. The source number is also the priority, 0 highest. The scheduler holds
+at most two SKIPPED words and the wedge generator one SWAP_DONE word. A
+further word that arrives before they are taken is dropped without setting a
+flag. Legal rates never reach this case. A CROSSING word always enters the
+FIFO or is dropped in the cycle after it is offered, and the command unit
+parses no further header while its own word waits.
 
 Write path
 ==========
@@ -599,8 +665,7 @@ wedge timer).
      - 4, every wedge
      - 7
 
-The crossing's correction is first seen on wr_phase in cycle E+18. The window
-end E is the cycle in which the last beat of the window is on smp_data.
+The crossing's correction is first seen on wr_phase in cycle E+18.
 
 Memory test
 ===========
@@ -667,9 +732,9 @@ Where requests meet
      - Outcome
    * - map or gain load word and a scheduler or estimator read of the same
        macro in one cycle
-     - The read goes first. The load word waits in the command unit, the
-       parser stops, and cmd_ready falls once the skid buffer fills. Words of
-       one packet are written in order.
+     - The read goes first. The load word waits in the command unit's queue.
+       When the queue is full the parser stops, and cmd_ready falls once the
+       skid buffer fills. Words of one packet are written in order.
    * - state or runout load and a crossing in flight
      - A load word is not written while any crossing lies between its state
        read request (cycle E+6) and its write-back request (cycle E+15). A load
@@ -682,9 +747,15 @@ Where requests meet
    * - SWAP with run at 0
      - The swap takes effect at once and SWAP_DONE is sent. A pending swap
        also takes effect at once when run falls.
+   * - SWAP and load words already queued
+     - The SWAP waits until every load word already queued in the command
+       unit has been written, so no pattern word lands in the buffer that
+       goes live.
    * - SWAP with run at 1
      - The swap takes effect at the next prefetch mark, when the wedge timer
-       passes WEDGE_LEN - 16, and SWAP_DONE is sent then.
+       passes WEDGE_LEN - 16, and SWAP_DONE is sent then. A SWAP executed in
+       the same cycle as a prefetch mark becomes pending and takes effect at
+       the following mark.
    * - PAT_LOAD and the writer's reads
      - A load goes only to the inactive buffer. A pattern longer than
        WEDGE_LEN - 16 bytes is still being sent when a swap at the prefetch
@@ -697,9 +768,13 @@ Where requests meet
    * - command word while the skid buffer is full
      - No word transfers while cmd_ready is low, so the sender keeps the word.
        A word is taken exactly when cmd_valid and cmd_ready are high together.
+   * - CFG_WRITE and an earlier load that waits
+     - The write never waits and can take effect before the load word is
+       written. This is the one exception to stream order.
    * - CFG_WRITE and crossings in flight
-     - The write never waits. Which value of THRESH, SYNC_MARK, PITCH or
-       SHIFTS a crossing already in flight uses is free.
+     - PITCH, the shifts and learn apply from the crossing cycles given in
+       section Crossings. The values of THRESH and SYNC_MARK that a crossing
+       with an open window uses are free.
    * - word offered to a full FIFO
      - The word is dropped and sets the overflow flag of its stream.
    * - FLAGS while a FIFO overflows in the same cycle
@@ -709,9 +784,9 @@ Where requests meet
    * - status words from several sources
      - One enters per cycle, by priority. Words of different sources produced
        within 4 cycles of each other may leave in either order. The order of
-       one source's words is kept. A source whose word is still pending when
-       its next word arrives drops the new word and sets the status overflow
-       flag.
+       one source's words is kept. A SKIPPED or SWAP_DONE word that finds its
+       source full is dropped without a flag (section Position-error and
+       status streams).
    * - window ends closer than 12 cycles
      - A spiral whose window end lies less than 12 cycles from the end of a
        window that is armed, open, or ended less than 12 cycles before, is not
@@ -721,10 +796,12 @@ Where requests meet
    * - spiral with no idle channel
      - The spiral is not armed and SKIPPED (reason 0) is sent. The spacing
        rule is checked first.
+   * - run falls between a wedge's map read and its arming decision
+     - Neither spiral of the pair is armed or reported.
    * - memory test and functional traffic
-     - The engine must be stopped (run at 0) with no crossing in flight and
-       the command stream drained before bist_en rises. cmd_ready is low while
-       bist_en is high at its port register. Functional and load traffic
-       during memory test has an undefined result and is not tested.
+     - The engine must be stopped (run at 0) with no crossing in flight before
+       bist_en rises. A command word accepted before cmd_ready falls is kept,
+       and its loads are written after memory test. Functional and load
+       traffic during memory test has an undefined result and is not tested.
    * - reset and traffic
      - As given in section Reset. The memories keep their contents.
