@@ -4,17 +4,18 @@ ssw_engine specification
 
 The spiral self-servo-write engine follows the pre-written spirals of one
 actuator and writes the product servo wedges. The SoC carries one engine per
-actuator. The engine is a flat block on IHP SG13G2 with about 31,000 standard
-cells and seven single-port SRAM macros, clocked by clk_core at 117.5 MHz
-(8.51 ns). Samples from the read channel enter on the west edge and the write
-path leaves on the east edge, and the floorplan follows that data flow.
+actuator. The engine is a flat block on IHP SG13G2 with 31,397 standard cells
+and seven single-port SRAM macros, clocked by clk_core at 117.5 MHz (8.51 ns).
+Samples from the read channel enter on the west edge and the write path leaves
+on the east edge, and the floorplan follows that data flow.
 
 The top module and the base sign-off level are both named ssw_engine. The
 revision with head-skew compensation is the level ssw_engine_eco, with the same
-limits. NUM_CHANNELS is the only size parameter. It is 4 as planned, and 3 to
-6 are accepted after trial synthesis. The number of crossings in flight equals
-NUM_CHANNELS. Ports, registers, word formats and the outcome of colliding
-requests are given in the ssw_engine interface.
+limits. NUM_CHANNELS is the only size parameter and is 4 (section Units). The
+number of crossings in flight equals NUM_CHANNELS. Ports, registers, word
+formats and the outcome of colliding requests are given in the ssw_engine
+interface, and the views, pins and supplies in the ssw_engine integration
+notes.
 
 Data flow
 =========
@@ -59,13 +60,13 @@ The magnitude is integrated over the window as in the noncoherent integrator
 of section IV.E of the same report. The early sum Esum covers beats k below
 len/2 (rounded down) and the late sum Lsum covers the rest. The crossing is
 qualified (pos_valid) when Esum + Lsum is at least THRESH, and diff = Esum -
-Lsum is its position measurement.
+Lsum is its position measurement. Both sums are 16 bits wide.
 
 Sample n = 8k + i of the window has the sign bit sgn(n), 1 when negative. The
 sync mark matches at n (n at least 15) when sgn(n-15) to sgn(n) equal SYNC_MARK
 with sgn(n-15) as bit 15. Only samples of the window count. t_meas is the
-smallest matching n (11 bits), and time_valid is pos_valid with at least one
-match.
+smallest matching n (11 bits), or 0 when no sample matched, and time_valid is
+pos_valid with at least one match.
 
 In cycle 6 of the crossing the channel puts its result on a shared bus for one
 cycle: pos_valid, time_valid, diff (signed 21 bits), t_meas, spiral (10),
@@ -299,58 +300,62 @@ limit of 7.
 Units
 =====
 
-Each module is in its own file under rtl/.
+Each module is in its own file under rtl/. The cell counts below come from a
+synthesis that keeps the module borders, 26,800 cells in total. The first full
+pass adds the scan swap, the clock tree, hold and timing repair and antenna
+diodes, and has 31,397 standard cells.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 50 12
+   :widths: 22 50 16
 
    * - Module
      - Function
-     - Cells (estimate)
+     - Cells
    * - ssw_engine
      - top, port registers, wiring
-     - 400
+     - 316
    * - ssw_estimator
      - Kalman predict and update, runout learning, position error
-     - 4,000
+     - 6,448
    * - ssw_demod (x4)
      - burst sums, magnitude, window integration, threshold, sync timing
-     - 3,750 each
+     - 1,854, 1,843, 1,838, 1,836
+   * - ssw_cmd_rx
+     - skid buffer, packet parsing, load queue, error reports
+     - 2,440
    * - ssw_scheduler
      - map reads, channel arming, window-end spacing
-     - 1,500
-   * - ssw_cmd_rx
-     - skid buffer, packet parsing, load requests, error reports
-     - 800
-   * - ssw_config
-     - configuration registers
-     - 1,700
-   * - ssw_phase_acc
-     - phase accumulator, wedge timer, phase code
-     - 400
-   * - ssw_wedge_gen
-     - pattern buffers, prefetch, NRZ and write gate
-     - 1,200
+     - 2,262
    * - ssw_stream_fifo (x2)
      - position-error and status FIFOs
-     - 1,200
+     - 1,239 and 1,192
+   * - ssw_wedge_gen
+     - pattern buffers, prefetch, NRZ and write gate
+     - 1,233
+   * - ssw_phase_acc
+     - phase accumulator, wedge timer, phase code
+     - 1,154
    * - ssw_sram (x7)
      - macro wrapper with input and read registers, memory-test mux
-     - 2,500
+     - u_state 468, u_rro 506, u_pat0 419, u_pat1 423, u_map_even 286,
+       u_map_odd 289, u_gain 282
+   * - ssw_config
+     - configuration registers
+     - 428
    * - ssw_mbist
      - memory-test decode and fail flag
-     - 300
-   * - ssw_reset_sync, ssw_clock_gate
-     - wrappers
-     - 50
-   * - repair
-     - hold buffers into the macros, clock tree and timing repair
-     - 2,000
+     - 31
+   * - ssw_reset_sync
+     - reset synchronizer
+     - 6
 
-The total is about 31,000 cells with four channels. Scan flops
-(sg13g2_sdfrbpq_1, 63.5 um2) make up about half of the standard-cell area,
-which comes to about 630,000 um2. Each further channel adds about 3,750 cells.
+Note that the estimator is larger and the channels are smaller than the plan
+estimated (4,000 and 3,750 cells each). A channel comes to about 1,840 cells,
+so NUM_CHANNELS stays at 4. Four channels give 31,397 cells with the tree and
+repair buffers, the nearest count to the planned 31,000, and five would give
+about 33,200. The 4,779 scan flops (sg13g2_sdfrbpq_1, 63.5 um2) take about
+300,000 um2, 55% of the standard-cell area.
 
 Memories
 ========
@@ -395,13 +400,20 @@ until the port is free. The address and data registers have no reset, and the
 enable registers are cleared by rst_n. The macro bit masks are tied to all
 ones, A_DLY to 1 and the macro BIST pins to 0.
 
-At the slow corner the 512x64 macro gives read data 6.45 ns after its clock.
-With 0.26 ns uncertainty, 5% derate on the macro delay and about 0.28 ns setup
-at the read register, 8.51 - 0.26 - 1.05 x 6.45 - 0.28 = 1.2 ns is left for
+The macro timing below is taken from the kit's Liberty views. At the slow
+corner the 512x64 macro gives read data 6.45 ns after its clock. With 0.26 ns
+uncertainty, 5% derate on the macro delay and about 0.28 ns setup at the read
+register, 8.51 - 0.26 - 1.05 x 6.45 - 0.28 = 1.2 ns is left for
 the wire from the macro pin to the read register. The read registers are
 therefore placed at the macro pins. The macro inputs need 1.05 ns of hold at
 slow and 0.41 ns at fast, which the input registers' clock-to-output delay
-does not cover, so each input takes one or two delay cells.
+does not cover, so each input takes one or two delay cells. The Liberty views
+give the read-data pins a load limit of 6.4e-14 pF, which is the 64 fF of the
+datasheet written in farads, and the constraints hold these pins to 64 fF.
+
+The macro sizes, pin shapes and routing blockages come from the macros'
+abstract views (LEF). Placement, routing and the power grid rest on them, and
+the macros' own layouts enter only when the GDS is merged.
 
 Clocks, modes and reset
 =======================
@@ -455,51 +467,67 @@ Floorplan
 =========
 
 The utilization target is 52%, counting standard cells and macros over the
-core. The seven macros cover 2 x 79,720 + 2 x 150,102 + 49,488 + 2 x 93,181 =
-695,500 um2. With 630,000 um2 of cells the core needs (630,000 + 695,500) /
-0.52 = 2.55 mm2, and an aspect of 1.5 gives 1,955 x 1,304 um. The first
-outline is 1,950 x 1,300 um, at 52.3%.
+core. The outline was set at RTL freeze from the first full pass with four
+channels, which has 550,290 um2 of standard cells after the clock tree and
+repair. The seven macros cover 2 x 79,720 + 2 x 150,102 + 49,488 + 2 x 93,181
+= 695,494 um2. At 52% the core needs (550,290 + 695,494) / 0.52, about
+2,395,000 um2. At an aspect of 1.5 on whole sites and rows this gives a core
+of 1,902.72 x 1,258.74 um (333 rows), and with the core inset of 10.08 um at
+the sides and 11.34 um at top and bottom the die is 1,922.88 x 1,281.42 um
+(aspect 1.50). The routed layout measures 52.02%. The synthesized netlist
+alone has plain flops and no tree or repair buffers, so an outline taken from
+it would have left the routed design well above 52%.
 
-The outline is set again at RTL freeze from the cell area of the first full
-pass, with scan flops and the clock-tree and repair buffers in, so that the
-routed design sits at 52%. The RTL-freeze netlist alone has about 4,960 plain
-flops (49.0 um2, 14.5 um2 less than a scan flop) and no repair buffers, about
-527,000 um2, and an outline from it would leave the routed design at 56%. The
-north macro row needs a die at least 250 + 784.48 + 40 + 784.48 + 20 =
-1,879 um wide, so 1,880 um. At an aspect of 1.5 that width holds 2.36 mm2,
-which at 52% means at least 530,000 um2 of cells. If the first full pass gives
-less, the macro arrangement is redesigned and the utilization is kept.
+The north macro row runs from x = 250 um to 250 + 784.48 + 40 + 784.48 =
+1,859 um, and with its 20 um halo it ends at 1,879 um, inside the core edge at
+1,912.8 um.
 
-.. list-table:: Macro placement
+.. list-table:: Macro placement (lower left corner of the placed outline)
    :header-rows: 1
-   :widths: 22 22 50
+   :widths: 14 20 22 44
 
    * - Macro
      - Orientation
+     - Corner (um)
      - Place
    * - u_map_even
      - R90, pins east
+     - 10.08, 844.78
      - west edge, north corner
    * - u_map_odd
      - R90, pins east
+     - 10.08, 20.00
      - west edge, south corner
-   * - u_state, u_rro
+   * - u_state
      - R0, pins south
-     - north row, west to east from x = 250 um
-   * - u_pat0, u_pat1
+     - 250.00, 1,070.08
+     - north row, west
+   * - u_rro
+     - R0, pins south
+     - 1,074.48, 1,070.08
+     - north row, east
+   * - u_pat0
      - MX, pins north
-     - south row, west to east from x = 250 um, 40 um above the die edge
+     - 250.00, 40.00
+     - south row, west
+   * - u_pat1
+     - MX, pins north
+     - 1,074.48, 40.00
+     - south row, east
    * - u_gain
      - R270, pins west
-     - east edge, centred
+     - 1,784.10, 432.39
+     - east edge, centred at y = 640.71 um
 
-Each macro has a 20 um halo, and neighbours are 40 um apart. The rows start at
-x = 250 um to clear the 191.34 um width of the rotated map banks by more than
-40 um. The map banks leave 1,300 - 2 x 416.64 = 467 um of the west edge
-between them, about 427 um inside their halos, for the 100 west pins
-(smp_*, act_*, cmd_*), with the sample bus centred. The east edge holds wr_*
-below u_gain and pes_* and sts_* above it. The south pins sit in the strip
-under the pattern row, with clk_core in the gap between u_pat0 and u_pat1.
+Each macro has a 20 um halo, and neighbours in a row are 40 um apart. The rows
+start at x = 250 um, 48.6 um east of the rotated map banks. The map banks
+leave 408 um of the west edge between them (y = 436.64 to 844.78 um), 368 um
+inside their halos, and the 100 west pins (smp_*, act_*, cmd_*) are placed
+between y = 470 and 810 um with the sample bus in the middle. The east edge
+holds wr_* below u_gain and pes_* and sts_* above it. The south pins sit in
+the strip under the pattern row, with clk_core in the 40 um gap between u_pat0
+and u_pat1. The pin places are listed in the ssw_engine integration notes,
+section Pins.
 
 The demodulator channels fill the west of the band between the rows, stacked
 north to south beside the sample pins. The scheduler sits between the map
@@ -508,34 +536,54 @@ u_gain. The wedge generator sits over the pin edges of u_pat0 and u_pat1, and
 the phase accumulator and the FIFOs sit at the east edge. The macros block
 Metal1 to Metal4 and have all pins on one edge, so the west-to-east buses share
 the channels with the macro pin escapes, and pin access at the macro edges is
-the first known risk. Signals route on Metal1 to Metal5. The region around the
-map address registers is kept below 50% density for the head-skew revision.
+the first known risk. Signals route on Metal1 to Metal5. For the head-skew
+revision, an area 120 um wide east of each map bank's halo, spanning its
+address pins with 60 um to spare at each end, is held to at most 40%
+placement density.
 
 Power
 =====
 
-Metal1 rails follow the rows. TopMetal1 straps run north-south over the whole
-core, reach the Metal1 rails through stacked vias, and are the block's supply
-pins. Metal5 straps run east-west as a mesh with TopMetal1 and cross the
-Metal4 supply pins of the macros in R0 and MX. The map banks and u_gain are
-rotated, so their Metal4 supply pins run east-west, parallel to Metal5, and
-the TopMetal1 straps reach them through stacked vias instead. TopMetal2 belongs
-to the SoC, whose straps feed the block where they cross TopMetal1, and
-sign-off feeds the grid at the TopMetal1 pins.
+Metal1 rails follow the rows. TopMetal1 straps, 4 um wide, run north-south
+over the whole core at a 30 um pitch for each net, reach the Metal1 rails
+through stacked vias, and are the block's supply pins. Metal5 straps, 1.2 um
+wide, run east-west at a 98.28 um pitch (13 row pairs), midway between two
+rails, and connect to TopMetal1. They are kept narrow because wider straps,
+under the wide-metal spacing rule, cut off the stacked vias from the rails to
+TopMetal1 near them.
+
+The macros in R0 and MX have their Metal4 supply pins north-south, and a
+macro grid of Metal5 straps (1.6 um at a 20 um pitch) crosses them and
+connects to TopMetal1. The map banks and u_gain are rotated, so their Metal4
+supply pins run east-west, parallel to Metal5. The core's TopMetal1 straps
+cross them instead, and their 30 um pitch puts a strap of each net over the
+38.8 um periphery strip of every rotated macro. The macros' VDD! and
+VDDARRAY! pins connect to VDD, and VSS! to VSS.
+
+TopMetal2 belongs to the SoC. Its straps run east-west over the block, VDD
+every 100 um from y = 25 um and VSS every 100 um from y = 75 um, in block
+coordinates. They feed the block where they cross its TopMetal1 straps of the
+same net, and sign-off feeds the grid at those points.
 
 Power is estimated at 60 mW at the typical corner, where sign-off computes it.
 The static drop limit is 3% of that corner's 1.2 V supply, 0.03 x 1.2 V =
-36 mV, on VDD and on VSS separately, for about 50 mA of current. The limit is
-the block's own share, and the drop in the SoC's straps above the feed points
-adds to it at the SoC level.
+36 mV, on VDD and on VSS separately. The limit is the block's own share, and
+the drop in the SoC's straps above the feed points adds to it at the SoC
+level. A vectorless analysis (activity 0.1) of a trial layout with the same
+grid on the 1,950 x 1,300 um first outline, fed along the TopMetal1 straps,
+gave 70.8 mW and a worst drop of 0.96 mV on VDD and 0.84 mV on VSS. Sign-off repeats it on the final layout with the activity
+of the workload run. The drop is computed up to the macro supply pins, because
+the abstract views hold no grid inside the macros, so the drop and the macro
+power are estimates for the macros.
 
 Test
 ====
 
 Mux-D scan flops are swapped in after the floorplan and stitched into 8 chains
-of equal length after the first global placement, in placement order. About
-4,960 flops give chains of about 620 flops, which shift in 12.4 us at 50 MHz.
-The scan ports stand in the RTL with scan_out tied low.
+after the first global placement, in placement order, each chain taking one
+strip of the core. The 4,779 flops give chains of 597 or 598 flops, which
+shift in 598 cycles, 11.96 us at 50 MHz. The scan ports stand in the RTL with
+scan_out tied low.
 
 Memory test runs with the engine stopped. ssw_mbist registers the bist_* pins,
 selects one macro, and drives its wrapper's functional port through the input
@@ -559,6 +607,12 @@ room to place the new cells with at most 300 existing cells moved. The
 floorplan, macros, pins and clock tree are frozen, and the new flops join the
 nearest clock leaf and scan chain. The revision is proved equivalent to its
 changed RTL and signed off at the same limits.
+
+The revision is kept as a patch of the RTL, the reference model, the
+testbench and the interface, which make applies to a copy of the sources. The
+skew register (8 flops) sits in the scheduler and is written from the
+configuration write bus. The layout change is a script on the base revision's
+routed database.
 
 References
 ==========
