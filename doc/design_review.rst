@@ -6,14 +6,18 @@ The plan was reviewed before design work by working concrete cases through it
 from the requirements alone, and the revised plan was reviewed again in the
 same way. Each row gives a failing case that the review showed, its severity,
 the fix now in the specification, and the testbench run or flow check that
-covers it.
+covers it. The runs are those of the ssw_engine testbench: workload, patterns,
+map, state, streams, reset (two seeds), memtest, errors and random (two
+seeds), and skew on the head-skew revision. In every run the reference model
+checks each output in every cycle, so the runs named below are those that
+create the case.
 
 Plan
 ====
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 32 8 32 23
+   :widths: 5 30 8 30 27
 
    * - Id
      - Failing case
@@ -27,8 +31,10 @@ Plan
      - high
      - Pattern commands wait from a SWAP until the swap takes effect. The swap
        is reported with SWAP_DONE, and each buffer carries its own length.
-     - patterns (load right after a swap, swap a few cycles before a wedge
-       start, NRZ bytes against the model)
+     - patterns (a load right after a swap, a swap a few cycles before a
+       wedge start followed at once by a load, a long load held behind a swap
+       at a random point), workload and random (a swap and a load every few
+       wedges)
    * - R2
      - With the word-swap select taken from s[0], skew +1 on s = 4 reads
        spirals 6 and 5 unswapped, so every odd skew arms each crossing from a
@@ -37,8 +43,10 @@ Plan
      - The select comes from the comparison of the two map address registers
        and travels with the read. The index wraps modulo 1,024, so s = 1,023
        reads even address 0 and odd address 511 and swaps.
-     - map_index (odd and even start, the 1,023 wrap), and map_index on the
-       head-skew revision with skews -128, -1, +1 and +127
+     - map (even start 1,020 across the wrap, odd start 1,023, odd start 511
+       in mid-map), and skew on the head-skew revision (skews -128, -1, +1
+       and +127, each from two start indices, with even and odd skewed pairs
+       and the wrap at 1,023)
    * - R3
      - The map banks (R90) and u_gain (R270) have their Metal4 supply strips
        parallel to the east-west Metal5 straps, so no via is made and their
@@ -56,8 +64,9 @@ Plan
      - high
      - The outline is set from the first full pass with scan and repair in.
        The die is at least 1,880 um wide, or the macro arrangement is
-       redesigned.
-     - utilization on the routed layout, floorplan check in CI
+       redesigned. The outline is 1,922.88 x 1,281.42 um.
+     - utilization, die width and aspect on the routed layout in sign-off
+       (52.02%), floorplan check in CI
    * - R5
      - Counting the macro's own cycle, a wedge path through a pattern read is
        exactly 7 cycles with no margin, while the read data runs about 1.7 mm
@@ -65,15 +74,16 @@ Plan
      - medium
      - Word 0 of the buffer that will be active is prefetched at the mark 16
        timer counts before the boundary, which leaves a 4-cycle path.
-     - patterns and workload (wedge latency at most 7, spread 0, checked on
-       every wedge)
+     - workload (first NRZ byte measured on the pins 4 cycles after every
+       wedge start), patterns and random (NRZ and write gate against the
+       model)
    * - R6
      - The crossing table left out the macro access cycle, so the pipeline is
        18 cycles, not 17.
      - medium
      - The pipeline is 18 cycles with 10 spare.
-     - crossings and workload (crossing latency at most 28, spread 0, checked
-       on every crossing)
+     - workload (phase-code correction measured on the pins 18 cycles after
+       every window end), map, state and random (wr_phase against the model)
    * - R7
      - A crossing on wedge 37 reads state[37] at edge 8 and writes it back at
        edge 17. A load of state[37] written in between is overwritten, and a
@@ -82,8 +92,9 @@ Plan
      - medium
      - Write-backs have priority, and state and runout loads wait while any
        crossing lies between its state read and its write-back.
-     - loads (loads aimed at the wedge in flight, loaded word survives and is
-       used after the write-back)
+     - state (state and runout loads sent 5 cycles after the window end of
+       the wedge in flight, at least 8 of them deferred, the loaded word used
+       after the write-back)
    * - R8
      - With pes_ready registered, a word taken in one cycle is offered again
        in the next and sent twice. A cmd_ready from a port register cannot
@@ -92,7 +103,8 @@ Plan
      - pes_ready and sts_ready drive the FIFO read side directly (4.85 ns
        inside the block). Command words pass into a 4-word skid buffer, and
        cmd_ready falls while every word in flight still fits.
-     - streams (random ready on both streams), commands (random gaps)
+     - streams (random and bursty ready on both streams, random command gaps,
+       cmd_ready falling under a held word), workload (ready 85% of cycles)
    * - R9
      - A reset asserted 0.1 ns after a write edge clears the macro address and
        data about 0.45 ns after the edge, inside their 0.85 and 1.05 ns hold
@@ -101,8 +113,9 @@ Plan
      - Macro address and data registers have no reset. The enable registers
        are cleared by rst_n, whose assertion is synchronous, so the timer
        checks the path.
-     - resets (reset in mid-load and in mid-traffic, memories read back
-       unchanged), hold at the macro pins in sign-off
+     - reset, two seeds (reset during a long map load and in mid-traffic,
+       marked map, gain and pattern words read back unchanged through memory
+       test), hold at the macro pins in sign-off
    * - R10
      - Memory test compared two cycles after the read, against the previous
        read's data, so a March sequence fails on a good macro.
@@ -110,15 +123,19 @@ Plan
      - Each read is compared in the cycle its data reaches the read register,
        with the pattern delayed by the same three registers. The timing is
        given from the bist pins.
-     - memtest (all seven macros pass, and a word loaded through the command
-       stream sets bist_fail against another pattern)
+     - memtest (a march over all seven macros passes, and words loaded
+       through the command stream set bist_fail only against a wrong
+       pattern)
 
 Revised plan
 ============
 
+Every case of the second review was fixed in the specification before the RTL
+was written.
+
 .. list-table::
    :header-rows: 1
-   :widths: 5 32 8 32 23
+   :widths: 5 30 8 30 27
 
    * - Id
      - Failing case
@@ -131,8 +148,8 @@ Revised plan
      - high
      - A SWAP with run at 0 takes effect at once, and a pending swap takes
        effect when run falls.
-     - patterns (swap and load with run at 0, run falling with a swap
-       pending)
+     - patterns (run falling with a swap pending, swaps and loads with run
+       at 0)
    * - S2
      - The enable registers stopped on a synchronized reset, while the units
        that feed the macro input registers were cleared at once. In the cycles
@@ -142,8 +159,9 @@ Revised plan
        keep asynchronous assertion. Every other flop uses rst_n, asserted and
        released synchronously, so a write requested before the reset
        completes intact and a later one is dropped.
-     - resets (reset asserted in each cycle of a load, at the 8-cycle
-       minimum), recovery and removal timing in sign-off
+     - reset, two seeds (reset at a random point of a long map load, at the
+       8-cycle minimum, one round in test mode), recovery and removal timing
+       in sign-off
    * - S3
      - A crossing above the threshold but without a sync-mark match still
        gave a time innovation, so the write clock was corrected from a time
@@ -151,16 +169,15 @@ Revised plan
      - high
      - time_valid needs a sync-mark match as well as pos_valid. Without it the
        time innovation and the correction are 0.
-     - crossings (windows above threshold with no mark, wr_phase against the
-       model)
+     - map (windows with energy and no sync mark, then windows without
+       energy)
    * - S4
      - The state was read from the crossing's own wedge, last written a
        revolution earlier, so the prediction ignored every crossing since.
      - high
      - The state is read from the wedge of the previous crossing and written
        back to the crossing's own wedge.
-     - crossings and workload (state words and position error against the
-       model)
+     - workload and state (position error and phase code against the model)
    * - S5
      - The command port took the word offered in the cycle cmd_ready fell.
        The sender saw ready low and sent the word again, so it was executed
@@ -169,8 +186,8 @@ Revised plan
      - A word transfers exactly when cmd_valid and cmd_ready are high in the
        same cycle. cmd_ready falls early enough that every word in flight
        fits the skid buffer.
-     - commands (random gaps, valid held through low ready, every word
-       executed once)
+     - streams (random gaps, cmd_ready falling under a held word), reset (a
+       header sent in the first cycle after reset ends)
    * - S6
      - With the window-end spacing fixed at 12, only two of the ten spare
        cycles fit between the state read and the write-back. A third places
@@ -178,5 +195,5 @@ Revised plan
      - medium
      - The minimum spacing is the read-to-write distance plus 3 (9 + 3 = 12),
        so a stage added there raises the spacing with it.
-     - crossings (window ends 11 and 12 cycles apart), loads (loads in the
-       free cycles between crossings)
+     - state (window ends 12 cycles apart, loads in the free cycles between),
+       errors (window ends 4 cycles apart skipped, no idle channel)
