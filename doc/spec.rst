@@ -571,10 +571,11 @@ The static drop limit is 3% of that corner's 1.2 V supply, 0.03 x 1.2 V =
 the drop in the SoC's straps above the feed points adds to it at the SoC
 level. A vectorless analysis (activity 0.1) of a trial layout with the same
 grid on the 1,950 x 1,300 um first outline, fed along the TopMetal1 straps,
-gave 70.8 mW and a worst drop of 0.96 mV on VDD and 0.84 mV on VSS. Sign-off repeats it on the final layout with the activity
-of the workload run. The drop is computed up to the macro supply pins, because
-the abstract views hold no grid inside the macros, so the drop and the macro
-power are estimates for the macros.
+gave 70.8 mW and a worst drop of 0.96 mV on VDD and 0.84 mV on VSS.
+Sign-off repeats it on the final layout with the activity of the workload run.
+The drop is computed up to the macro supply pins, because the abstract views
+hold no grid inside the macros, so the drop and the macro power are estimates
+for the macros.
 
 Test
 ====
