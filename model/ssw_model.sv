@@ -607,6 +607,7 @@ package ssw_model_pkg;
           end
           9: begin
             produce_status(3, {4'h5, 24'b0, sts_overflow == 2, 1'b0, sts_overflow != 0, pes_overflow});
+            if (sts_overflow != 2) count($sformatf("flags_%0d", {sts_overflow != 0, pes_overflow}));
             sts_overflow = 0;
             pes_overflow = 0;
             count("cmd_flags");
