@@ -191,27 +191,31 @@ foreach inst $added {
     }
     $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
 }
-for {set round 0} {$round < 30} {incr round} {
-    foreach inst $added {
-        set places [expr {[dict exists $anchors [$inst getName]] ? [dict get $anchors [$inst getName]] : {}}]
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-            foreach other [$net getITerms] {
-                set peer [$other getInst]
-                if {$peer ne $inst} { lappend places [$peer getLocation] }
+
+proc settle {cells} {
+    for {set round 0} {$round < 30} {incr round} {
+        foreach inst $cells {
+            set places [expr {[dict exists $::anchors [$inst getName]] ? [dict get $::anchors [$inst getName]] : {}}]
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+                foreach other [$net getITerms] {
+                    set peer [$other getInst]
+                    if {$peer ne $inst} { lappend places [$peer getLocation] }
+                }
             }
+            if {[llength $places] == 0} continue
+            set sum_x 0
+            set sum_y 0
+            foreach place $places {
+                incr sum_x [lindex $place 0]
+                incr sum_y [lindex $place 1]
+            }
+            $inst setLocation [expr {$sum_x / [llength $places]}] [expr {$sum_y / [llength $places]}]
         }
-        if {[llength $places] == 0} continue
-        set sum_x 0
-        set sum_y 0
-        foreach place $places {
-            incr sum_x [lindex $place 0]
-            incr sum_y [lindex $place 1]
-        }
-        $inst setLocation [expr {$sum_x / [llength $places]}] [expr {$sum_y / [llength $places]}]
     }
 }
+settle $added
 
 # existing signals, each from its nearest copy
 set tie_count 0
@@ -235,8 +239,10 @@ foreach item $pending {
 # clock and scan enable of the new flops
 # each flop joins the nearest leaf of the ungated clock tree that drives fewer
 # than 8 sinks, so the tree itself keeps its cells and places. A leaf drives
-# flops, macro clock pins or clock gates and no tree buffer. The tree builder
-# fills most flop leaves to 8, so a macro or clock gate leaf can be nearest.
+# flops or clock gates and no tree buffer. The tree builder fills most flop
+# leaves to 8, so a clock gate leaf can be nearest. Leaves of the SRAM clock
+# pins are left alone, because a load there delays the macro clock and eats
+# the hold margin of its input registers.
 set clock_root [[$block findBTerm clk_core] getNet]
 set scan_root [[$block findBTerm scan_en] getNet]
 set leaves {}
@@ -244,7 +250,8 @@ foreach net [lrange [buffered_nets $clock_root] 1 end] {
     set sinks 0
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
-        if {[string match {sg13g2_buf_*} [[[$iterm getInst] getMaster] getName]]} {
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[string match {sg13g2_buf_*} $master] || ![string match {sg13g2_*} $master]} {
             set sinks 0
             break
         }
@@ -257,9 +264,30 @@ foreach flop $new_flops {
     lassign [$flop getLocation] x y
     set leaf [nearest_net $leaves $x $y]
     if {[load_count $leaf] >= 8} { error "no clock leaf with a sink to spare for [$flop getName]" }
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [$leaf getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [[$iterm getInst] getLocation] px py
+        incr sum_x $px
+        incr sum_y $py
+    }
+    set sinks [load_count $leaf]
     [$flop findITerm CLK] connect $leaf
-    [$flop findITerm SCE] connect [nearest_net $scan_nets $x $y]
+    $flop setLocation [expr {$sum_x / $sinks}] [expr {$sum_y / $sinks}]
     puts "[$flop getName]: clock leaf [$leaf getName] ([load_count $leaf] sinks)"
+}
+
+# new flops stand among the other sinks of their leaf, to keep the clock
+# wire and slew of the leaf as built, and the other new cells follow them
+set followers {}
+foreach inst $added {
+    if {$inst ni $new_flops} { lappend followers $inst }
+}
+settle $followers
+foreach flop $new_flops {
+    lassign [$flop getLocation] x y
+    [$flop findITerm SCE] connect [nearest_net $scan_nets $x $y]
 }
 
 # dead gates
