@@ -73,7 +73,7 @@
       -
 --- a/model/ssw_model.sv
 +++ b/model/ssw_model.sv
-@@ -148,6 +148,8 @@
+@@ -149,6 +149,8 @@
      int cfg_pitch;
      int cfg_ashift;
      int cfg_lshift;
@@ -82,7 +82,7 @@
      bit cfg_learn;
      bit cfg_run;
  
-@@ -285,6 +287,8 @@
+@@ -286,6 +288,8 @@
        cfg_pitch = 0;
        cfg_ashift = 0;
        cfg_lshift = 0;
@@ -91,7 +91,7 @@
        cfg_learn = 0;
        cfg_run = 0;
        run = 0;
-@@ -549,6 +553,10 @@
+@@ -550,6 +554,10 @@
            cfg_ashift = data[3:0];
            cfg_lshift = data[7:4];
          end
@@ -102,7 +102,7 @@
          default: ;
        endcase
      endfunction
-@@ -712,7 +720,7 @@
+@@ -713,7 +721,7 @@
        int late;
        bit spaced;
        window_t window;
@@ -111,7 +111,7 @@
        start = entry[31:18];
        len = entry[17:10];
        zone = entry[7:0];
-@@ -766,6 +774,13 @@
+@@ -767,6 +775,13 @@
        int first_index;
        while (recent.size() != 0 && recent[0].last < wedge_start - 40) void'(recent.pop_front());
        first_index = spiral;
@@ -144,7 +144,7 @@
            start = entry[31:18];
            if (start < 16) start = 16;
            if (entry[17:10] != 0) begin
-@@ -542,7 +543,10 @@
+@@ -545,7 +546,10 @@
  
    task automatic cfg_write(int address, bit [31:0] values [$]);
      send_queue.push_back(header(1, address, values.size()));
@@ -156,7 +156,7 @@
    endtask
  
    task automatic map_write(int first, bit [31:0] entries [$]);
-@@ -908,6 +912,43 @@
+@@ -911,6 +915,43 @@
      require("crossing_full", 20);
    endtask
  
@@ -200,7 +200,7 @@
    task automatic run_state();
      window_t w;
      act_percent = 60;
-@@ -972,7 +1013,7 @@
+@@ -975,7 +1016,7 @@
        for (int k = 0; k < 6; k++) begin
          case (random_range(0, 4))
            0: send('{header(0, 0, 0)});
@@ -209,7 +209,7 @@
            2: read_flags();
            3: send('{header(1, 12'h300, 1)});
            default: cfg_write(7, '{32'd100});
-@@ -1324,6 +1365,7 @@
+@@ -1343,6 +1384,7 @@
      pin_keep = 0;
      pin_wedge_len = 1000;
      pin_start_spiral = 0;
@@ -217,7 +217,7 @@
      normal_low = 0;
      normal_high = 127;
      for (int i = 0; i < 1024; i++) map_shadow[i] = '0;
-@@ -1339,6 +1381,7 @@
+@@ -1358,6 +1400,7 @@
        "workload": run_workload();
        "patterns": run_patterns();
        "map": run_map();
