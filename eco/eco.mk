@@ -54,6 +54,7 @@ $(ECO_DIR)/ssw_engine_eco.gds: $(ECO_DIR)/final.def flow/gds_merge.py
 # equivalence of the routed netlist with the patched RTL
 include tools/eco_equiv.mk
 
-# sign-off of the revision
+# sign-off of the revision, and the netlist checks of the base on its layout
 eco-signoff: eco-src eco-synth eco-layout eco-equiv
 	signoff run signoff/ssw_engine_eco.toml --out $(BUILD)/signoff/ssw_engine_eco
+	$(MAKE) xstate scan-flush FINAL_DEF=$(ECO_DIR)/final.def TESTS_OUT=$(ECO_DIR)/tests

@@ -54,7 +54,7 @@
          .map_even_en      (map_even_func_en),
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -423,9 +423,13 @@
+@@ -463,9 +463,13 @@
       - [3:0] ashift, [7:4] lshift
       - actuator and learning shifts
     * - 0x09
@@ -102,7 +102,7 @@
          default: ;
        endcase
      endfunction
-@@ -713,7 +721,7 @@
+@@ -714,7 +722,7 @@
        int late;
        bit spaced;
        window_t window;
@@ -111,7 +111,7 @@
        start = entry[31:18];
        len = entry[17:10];
        zone = entry[7:0];
-@@ -767,6 +775,13 @@
+@@ -768,6 +776,13 @@
        int first_index;
        while (recent.size() != 0 && recent[0].last < wedge_start - 40) void'(recent.pop_front());
        first_index = spiral;
@@ -209,7 +209,7 @@
            2: read_flags();
            3: send('{header(1, 12'h300, 1)});
            default: cfg_write(7, '{32'd100});
-@@ -1343,6 +1384,7 @@
+@@ -1372,6 +1413,7 @@
      pin_keep = 0;
      pin_wedge_len = 1000;
      pin_start_spiral = 0;
@@ -217,7 +217,7 @@
      normal_low = 0;
      normal_high = 127;
      for (int i = 0; i < 1024; i++) map_shadow[i] = '0;
-@@ -1358,6 +1400,7 @@
+@@ -1387,6 +1429,7 @@
        "workload": run_workload();
        "patterns": run_patterns();
        "map": run_map();
