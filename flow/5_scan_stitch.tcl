@@ -19,6 +19,26 @@ foreach inst [$block getInsts] {
 }
 set flops [lsort -integer -index 1 $flops]
 
+# flops whose reset pin is held by a tie cell, through any repair buffers
+proc reset_is_tied {flop} {
+    set net [[$flop findITerm RESET_B] getNet]
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set cell [[[$driver getInst] getMaster] getName]
+        if {[string match sg13g2_tie* $cell]} {
+            return 1
+        }
+        if {![regexp {^sg13g2_(buf_|inv_|dlygate)} $cell]} {
+            return 0
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return 0
+}
+
 # chain order
 # each chain takes one strip of the core, west to east, with equal counts; it
 # runs north up the strip's west half and back south down its east half, so
@@ -34,14 +54,25 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set down [lsort -integer -decreasing -index 2 [lrange $strip $half end]]
     set order [lmap entry [concat $up $down] { lindex $entry 0 }]
 
-    # a synchronizer's first stage may not drive the scan output, which
-    # would give it a second reader
-    set tail [lindex $order end]
-    foreach pattern $scan_first_stages {
-        if {[string match $pattern [string map {\\ ""} [$tail getName]]]} {
-            set order [lreplace $order end-1 end $tail [lindex $order end-1]]
+    # the scan output must be known after a functional reset, so the chain
+    # ends on the nearest flop that the reset clears; a synchronizer's first
+    # stage may not drive it, which would give that stage a second reader
+    for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+        set candidate [lindex $order $index]
+        set first_stage 0
+        foreach pattern $scan_first_stages {
+            if {[string match $pattern [string map {\\ ""} [$candidate getName]]]} {
+                set first_stage 1
+            }
+        }
+        if {!$first_stage && ![reset_is_tied $candidate]} {
+            break
         }
     }
+    if {$index < 0} {
+        error "chain $chain has no flop with a reset"
+    }
+    set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
     lappend chains $order
 }
 
