@@ -6,7 +6,7 @@ CONTENT_DATES := $(shell python3 scripts/content_dates.py $(BUILD)/content_dates
 
 include tools/flow.mk
 include tools/equiv.mk
--include tests/tests.mk
+include tests/tests.mk
 include eco/eco.mk
 
 .DEFAULT_GOAL := finish
@@ -18,6 +18,7 @@ include eco/eco.mk
 netlists: $(BUILD)/netlist/6_detail_place.v $(BUILD)/netlist/final.v
 
 $(BUILD)/netlist/%.v: $(FLOW_OUT)/%.def scripts/write_netlist.tcl
+	@mkdir -p $(dir $@)
 	DEF=$< NETLIST=$@ openroad -exit -no_init scripts/write_netlist.tcl > $@.log 2>&1
 
 # sign-off groups while working, each in a folder of its own
@@ -72,3 +73,10 @@ signoff: finish netlists
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/netlist $(BUILD)/signoff $(BUILD)/negative \
 	    $(BUILD)/equiv_run $(BUILD)/tests $(BUILD)/eco
+
+# picture of the routed block for the README
+doc/layout.png: $(FLOW_OUT)/final.def scripts/routed_picture.tcl
+	mkdir -p $(BUILD)/pictures
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PREFIX=$(BUILD)/pictures/final PICTURE_WIDTH=800 \
+	    openroad -exit -no_init scripts/routed_picture.tcl > $(BUILD)/pictures/final.log 2>&1
+	cp $(BUILD)/pictures/final_routed.png $@
