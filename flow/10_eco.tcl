@@ -15,6 +15,7 @@ detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -or_seed $r
 # timing on extracted parasitics
 # repairs route and extract again each round, and a round that loses is undone
 repair_routed_timing -hold_margin $routed_hold_margin \
+    -design_args [list -slew_margin $slew_margin -cap_margin $cap_margin] \
     -extract_args [list -ext_model_file $extraction_rules] \
     -route_args [list -bottom_routing_layer $bottom -top_routing_layer $top -or_seed $route_seed]
 

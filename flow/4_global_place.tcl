@@ -13,6 +13,37 @@ foreach {layer adjustment} $layer_adjustments {
 # port buffers
 buffer_ports -inputs -outputs
 
+# tie cells at the macros
+# synthesis gives all constant inputs two nets that span the die; the macros'
+# mask, delay and memory-test pins have a 0.6 ns slew limit that the buffer
+# trees on those nets missed at sign-off, so each constant macro pin gets a tie
+# cell of its own, before the placer's timing repair can buffer the shared nets
+set block [ord::get_db_block]
+set macro_ties 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isInputSignal]} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set tie_master [[$driver getInst] getMaster]
+        if {![string match sg13g2_tie* [$tie_master getName]]} continue
+        set name "macro_tie_$macro_ties"
+        set tie [odb::dbInst_create $block $tie_master $name]
+        set tie_net [odb::dbNet_create $block "${name}_net"]
+        [$tie findITerm [[$driver getMTerm] getName]] connect $tie_net
+        $iterm disconnect
+        $iterm connect $tie_net
+        set pin_box [$iterm getBBox]
+        $tie setLocation [$pin_box xMin] [$pin_box yMin]
+        $tie setPlacementStatus PLACED
+        incr macro_ties
+    }
+}
+puts "tie cells given to macro pins: $macro_ties"
+global_connect
+
 # placement
 global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
 

@@ -151,7 +151,7 @@ foreach inst [$block getInsts] {
 
 # scan_en, reset and other wide nets get their buffer trees
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
 report_net -connections [get_nets scan_en]
 write_db $out/5_scan_stitch.odb

@@ -59,7 +59,11 @@ set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
 
 # repair
+# sign-off times the slow corner with 1.12 times the extracted capacitance,
+# which the flow's nominal extraction does not see, so limits keep a margin
 set hold_margin 0.1
+set slew_margin 15
+set cap_margin 15
 set route_seed 1
 
 # routed repair
