@@ -22,7 +22,7 @@ set flops [lsort -integer -index 1 $flops]
 # flops whose reset pin is held by a tie cell, through any repair buffers
 proc reset_is_tied {flop} {
     set net [[$flop findITerm RESET_B] getNet]
-    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    for {set depth 0} {$depth < 1000 && $net ne "NULL"} {incr depth} {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} {
             return 0

@@ -50,10 +50,12 @@ set place_seed 1
 # repairs may size a scan flop up, never to another kind
 set scan_masters {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2}
 set scan_chains 8
-set scan_first_stages {u_reset_sync.port_sync\[0\]*}
+set scan_first_stages {u_reset_sync.port_sync?0?*}
 
 # clock tree
-set cts_cluster_size 8
+# leaves take seven sinks, one under the fanout limit of 8, so that the
+# head-skew revision's new flops can join existing leaves
+set cts_cluster_size 7
 set cts_max_skew 0.25
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
