@@ -80,3 +80,13 @@ doc/layout.png: $(FLOW_OUT)/final.def scripts/routed_picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PREFIX=$(BUILD)/pictures/final PICTURE_WIDTH=800 \
 	    openroad -exit -no_init scripts/routed_picture.tcl > $(BUILD)/pictures/final.log 2>&1
 	cp $(BUILD)/pictures/final_routed.png $@
+
+# hand-off views of the base revision: GDS, LEF, Liberty, netlist, SPEF and SDC
+VIEW_DIR ?= $(BUILD)/views
+views: $(VIEW_DIR)/ssw_engine_slow_1p08V_125C.lib $(VIEW_DIR)/ssw_engine_fast_1p32V_m40C.lib
+	cp $(FLOW_OUT)/ssw_engine.gds constraints/ssw_engine.sdc $(VIEW_DIR)/
+
+$(VIEW_DIR)/ssw_engine_%.lib: $(FLOW_OUT)/11_finish.odb flow/12_views.tcl
+	@mkdir -p $(VIEW_DIR)
+	VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$(firstword $(subst _, ,$*)) $(LAYOUT_TOOL) -threads $(THREADS) -exit \
+	    -log $(VIEW_DIR)/views_$*.log flow/12_views.tcl > /dev/null

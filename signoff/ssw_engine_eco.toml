@@ -1,4 +1,4 @@
-include = "signoff/ssw_engine_eco.limits.toml"
+include = ["signoff/ssw_engine_eco.limits.toml", "signoff/ssw_engine.power.toml"]
 name = "ssw_engine_eco"
 design = "eco/design.json"
 patience = 3
