@@ -65,8 +65,9 @@ ci:
 	@echo "5 passed, 0 failed"
 
 # every level from the sources to GDS, the sign-off command and the own checks
-signoff: finish netlists
-	signoff run signoff/ssw_engine.toml --out $(SIGNOFF_OUT)/ssw_engine
+SIGNOFF_FLAGS ?=
+signoff: finish netlists views
+	signoff run signoff/ssw_engine.toml -j 12 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ssw_engine
 	$(MAKE) check-floorplan-routed xstate xstate-bad scan-flush scan-flush-bad
 	$(MAKE) eco-signoff
 

@@ -56,5 +56,5 @@ include tools/eco_equiv.mk
 
 # sign-off of the revision, and the netlist checks of the base on its layout
 eco-signoff: eco-src eco-synth eco-layout eco-equiv
-	signoff run signoff/ssw_engine_eco.toml --out $(BUILD)/signoff/ssw_engine_eco
+	signoff run signoff/ssw_engine_eco.toml -j 12 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/ssw_engine_eco
 	$(MAKE) xstate scan-flush FINAL_DEF=$(ECO_DIR)/final.def TESTS_OUT=$(ECO_DIR)/tests
