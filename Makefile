@@ -78,7 +78,7 @@ clean:
 # picture of the routed block for the README
 doc/layout.png: $(FLOW_OUT)/final.def scripts/routed_picture.tcl
 	mkdir -p $(BUILD)/pictures
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PREFIX=$(BUILD)/pictures/final PICTURE_WIDTH=800 \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PREFIX=$(BUILD)/pictures/final PICTURE_WIDTH=560 \
 	    openroad -exit -no_init scripts/routed_picture.tcl > $(BUILD)/pictures/final.log 2>&1
 	cp $(BUILD)/pictures/final_routed.png $@
 
