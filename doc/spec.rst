@@ -4,7 +4,7 @@ ssw_engine specification
 
 The spiral self-servo-write engine follows the pre-written spirals of one
 actuator and writes the product servo wedges. The SoC carries one engine per
-actuator. The engine is a flat block on IHP SG13G2 with 31,397 standard cells
+actuator. The engine is a flat block on IHP SG13G2 with 31,782 standard cells
 and seven single-port SRAM macros, clocked by clk_core at 117.5 MHz (8.51 ns).
 Samples from the read channel enter on the west edge and the write path leaves
 on the east edge, and the floorplan follows that data flow.
@@ -303,7 +303,10 @@ Units
 Each module is in its own file under rtl/. The cell counts below come from a
 synthesis that keeps the module borders, 26,800 cells in total. The first full
 pass adds the scan swap, the clock tree, hold and timing repair and antenna
-diodes, and has 31,397 standard cells.
+diodes, and has 31,397 standard cells. The signed-off layout has 31,782, since
+each constant macro pin now has a tie cell of its own (1,158 cells, which
+replace the buffer trees of two shared tie nets) and every clock leaf keeps
+one sink free for the head-skew revision.
 
 .. list-table::
    :header-rows: 1
@@ -352,9 +355,10 @@ diodes, and has 31,397 standard cells.
 
 Note that the estimator is larger and the channels are smaller than the plan
 estimated (4,000 and 3,750 cells each). A channel comes to about 1,840 cells,
-so NUM_CHANNELS stays at 4. Four channels give 31,397 cells with the tree and
-repair buffers, the nearest count to the planned 31,000, and five would give
-about 33,200. The 4,779 scan flops (sg13g2_sdfrbpq_1, 63.5 um2) take about
+so NUM_CHANNELS stays at 4. Four channels give 31,782 placed cells with the
+tree, repair and tie cells, the nearest count to the planned 31,000, and five
+would give about 33,600. Three channels would miss the four crossings in
+flight that the specification requires. The 4,779 scan flops (sg13g2_sdfrbpq_1, 63.5 um2) take about
 300,000 um2, 55% of the standard-cell area.
 
 Memories
@@ -474,7 +478,8 @@ repair. The seven macros cover 2 x 79,720 + 2 x 150,102 + 49,488 + 2 x 93,181
 2,395,000 um2. At an aspect of 1.5 on whole sites and rows this gives a core
 of 1,902.72 x 1,258.74 um (333 rows), and with the core inset of 10.08 um at
 the sides and 11.34 um at top and bottom the die is 1,922.88 x 1,281.42 um
-(aspect 1.50). The routed layout measures 52.02%. The synthesized netlist
+(aspect 1.50). The first full pass measured 52.02% on this outline, and the
+signed-off layout, with the macro tie cells, measures 52.14%. The synthesized netlist
 alone has plain flops and no tree or repair buffers, so an outline taken from
 it would have left the routed design well above 52%.
 
@@ -572,7 +577,9 @@ the drop in the SoC's straps above the feed points adds to it at the SoC
 level. A vectorless analysis (activity 0.1) of a trial layout with the same
 grid on the 1,950 x 1,300 um first outline, fed along the TopMetal1 straps,
 gave 70.8 mW and a worst drop of 0.96 mV on VDD and 0.84 mV on VSS.
-Sign-off repeats it on the final layout with the activity of the workload run.
+Sign-off repeats it on the final layout with the activity of the workload run
+(make signoff at commit 828de0c): 28.6 mW and a worst drop of 0.21 mV
+(0.017%) over the 819 VDD and 768 VSS feed points.
 The drop is computed up to the macro supply pins, because the abstract views
 hold no grid inside the macros, so the drop and the macro power are estimates
 for the macros.
