@@ -14,6 +14,11 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 except = ["u_scheduler.skew*"]
 reason = "The base revision's floorplan, macros, pins and clock tree are frozen for the head-skew change. The eight skew flops are new sinks on existing clock leaves."
 
+# the late change may move at most 300 of the base revision's cells
+[[goal]]
+figure = "cells_moved"
+max = 300
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ssw_engine.sdc"]
