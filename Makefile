@@ -11,7 +11,7 @@ include eco/eco.mk
 
 .DEFAULT_GOAL := finish
 
-.PHONY: ci signoff views bench mutants coverage early netlists check-floorplan check-floorplan-bad \
+.PHONY: ci signoff views eco-views bench mutants coverage early netlists check-floorplan check-floorplan-bad \
         check-floorplan-routed power-sources clean
 
 # routed netlists for the own checks
@@ -66,7 +66,7 @@ ci:
 
 # every level from the sources to GDS, the sign-off command and the own checks
 SIGNOFF_FLAGS ?=
-signoff: finish netlists views
+signoff: finish netlists views eco-views
 	signoff run signoff/ssw_engine.toml -j 12 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ssw_engine
 	$(MAKE) check-floorplan-routed xstate xstate-bad scan-flush scan-flush-bad
 	$(MAKE) eco-signoff
@@ -89,5 +89,15 @@ views: $(VIEW_DIR)/ssw_engine_slow_1p08V_125C.lib $(VIEW_DIR)/ssw_engine_fast_1p
 
 $(VIEW_DIR)/ssw_engine_%.lib: $(FLOW_OUT)/11_finish.odb flow/12_views.tcl
 	@mkdir -p $(VIEW_DIR)
-	VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$(firstword $(subst _, ,$*)) $(LAYOUT_TOOL) -threads $(THREADS) -exit \
+	VIEW_DB=$< VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$(firstword $(subst _, ,$*)) $(LAYOUT_TOOL) -threads $(THREADS) -exit \
 	    -log $(VIEW_DIR)/views_$*.log flow/12_views.tcl > /dev/null
+
+# the same views of the head-skew revision
+ECO_VIEW_DIR := $(ECO_DIR)/views
+eco-views: $(ECO_VIEW_DIR)/ssw_engine_slow_1p08V_125C.lib $(ECO_VIEW_DIR)/ssw_engine_fast_1p32V_m40C.lib
+	cp $(ECO_DIR)/ssw_engine_eco.gds constraints/ssw_engine.sdc $(ECO_VIEW_DIR)/
+
+$(ECO_VIEW_DIR)/ssw_engine_%.lib: $(ECO_DIR)/final.def flow/12_views.tcl
+	@mkdir -p $(ECO_VIEW_DIR)
+	VIEW_DB=$(ECO_DIR)/eco_final.odb VIEW_DIR=$(ECO_VIEW_DIR) VIEW_CORNER=$(firstword $(subst _, ,$*)) \
+	    $(LAYOUT_TOOL) -threads $(THREADS) -exit -log $(ECO_VIEW_DIR)/views_$*.log flow/12_views.tcl > /dev/null

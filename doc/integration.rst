@@ -52,18 +52,16 @@ checkout.
      - build/views/ssw_engine.lef, ssw_engine_slow_1p08V_125C.lib,
        ssw_engine_fast_1p32V_m40C.lib, ssw_engine_slow.spef,
        ssw_engine_fast.spef, ssw_engine_func.sdc, and copies of the GDS and SDC
-     - not written
-     - views
+     - the same names in build/eco/views/
+     - views, eco-views
    * - timing, power and drop reports
      - build/signoff/ssw_engine/
      - build/signoff/ssw_engine_eco/
      - signoff
 
-make signoff builds both revisions, the base revision's views, and runs
+make signoff builds both revisions and their views, and runs
 sign-off on each. Each timing model is written in a session that loads only
-its own corner, so that the fast model holds the fast corner's delays. The
-head-skew revision has no abstract or timing model of its own, because its
-pins, outline and clock tree equal the base revision's.
+its own corner, so that the fast model holds the fast corner's delays.
 
 The constraints file holds three modes, selected by the environment variable
 SIGNOFF_MODE: func (clk_core, 8.51 ns), shift and capture (clk_test, 20 ns on

@@ -1,8 +1,7 @@
-set out $::env(FLOW_OUT)
 set views $::env(VIEW_DIR)
 set corner $::env(VIEW_CORNER)
 source flow/settings.tcl
-read_db $out/11_finish.odb
+read_db $::env(VIEW_DB)
 file mkdir $views
 
 # one corner a session, so that the timing view holds that corner's delays alone
