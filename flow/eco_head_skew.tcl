@@ -24,7 +24,7 @@ set base_count [dict size $base_cells]
 
 global_route -start_incremental
 
-# netlist helpers
+# netlist procedures
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { return $iterm }
