@@ -17,7 +17,7 @@ export PLATFORM_DIR SRAM_DIR SRAM_MACROS THREADS SYNTH_DIR SYNTH_NETLIST FLOW_OU
 
 RTL_FILES := $(wildcard rtl/*.v)
 SDC_FILES := $(wildcard constraints/*.sdc)
-FLOW_SETUP := flow/settings.tcl flow/libraries.tcl flow/constraints.tcl $(SDC_FILES)
+FLOW_SETUP := flow/settings.tcl flow/libraries.tcl flow/constraints.tcl tools/routed_repair.tcl $(SDC_FILES)
 
 .PHONY: synth synth_by_module floorplan place cts route finish pictures
 
