@@ -13,11 +13,9 @@ repair_antennas sg13g2_antennanp -ratio_margin $antenna_margin
 detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -or_seed $route_seed
 
 # timing on extracted parasitics
-# repairs route and extract again each round, and a round that loses is undone
-repair_routed_timing -hold_margin $routed_hold_margin \
-    -design_args [list -slew_margin $slew_margin -cap_margin $cap_margin] \
-    -extract_args [list -ext_model_file $extraction_rules] \
-    -route_args [list -bottom_routing_layer $bottom -top_routing_layer $top -or_seed $route_seed]
+# the repair that routes and extracts again each round is the layout tool's
+# own, so it stands in a hook with the tool notes
+source tools/routed_repair.tcl
 
 extract_parasitics -ext_model_file $extraction_rules
 report_checks -path_delay max -corner slow -group_path_count 20 -format full_clock_expanded \
