@@ -66,10 +66,11 @@ ci:
 
 # every level from the sources to GDS, the sign-off command and the own checks
 SIGNOFF_FLAGS ?=
-signoff: finish netlists views eco-views
+signoff: finish netlists views
 	signoff run signoff/ssw_engine.toml -j 12 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ssw_engine
 	$(MAKE) check-floorplan-routed xstate xstate-bad scan-flush scan-flush-bad
 	$(MAKE) eco-signoff
+	$(MAKE) eco-views
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/netlist $(BUILD)/signoff $(BUILD)/negative \
@@ -94,7 +95,8 @@ $(VIEW_DIR)/ssw_engine_%.lib: $(FLOW_OUT)/11_finish.odb flow/12_views.tcl
 
 # the same views of the head-skew revision
 ECO_VIEW_DIR := $(ECO_DIR)/views
-eco-views: $(ECO_VIEW_DIR)/ssw_engine_slow_1p08V_125C.lib $(ECO_VIEW_DIR)/ssw_engine_fast_1p32V_m40C.lib
+eco-views: $(ECO_VIEW_DIR)/ssw_engine_slow_1p08V_125C.lib $(ECO_VIEW_DIR)/ssw_engine_fast_1p32V_m40C.lib \
+           $(ECO_DIR)/ssw_engine_eco.gds
 	cp $(ECO_DIR)/ssw_engine_eco.gds constraints/ssw_engine.sdc $(ECO_VIEW_DIR)/
 
 $(ECO_VIEW_DIR)/ssw_engine_%.lib: $(ECO_DIR)/final.def flow/12_views.tcl
