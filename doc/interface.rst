@@ -143,7 +143,8 @@ where it is timed against the 20 ns test clock.
    * - scan_out
      - out
      - 8
-     - last flop of each chain, tied low in the RTL
+     - last flop of each chain, a flop that the reset clears (tied low in
+       the RTL)
      - see the test and reset pins
    * - bist_en, bist_wen, bist_ren
      - in

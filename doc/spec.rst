@@ -591,7 +591,8 @@ Mux-D scan flops are swapped in after the floorplan and stitched into 8 chains
 after the first global placement, in placement order, each chain taking one
 strip of the core. The 4,779 flops give chains of 597 or 598 flops, which
 shift in 598 cycles, 11.96 us at 50 MHz. The scan ports stand in the RTL with
-scan_out tied low.
+scan_out tied low. Each chain ends on a flop that the reset clears, so after
+stitching scan_out is low while the reset is held and never unknown after it.
 
 Memory test runs with the engine stopped. ssw_mbist registers the bist_* pins,
 selects one macro, and drives its wrapper's functional port through the input

@@ -75,3 +75,19 @@ The power and drop rest on the SRAMs' abstract views, which have no grid inside 
 are estimates for the macros. The head-skew revision's goal of at most 300 moved cells was added to its
 configuration after this run and checked on the same layout with ``--only design,bench,placement,frozen,goals``
 (PASS, 0 cells moved).
+
+Repeat at commit c9fca1f
+------------------------
+
+``make signoff`` ran again from an empty build folder at commit c9fca1f, after the layout tool's own
+routed repair command moved into a hook and the head-skew revision's views were added. The base layout
+was byte for byte the same (the final DEF's hash did not change between the flows of these commits),
+and both runs passed with the record check now comparing against runs/signoff.csv:
+
+.. code-block:: text
+
+   SIGNOFF PASS ssw_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS ssw_engine_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+The head-skew revision placed 31,875 cells in this run against 31,876 in the first; its slack
+(+0.943 / +0.051 ns), utilisation (52.20%) and moved cells (0) are unchanged.

@@ -79,3 +79,13 @@ extraction; the others are sign-off's.
      - 0
      - 554,606
      - 52.20%
+   * - 03_signoff repeat, both revisions
+     - c9fca1f
+     - sign-off, PASS
+     - +0.943
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 553,312
+     - 52.14%

@@ -13,7 +13,7 @@ revision is `ssw_engine`; the head-skew revision `ssw_engine_eco` is an ECO on i
 
 ## Targets and results
 
-Figures from `make signoff` at commit 828de0c (runs/03_signoff.rst), base revision unless noted.
+Figures from `make signoff` at commit 828de0c, repeated with the same figures at c9fca1f (runs/03_signoff.rst), base revision unless noted.
 
 | Target | Specification | Measured |
 |---|---|---|
@@ -34,7 +34,7 @@ Figures from `make signoff` at commit 828de0c (runs/03_signoff.rst), base revisi
 
 ## Status
 
-Both revisions are signed off: `make signoff` from an empty build folder gave SIGNOFF PASS for
+Both revisions are signed off: `make signoff` from an empty build folder (commit c9fca1f) gave SIGNOFF PASS for
 `ssw_engine` and `ssw_engine_eco`, and the project's own checks passed (floorplan and scan targets,
 four-state run after reset, scan flush through all eight chains, each also seen to fail on a bad input).
 signoff/pending is therefore empty and not present.
