@@ -43,6 +43,9 @@ module ssw_stream_fifo #(
   wire               storage_clk;
   wire [PBITS-1:0]   write_ptr_next;
   wire [PBITS-1:0]   read_ptr_next;
+  wire               write_in_range;
+  wire               read_in_range;
+  wire [WIDTH-1:0]   read_word;
 
   // fixed priority, source 0 first
   always @(*) begin
@@ -83,8 +86,17 @@ module ssw_stream_fifo #(
     .gclk    (storage_clk)
   );
 
+  // The pointers wrap at ENTRIES - 1, but their width can hold more
+  // values than there are words (15 words on 4 bits, 7 on 3): guard both
+  // accesses so that no pointer value indexes outside the storage.
+  assign write_in_range = (write_ptr < ENTRIES[PBITS:0]);
+  assign read_in_range = (read_ptr < ENTRIES[PBITS:0]);
+  assign read_word = read_in_range ? storage[read_ptr] : {WIDTH{1'b0}};
+
   always @(posedge storage_clk) begin
-    storage[write_ptr] <= push_word;
+    if (write_in_range) begin
+      storage[write_ptr] <= push_word;
+    end
   end
 
   always @(posedge clk or negedge rst_n) begin
@@ -120,7 +132,7 @@ module ssw_stream_fifo #(
     if (!rst_n) begin
       out_data <= {WIDTH{1'b0}};
     end else if (from_storage) begin
-      out_data <= storage[read_ptr];
+      out_data <= read_word;
     end else if (bypass) begin
       out_data <= push_word;
     end
