@@ -18,8 +18,7 @@ eco-equiv: $(ECO_DIR)/equiv/passed
 
 # reference from the patched RTL, and the routed netlist without the scan
 # outputs, which the RTL ties low. The job holds scan_en and test_mode at 0,
-# the functional mode, and takes an x of the reference as any value, because
-# the stream FIFOs of 15 and 7 entries read past their storage in the RTL.
+# the functional mode; an x of the reference stays an x (no golden_x).
 $(ECO_DIR)/equiv/passed: $(ECO_DIR)/ssw_engine_eco.v $(ECO_SRC)/.patched tools/eco_equiv.yaml
 	rm -rf $(ECO_DIR)/equiv
 	mkdir -p $(ECO_DIR)/equiv

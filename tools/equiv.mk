@@ -17,9 +17,8 @@ EQUIV_LIBERTY_LIST = $(subst $(equiv_space),$(equiv_comma)$(equiv_space),$(strip
 
 equivalence: $(BUILD)/equiv_run/equiv/passed
 
-# the job holds scan_en and test_mode at 0, the functional mode, takes the
-# scan outputs off both sides, and lets an x of the reference take any value,
-# because the stream FIFOs of 15 and 7 stored words index past their storage
+# the job holds scan_en and test_mode at 0, the functional mode, and takes the
+# scan outputs off both sides; an x of the reference stays an x (no golden_x)
 $(BUILD)/equiv_run/equiv/passed: $(BUILD)/netlist/6_detail_place.v $(RTL_FILES) tools/eco_equiv.yaml
 	rm -rf $(BUILD)/equiv_run
 	mkdir -p $(BUILD)/equiv_run/equiv
