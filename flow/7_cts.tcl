@@ -22,7 +22,8 @@ set ::clock_tree_built 1
 source flow/constraints.tcl
 
 # timing repair
-# the SRAM inputs need about 1 ns of hold at slow, which the margin covers
+# repair meets each endpoint's hold requirement from the Liberty, the SRAM
+# inputs' 1 ns at slow included; hold_margin only adds to that requirement
 estimate_parasitics -placement
 repair_timing -setup -hold -hold_margin $hold_margin
 detailed_placement
