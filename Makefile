@@ -11,8 +11,8 @@ include eco/eco.mk
 
 .DEFAULT_GOAL := finish
 
-.PHONY: ci signoff views eco-views bench mutants coverage early netlists check-floorplan check-floorplan-bad \
-        check-floorplan-routed power-sources clean
+.PHONY: ci ci-sources ci-early signoff views eco-views bench mutants coverage early netlists check-floorplan check-floorplan-bad \
+        check-floorplan-routed check-views-sdc-bad power-sources clean
 
 # routed netlists for the own checks
 netlists: $(BUILD)/netlist/6_detail_place.v $(BUILD)/netlist/final.v
@@ -54,21 +54,33 @@ power-sources: $(FLOW_OUT)/final.def
 	python3 scripts/power_sources.py $< signoff/ssw_engine.power.toml
 
 # continuous integration: sources, bench and mutants, the flow through
-# placement with its equivalence, early sign-off and the floorplan check
+# placement with its equivalence, early sign-off and the floorplan check.
+# Every step runs; the count printed at the end is of the steps that ran.
+CI_STEPS := ci-sources place equivalence ci-early check-floorplan check-floorplan-bad
+
 ci:
+	@passed=0; failed=0; missed=""; \
+	for step in $(CI_STEPS); do \
+	    echo "== ci step $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); missed="$$missed $$step"; fi; \
+	done; \
+	echo "ci: $$passed of $(words $(CI_STEPS)) steps passed, $$failed failed$${missed:+ ($$missed )}"; \
+	test $$failed -eq 0
+
+ci-sources:
 	signoff run signoff/ssw_engine.toml --only lock,design,bench,mutants,coverage -j $(THREADS) \
 	    --out $(SIGNOFF_OUT)/ci
-	$(MAKE) place
-	$(MAKE) equivalence
+
+ci-early: $(FLOW_OUT)/6_detail_place.def
 	signoff run signoff/ssw_engine.toml --early $(FLOW_OUT)/6_detail_place.def --out $(SIGNOFF_OUT)/early
-	$(MAKE) check-floorplan check-floorplan-bad
-	@echo "5 passed, 0 failed"
 
 # every level from the sources to GDS, the sign-off command and the own checks
 SIGNOFF_FLAGS ?=
-signoff: finish netlists views
+signoff: finish netlists
 	signoff run signoff/ssw_engine.toml -j 12 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ssw_engine
 	$(MAKE) check-floorplan-routed xstate xstate-bad scan-flush scan-flush-bad
+	$(MAKE) views check-views-sdc-bad
 	$(MAKE) eco-signoff
 	$(MAKE) eco-views
 
@@ -83,23 +95,63 @@ doc/layout.png: $(FLOW_OUT)/final.def scripts/routed_picture.tcl
 	    openroad -exit -no_init scripts/routed_picture.tcl > $(BUILD)/pictures/final.log 2>&1
 	cp $(BUILD)/pictures/final_routed.png $@
 
-# hand-off views of the base revision: GDS, LEF, Liberty, netlist, SPEF and SDC
+# hand-off views of each revision: the routed database and its DEF, GDS,
+# abstract, netlist, timing views and parasitics of the slow and fast
+# corners, a resolved SDC for each mode and corner, timing reports, and the
+# static drop on each rail from the revision's sign-off run
+VIEW_CORNERS := slow fast
+VIEW_MODES := func shift capture
+
+# $(1) views folder, $(2) routed database, $(3) final DEF, $(4) GDS, $(5) GDS name
+define write_views
+	rm -rf $(1)
+	mkdir -p $(1)/work $(1)/reports
+	for corner in $(VIEW_CORNERS); do for kind in model $(VIEW_MODES); do \
+	    VIEW_DB=$(2) VIEW_DIR=$(1) VIEW_CORNER=$$corner VIEW_KIND=$$kind $(LAYOUT_TOOL) -threads $(THREADS) \
+	        -exit -log $(1)/work/views_$${kind}_$$corner.log flow/12_views.tcl > /dev/null || exit 1; \
+	done; done
+	for corner in $(VIEW_CORNERS); do for mode in $(VIEW_MODES); do \
+	    VIEW_DB=$(2) VIEW_DIR=$(1) VIEW_SDC_DIR=$(1) VIEW_CORNER=$$corner VIEW_KIND=check VIEW_MODE=$$mode \
+	        $(LAYOUT_TOOL) -threads $(THREADS) -exit -log $(1)/work/check_$${mode}_$$corner.log \
+	        flow/12_views.tcl > /dev/null || { grep -v "^read" $(1)/work/check_$${mode}_$$corner.log | tail; exit 1; }; \
+	    grep -E "^(ok|FAIL) " $(1)/work/check_$${mode}_$$corner.log >> $(1)/reports/resolved_sdc_check.txt; \
+	done; done
+	cp $(2) $(1)/ssw_engine.odb
+	cp $(3) $(1)/ssw_engine.def
+	cp $(4) $(1)/$(5)
+endef
+
 VIEW_DIR ?= $(BUILD)/views
-views: $(VIEW_DIR)/ssw_engine_slow_1p08V_125C.lib $(VIEW_DIR)/ssw_engine_fast_1p32V_m40C.lib
-	cp $(FLOW_OUT)/ssw_engine.gds constraints/ssw_engine.sdc $(VIEW_DIR)/
+views: $(VIEW_DIR)/.written $(VIEW_DIR)/reports/ir_drop.rpt
 
-$(VIEW_DIR)/ssw_engine_%.lib: $(FLOW_OUT)/11_finish.odb flow/12_views.tcl
-	@mkdir -p $(VIEW_DIR)
-	VIEW_DB=$< VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$(firstword $(subst _, ,$*)) $(LAYOUT_TOOL) -threads $(THREADS) -exit \
-	    -log $(VIEW_DIR)/views_$*.log flow/12_views.tcl > /dev/null
+$(VIEW_DIR)/.written: $(FLOW_OUT)/11_finish.odb $(FLOW_OUT)/final.def $(FLOW_OUT)/ssw_engine.gds \
+                      flow/12_views.tcl $(SDC_FILES)
+	$(call write_views,$(VIEW_DIR),$(FLOW_OUT)/11_finish.odb,$(FLOW_OUT)/final.def,$(FLOW_OUT)/ssw_engine.gds,ssw_engine.gds)
+	touch $@
 
-# the same views of the head-skew revision
+$(VIEW_DIR)/reports/ir_drop.rpt: $(VIEW_DIR)/.written scripts/ir_excerpt.py FORCE
+	python3 scripts/ir_excerpt.py $(SIGNOFF_OUT)/ssw_engine $@
+
 ECO_VIEW_DIR := $(ECO_DIR)/views
-eco-views: $(ECO_VIEW_DIR)/ssw_engine_slow_1p08V_125C.lib $(ECO_VIEW_DIR)/ssw_engine_fast_1p32V_m40C.lib \
-           $(ECO_DIR)/ssw_engine_eco.gds
-	cp $(ECO_DIR)/ssw_engine_eco.gds constraints/ssw_engine.sdc $(ECO_VIEW_DIR)/
+eco-views: $(ECO_VIEW_DIR)/.written $(ECO_VIEW_DIR)/reports/ir_drop.rpt
 
-$(ECO_VIEW_DIR)/ssw_engine_%.lib: $(ECO_DIR)/final.def flow/12_views.tcl
-	@mkdir -p $(ECO_VIEW_DIR)
-	VIEW_DB=$(ECO_DIR)/eco_final.odb VIEW_DIR=$(ECO_VIEW_DIR) VIEW_CORNER=$(firstword $(subst _, ,$*)) \
-	    $(LAYOUT_TOOL) -threads $(THREADS) -exit -log $(ECO_VIEW_DIR)/views_$*.log flow/12_views.tcl > /dev/null
+$(ECO_VIEW_DIR)/.written: $(ECO_DIR)/final.def $(ECO_DIR)/ssw_engine_eco.gds flow/12_views.tcl $(SDC_FILES)
+	$(call write_views,$(ECO_VIEW_DIR),$(ECO_DIR)/eco_final.odb,$(ECO_DIR)/final.def,$(ECO_DIR)/ssw_engine_eco.gds,ssw_engine_eco.gds)
+	touch $@
+
+$(ECO_VIEW_DIR)/reports/ir_drop.rpt: $(ECO_VIEW_DIR)/.written scripts/ir_excerpt.py FORCE
+	python3 scripts/ir_excerpt.py $(SIGNOFF_OUT)/ssw_engine_eco $@
+
+# a resolved SDC without the clock arrival must fail its check
+check-views-sdc-bad: $(VIEW_DIR)/.written
+	rm -rf $(BUILD)/negative/views_sdc
+	mkdir -p $(BUILD)/negative/views_sdc
+	sed -e 's/ -reference_pin \[get_pins {[^}]*}\]//' $(VIEW_DIR)/work/func_slow.sdc \
+	    > $(BUILD)/negative/views_sdc/ssw_engine_func_slow.sdc
+	! VIEW_DB=$(FLOW_OUT)/11_finish.odb VIEW_DIR=$(VIEW_DIR) VIEW_SDC_DIR=$(BUILD)/negative/views_sdc \
+	    VIEW_CORNER=slow VIEW_KIND=check VIEW_MODE=func $(LAYOUT_TOOL) -threads $(THREADS) -exit \
+	    -log $(BUILD)/negative/views_sdc/check.log flow/12_views.tcl > /dev/null
+	grep -q "^FAIL func    slow  in_setup" $(BUILD)/negative/views_sdc/check.log
+	@echo "the check of the resolved SDC refuses one without the clock arrival"
+
+FORCE:

@@ -43,7 +43,12 @@ if {$mode eq "func"} {
 }
 
 # drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# the block's timing views are written without port drivers
+# (sdc_no_port_drivers), since a timing model would count the clock port's
+# driver into every arc
+if {![info exists ::sdc_no_port_drivers] || !$::sdc_no_port_drivers} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 
 # electrical limits
