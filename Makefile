@@ -152,6 +152,7 @@ check-views-sdc-bad: $(VIEW_DIR)/.written
 	    VIEW_CORNER=slow VIEW_KIND=check VIEW_MODE=func $(LAYOUT_TOOL) -threads $(THREADS) -exit \
 	    -log $(BUILD)/negative/views_sdc/check.log flow/12_views.tcl > /dev/null
 	grep -q "^FAIL func    slow  in_setup" $(BUILD)/negative/views_sdc/check.log
+	grep -q "^FAIL func    slow  in_hold" $(BUILD)/negative/views_sdc/check.log
 	@echo "the check of the resolved SDC refuses one without the clock arrival"
 
 FORCE:

@@ -49,9 +49,13 @@ proc parasitics {spef} {
 }
 
 # worst slacks of the paths that start or end at a port, for the check of the
-# resolved SDC
+# resolved SDC; the clock and the reset (bounded by a max delay that ignores
+# clock latency) are left out, since no port budget applies to them
 proc port_slacks {} {
-    set inputs [lsearch -all -inline -not [all_inputs] [get_ports clk_core]]
+    set inputs {}
+    foreach port [all_inputs] {
+        if {[get_full_name $port] ni {clk_core rst_core_n}} { lappend inputs $port }
+    }
     set result {}
     foreach {name min_max from_to} [list \
             in_setup max [list -from $inputs] in_hold min [list -from $inputs] \
