@@ -18,6 +18,9 @@ detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -or_seed $r
 source tools/routed_repair.tcl
 
 extract_parasitics -ext_model_file $extraction_rules
+# the timer sees the extracted wires once they are read back
+write_spef $out/10_eco.spef
+read_spef $out/10_eco.spef
 report_checks -path_delay max -corner slow -group_path_count 20 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 3 > $out/10_setup.rpt
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 3 > $out/10_hold.rpt

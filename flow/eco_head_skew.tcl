@@ -476,6 +476,9 @@ puts "eco cells: base $base_count, now [llength [$block getInsts]], moved $moved
 
 # timing on extracted parasitics
 extract_parasitics -ext_model_file $extraction_rules
+# the timer sees the extracted wires once they are read back
+write_spef $out/eco_routed.spef
+read_spef $out/eco_routed.spef
 report_checks -path_delay max -corner slow -group_path_count 20 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 3 > $out/eco_setup.rpt
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 3 > $out/eco_hold.rpt
