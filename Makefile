@@ -11,7 +11,7 @@ include eco/eco.mk
 
 .DEFAULT_GOAL := finish
 
-.PHONY: ci ci-sources ci-early signoff views eco-views bench mutants coverage early netlists check-floorplan check-floorplan-bad \
+.PHONY: ci ci-sources ci-early signoff release views eco-views bench mutants coverage early netlists check-floorplan check-floorplan-bad \
         check-floorplan-routed check-views-sdc-bad power-sources clean
 
 # routed netlists for the own checks
@@ -83,6 +83,12 @@ signoff: finish netlists
 	$(MAKE) views check-views-sdc-bad
 	$(MAKE) eco-signoff
 	$(MAKE) eco-views
+
+# the release run: both revisions with sign-off's release bars, which compare
+# the figures with runs/signoff.csv; sign-off refuses to record in a release
+# run, so the figures are recorded first by make signoff SIGNOFF_FLAGS=--record
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/netlist $(BUILD)/signoff $(BUILD)/negative \

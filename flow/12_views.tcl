@@ -110,31 +110,33 @@ if {$kind eq "model"} {
 
     # insertion delay at the registers alone: report_clock_skew above also
     # counts the clock gates' enable checks
-    set arrivals {}
-    set macro_arrivals {}
-    foreach pin [all_registers -clock_pins] {
-        set cell [$pin instance]
+    proc mean_arrival {pin} {
         set late [get_property $pin arrival_max_rise]
         set early [get_property $pin arrival_min_rise]
-        if {$late eq "" || $early eq ""} continue
-        if {[get_property $cell is_macro]} {
-            lappend macro_arrivals [expr {($late + $early) / 2.0}]
-        } else {
-            lappend arrivals [expr {($late + $early) / 2.0}]
-        }
+        if {$late eq "" || $early eq ""} { error "no clock arrival at [get_full_name $pin]" }
+        expr {($late + $early) / 2.0}
+    }
+    set macro_pins [get_pins -hierarchical *u_macro/A_CLK]
+    if {[llength $macro_pins] != 7} {
+        error "[llength $macro_pins] SRAM clock pins found, where the block has 7"
+    }
+    set macro_names [lmap pin $macro_pins { get_full_name $pin }]
+    set macro_arrivals [lmap pin $macro_pins { mean_arrival $pin }]
+    set arrivals {}
+    foreach pin [all_registers -clock_pins] {
+        if {[get_full_name $pin] in $macro_names} continue
+        lappend arrivals [mean_arrival $pin]
     }
     set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 
     set out [open $report a]
     puts $out ""
     puts $out "## Clock $clock: insertion delay (mean of early and late arrival at each clock pin)"
-    puts $out [format "registers  %5d pins   min %.3f   mean %.3f   max %.3f   spread %.3f ns" \
+    puts $out [format "flip-flops %5d pins   min %.3f   mean %.3f   max %.3f   spread %.3f ns" \
         [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] $mean [tcl::mathfunc::max {*}$arrivals] \
         [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
-    if {[llength $macro_arrivals]} {
-        puts $out [format "SRAMs      %5d pins   min %.3f   max %.3f ns" [llength $macro_arrivals] \
-            [tcl::mathfunc::min {*}$macro_arrivals] [tcl::mathfunc::max {*}$macro_arrivals]]
-    }
+    puts $out [format "SRAMs      %5d pins   min %.3f                max %.3f ns" [llength $macro_arrivals] \
+        [tcl::mathfunc::min {*}$macro_arrivals] [tcl::mathfunc::max {*}$macro_arrivals]]
     puts $out ""
     puts $out "## Clock latency"
     puts $out $latency
