@@ -197,3 +197,83 @@ was written.
        so a stage added there raises the spacing with it.
      - state (window ends 12 cycles apart, loads in the free cycles between),
        errors (window ends 4 cycles apart skipped, no idle channel)
+
+Hand-off review
+===============
+
+The signed-off layout of both revisions was read again as its owner would
+before hand-off to chip integration. Each row gives the finding, its
+severity, the fix and what now shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Finding
+     - Severity
+     - Fix
+     - Shown by
+   * - V1
+     - Both equivalence runs took any x of the RTL as any value, because the
+       stream FIFOs read their storage of 15 and 7 words with 4-bit and 3-bit
+       pointers. Nothing proved the pointers in range, and the setting also
+       hid every other x of the RTL.
+     - medium
+     - Both accesses of the FIFO storage are guarded by the pointer's range,
+       so that no pointer value indexes outside it and a read past it gives
+       zero (an RTL change after freeze, for this finding). Both equivalence
+       runs keep an x of the RTL as x; no other x source needed the setting.
+     - make equivalence and make eco-equiv (exit 0 with x kept as x); the
+       bench runs, unchanged
+   * - V2
+     - The delivered constraints sourced a file of the sign-off installation,
+       and read without a mode they gave the layout's setup with scan_en and
+       test_mode free. Only the functional SDC was written out resolved.
+     - medium
+     - Each revision's views hold a resolved SDC for each mode (func, shift,
+       capture) and corner (slow, fast), with the clock arrival of the port
+       budgets as plain numbers. The integration notes list them and say
+       which an SoC run reads for which check.
+     - make views: a session reads each resolved SDC and compares the ports'
+       slacks with those of the constraints (build/views/reports/
+       resolved_sdc_check.txt); make check-views-sdc-bad shows it refusing an
+       SDC without the arrival
+   * - V3
+     - The timing and drop reports and the routed database were not in the
+       hand-off; the reports stood only in sign-off's working folder.
+     - medium
+     - make views and make eco-views put into each revision's views folder
+       the routed database and DEF, a timing report of each mode and corner
+       (worst setup paths of each path group at slow, worst hold paths at
+       fast, clock insertion delay and skew) and the static drop of each rail
+       from the revision's sign-off run.
+     - the views folders of the release run
+   * - V4
+     - The run records gave slack figures but no path behind them.
+     - low
+     - The release record quotes the worst setup path at slow in func, the
+       worst hold path at fast and the number of hold buffers, and what
+       would be tried next on the worst path if the period were cut.
+     - the release record
+   * - V5
+     - make ci printed a fixed "5 passed, 0 failed" that nothing computed.
+     - low
+     - make ci runs each step and prints the count of those that passed and
+       failed.
+     - make ci
+   * - V6
+     - The tree stage's comment said that the 0.1 ns hold margin covers the
+       SRAM inputs' 1 ns hold at slow.
+     - low
+     - The comment says that repair meets the Liberty's hold requirement and
+       that the margin only adds to it.
+     - flow/7_cts.tcl
+
+Found while fixing V2 and V3: the timing views had been written from
+parasitics that the timer had not read back, so the earlier timing models
+held no wire delay, and they counted the clock port's driving cell into
+every arc. Both are fixed in the same views script: the parasitics are
+written and read back before the model, and the model's session reads the
+constraints without port drivers. The routed stages' own timing reports had
+the same fault and now read the parasitics back too.

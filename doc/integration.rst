@@ -2,7 +2,8 @@
 ssw_engine integration notes
 ==============================
 
-The ssw_engine is a flat hard block of the SoC, one for each actuator, on IHP
+These notes go with release 1.0 of the block (see the README for the
+commit and run that made it). The ssw_engine is a flat hard block of the SoC, one for each actuator, on IHP
 SG13G2. Its die is 1,922.88 x 1,281.42 um, it has one clock port and one
 supply pair, and it uses every layer up to TopMetal1. The SoC may route over
 the block on TopMetal2 only. Two revisions are delivered with the same
@@ -13,65 +14,126 @@ ssw_engine specification and the ssw_engine interface.
 Views
 =====
 
-Every view is built by make from a clean checkout. Paths are relative to the
-checkout.
+Release 1.0 delivers the views below for each revision. ``make views`` and
+``make eco-views`` write them, after the revision's sign-off run, into the
+revision's views folder: build/views/ for the base revision and
+build/eco/views/ for the head-skew revision, with the same file names in
+both (the top module is ssw_engine in both). Every view is built by make
+from a clean checkout; paths are relative to the checkout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File in the views folder
+     - Contents
+   * - ssw_engine.odb
+     - the routed database, fill included, in the layout tool's database
+       format (tools/README.rst names the tool and its version)
+   * - ssw_engine.def
+     - the same routed layout as DEF, for any other tool
+   * - ssw_engine.gds, ssw_engine_eco.gds
+     - the GDS, with the cell and macro layouts merged in
+   * - ssw_engine.lef
+     - the abstract
+   * - ssw_engine.v
+     - the routed netlist
+   * - ssw_engine_slow_1p08V_125C.lib, ssw_engine_fast_1p32V_m40C.lib
+     - timing models of the slow and fast corners, each written in a session
+       that loads only its own corner, from extracted parasitics, and from
+       the constraints without port drivers (a driver on the clock port would
+       be counted into every arc)
+   * - ssw_engine_slow.spef, ssw_engine_fast.spef
+     - the parasitics behind those models, extracted with the kit's nominal
+       rules
+   * - ssw_engine_MODE_CORNER.sdc (MODE func, shift, capture; CORNER slow,
+       fast)
+     - resolved constraints: every value a plain number and no file sourced
+       (see Constraints below)
+   * - reports/MODE_CORNER.rpt
+     - worst setup and hold slack; clock insertion delay at the registers
+       (minimum, mean, maximum, spread) and at the SRAMs; clock latency and
+       skew; the worst three setup paths of each path group at slow, or the
+       worst three hold paths of each path group at fast
+   * - reports/resolved_sdc_check.txt
+     - the check of each resolved SDC against the constraints it was
+       resolved from
+   * - reports/ir_drop.rpt
+     - the power and the static drop of each rail, an excerpt of the
+       revision's sign-off run
+
+Other results of the build:
 
 .. list-table::
    :header-rows: 1
    :widths: 24 26 26 24
 
-   * - View
+   * - Result
      - Base revision
      - Head-skew revision
      - Make target
-   * - GDS, with the cell and macro layouts merged in
-     - build/flow/ssw_engine.gds
-     - build/eco/ssw_engine_eco.gds
-     - finish, eco-layout
-   * - routed DEF, fill included
-     - build/flow/final.def
-     - build/eco/final.def
-     - finish, eco-layout
-   * - routed netlist
-     - build/netlist/final.v (fill cells left out)
-     - build/eco/ssw_engine_eco.v
-     - netlists, eco-layout
    * - synthesized netlist, before scan
      - build/synth/ssw_engine.v
      - build/eco/synth/ssw_engine.v
      - synth, eco-synth
-   * - constraints
-     - constraints/ssw_engine.sdc
-     - constraints/ssw_engine.sdc
-     -
+   * - scan chain order
+     - build/flow/scan_chains.txt
+     - build/eco/scan_chains.txt
+     - finish, eco-layout
    * - sources
      - rtl/
      - build/eco/src/ (patched copy)
      - eco-src
-   * - abstract, timing models, parasitics, functional SDC
-     - build/views/ssw_engine.lef, ssw_engine_slow_1p08V_125C.lib,
-       ssw_engine_fast_1p32V_m40C.lib, ssw_engine_slow.spef,
-       ssw_engine_fast.spef, ssw_engine_func.sdc, and copies of the GDS and SDC
-     - the same names in build/eco/views/
-     - views, eco-views
-   * - timing, power and drop reports
+   * - sign-off reports, complete
      - build/signoff/ssw_engine/
      - build/signoff/ssw_engine_eco/
      - signoff
 
-make signoff builds both revisions and their views, and runs
-sign-off on each. Each timing model is written in a session that loads only
-its own corner, so that the fast model holds the fast corner's delays.
+Constraints
+-----------
 
-The constraints file holds three modes, selected by the environment variable
-SIGNOFF_MODE: func (clk_core, 8.51 ns), shift and capture (clk_test, 20 ns on
-the clk_core port). Without the variable it gives the functional clock with
-scan_en and test_mode left free, which the layout steps use so that the shift
-and reset-bypass paths are also timed at 8.51 ns. The case values of each mode
-are given in the ssw_engine specification, section Clocks, modes and reset.
-The port budgets count from the mean clock arrival at the port registers,
-which the file takes from the sign-off installation (/opt/signoff/sdc.tcl). A
-flow without it must apply the same offset.
+The delivered constraints are the resolved files
+ssw_engine_MODE_CORNER.sdc. Each was written from the routed database with
+that mode's case analysis, clock, uncertainty, derates, drivers, loads,
+limits and exceptions, and names ports and leaf pins only. The port budgets
+of the specification count from the mean clock arrival at the block's
+registers; in the resolved files that arrival is a plain number, from the
+clk_core port edge, at the file's own corner:
+
+- an input delay holds the late arrival for -max and the early one for -min,
+  which times inputs exactly as the source constraints do;
+- an output delay is reduced by the early arrival for -max and the late one
+  for -min. This leaves out the credit for the clock path that the reference
+  register shares with the launching one, so output slacks come out up to the
+  reference register's late-early gap (0.14 ns at slow, 0.06 ns at fast)
+  worse than the source constraints give.
+
+The header of each file states the two arrival values. An SoC timing run
+uses:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Check
+     - Files
+     - With
+   * - setup, functional
+     - ssw_engine_func_slow.sdc
+     - the slow Liberty and slow parasitics
+   * - hold, functional
+     - ssw_engine_func_fast.sdc
+     - the fast Liberty and fast parasitics
+   * - setup and hold of the scan shift (scan_en = 1, test_mode = 1)
+     - ssw_engine_shift_slow.sdc, ssw_engine_shift_fast.sdc
+     - slow for setup, fast for hold
+   * - setup and hold of the scan capture (scan_en = 0, test_mode = 1)
+     - ssw_engine_capture_slow.sdc, ssw_engine_capture_fast.sdc
+     - slow for setup, fast for hold
+
+The source file constraints/ssw_engine.sdc is the project's: it selects a
+mode by the environment variable SIGNOFF_MODE and takes the clock arrival
+from the sign-off command's helper, so it is not part of the hand-off.
 
 Pins
 ====
@@ -160,14 +222,15 @@ macros is not analysed, because their views describe no internal grid.
 Clock
 =====
 
-clk_core is the only clock port. Clock tree synthesis, at the slow corner,
-put the insertion delay to the register clock pins at 1.23 to 1.50 ns, with
-270 ps of skew between registers. The clock gates sit higher in the tree and
-are reached earlier. The clock skew report written after timing repair
-gives a worst setup skew of 1.07 ns between a register reached at 1.548 ns
-and a clock gate reached at 0.668 ns, with 0.26 ns uncertainty and 0.07 ns of
-common-path pessimism removed. The routed figures at each corner are in the
-sign-off report.
+clk_core is the only clock port. In release 1.0 of the base revision, the
+clock arrives at the flip-flops 1.254 to 1.430 ns after the port edge at the
+slow corner (mean 1.373 ns, 0.176 ns spread) and 0.538 to 0.614 ns at the
+fast corner (mean 0.588 ns), the mean of early and late arrival at each pin.
+The tree reaches the seven SRAMs earlier: 1.094 to 1.136 ns at slow, 0.471
+to 0.491 ns at fast. The clock gates sit higher in the tree still, so the
+clock skew report, which also counts their enable checks, gives a worst
+setup skew of 1.07 ns at slow. Each views folder holds these figures for
+its revision, every mode and both corners, in reports/MODE_CORNER.rpt.
 
 Reset
 =====
@@ -230,5 +293,6 @@ Port budgets
 ============
 
 The budget of every port in each mode, the driving cell and the load are given
-in the ssw_engine interface, section Ports, and the constraints file applies
-them.
+in the ssw_engine interface, section Ports. The project's constraints file
+applies them, and the resolved SDC of each mode and corner in the views
+folder carries them as plain numbers (see Views, Constraints).
