@@ -376,7 +376,7 @@ def main():
         if not old.boundary(inst) and inst in old.output:
             known.add(inst)
     tables = {}
-    for inst in known:
+    for inst in sorted(known):
         master = old.master(inst)
         if BUFFER.match(master) or NO_OUTPUT.match(master) or len(old.output[inst]) != 1:
             continue
