@@ -17,10 +17,11 @@ ECO_CELL_LIBRARY := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
 .PHONY: eco-src eco-synth eco-layout eco-signoff
 
-# patched copy of the sources
+# patched copy of the sources; the layout picture is generated from the base
+# layout and is no source of the revision, so it is left out of the prerequisites
 eco-src: $(ECO_SRC)/.patched
 
-$(ECO_SRC)/.patched: $(ECO_PATCH) $(shell find $(ECO_COPIED) -type f)
+$(ECO_SRC)/.patched: $(ECO_PATCH) $(shell find $(ECO_COPIED) -type f ! -name '*.png')
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r $(ECO_COPIED) $(ECO_SRC)/
