@@ -28,7 +28,7 @@ from a clean checkout; paths are relative to the checkout.
    * - File in the views folder
      - Contents
    * - ssw_engine.odb
-     - the routed database, fill included, in the layout tool's database
+     - the routed database, filler cells included, in the layout tool's database
        format (tools/README.rst names the tool and its version)
    * - ssw_engine.def
      - the same routed layout as DEF, for any other tool
@@ -218,6 +218,14 @@ The block's static drop budget is 3% of the supply per rail (36 mV at 1.2 V),
 counted from the feed points. The drop in the SoC's grid up to those points
 adds to it and must be budgeted at the SoC level. The drop inside the SRAM
 macros is not analysed, because their views describe no internal grid.
+
+Metal fill
+==========
+
+The block holds filler cells but no metal fill, and its metal density was
+not checked: the kit's density rules apply after fill, which is the SoC's.
+The SoC's fill must cover the block's area on the layers up to TopMetal1,
+keeping the spacing rules to the block's wires.
 
 Clock
 =====

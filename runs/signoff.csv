@@ -39,9 +39,9 @@ ssw_engine_eco,hold_slack_ns,0.0336
 ssw_engine_eco,max_delays_ns,5
 ssw_engine_eco,outline_aspect,1.50059
 ssw_engine_eco,period_ns,8.51
-ssw_engine_eco,power_mw,28.1725
-ssw_engine_eco,setup_slack_ns,0.720602
+ssw_engine_eco,power_mw,28.1719
+ssw_engine_eco,setup_slack_ns,0.720727
 ssw_engine_eco,synth_cells,26140
 ssw_engine_eco,timed_endpoints,37346
 ssw_engine_eco,wedge_latency_spread,0
-ssw_engine_eco,wire_length_um,1.87276e+06
+ssw_engine_eco,wire_length_um,1.87279e+06

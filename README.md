@@ -17,9 +17,10 @@ that recorded the release figures (commit 3ce989c).
 ## Release 1.0
 
 Release 1.0 hands both revisions to chip integration. Its figures were recorded by `make signoff
-SIGNOFF_FLAGS=--record` at commit 3ce989c, and the release run, `make release` from a clean checkout with an
-empty build folder, rebuilds both revisions from the sources to GDS, runs sign-off with its release bars
-on each, the project's own checks, and writes the hand-off views (runs/04_release.rst).
+SIGNOFF_FLAGS=--record` at commit 3ce989c (both revisions) and, for the head-skew revision, again at
+commit af225a2 once its cone copy was made repeatable. The release run, `make release` from a clean
+checkout with an empty build folder, rebuilds both revisions from the sources to GDS, runs sign-off with
+its release bars on each, the project's own checks, and writes the hand-off views (runs/04_release.rst).
 
 What the release hands off, for each revision, is listed in the integration notes (doc/integration.rst,
 section Views): routed database and DEF, GDS, abstract, routed netlist, timing views and parasitics of the
@@ -32,7 +33,7 @@ with sign-off; the limits of what was checked are listed under Status.
 
 ## Targets and results
 
-Figures from `make signoff SIGNOFF_FLAGS=--record` at commit 3ce989c, base revision unless noted.
+Figures recorded at commits 3ce989c (base) and af225a2 (head-skew revision), base revision unless noted.
 
 | Target | Specification | Measured |
 |---|---|---|
@@ -47,7 +48,7 @@ Figures from `make signoff SIGNOFF_FLAGS=--record` at commit 3ce989c, base revis
 | outline | about 1.5 times as wide as tall, at least 1,880 um wide; die area 2,460,000 to 2,464,100 um2 | 1,922.88 x 1,281.42 um (1.50), 2,464,017 um2 |
 | static IR drop per rail | 3% | 0.016% (0.19 mV) at 28.1 mW, estimate for the macros |
 | cells | about 31,000 with four channels; synthesis at most 1.5 times that | 31,670 placed standard cells; 26,136 after synthesis |
-| head-skew change | about 100 gates and 8 flops, at most 300 cells moved | 105 gates and 8 flops added, 47 dead gates removed; sign-off counts 129 cells added with ties and repair, 45 removed, 0 moved |
+| head-skew change | about 100 gates and 8 flops, at most 300 cells moved | 104 gates and 8 flops added, 46 dead gates removed; sign-off counts 130 cells added with ties and repair, 46 removed, 0 moved |
 | head-skew change | proved equal to the changed RTL, signed off at the same targets | equivalence proved with x kept as x; SIGNOFF PASS at +0.721 / +0.034 ns |
 | DRC, LVS, antennas | clean | 0 violations, LVS clean, both revisions |
 
