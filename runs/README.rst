@@ -89,3 +89,43 @@ extraction; the others are sign-off's.
      - 0
      - 553,312
      - 52.14%
+   * - 04_release, record run, both revisions
+     - 3ce989c
+     - sign-off, PASS
+     - +0.722 (eco +0.721)
+     - 0
+     - +0.034
+     - 0
+     - 0
+     - 551,102 (eco 552,320)
+     - 52.05% (eco 52.10%)
+   * - 04_release, first release run (--release), superseded: head-skew revision built three times
+     - 24bee20
+     - sign-off, PASS
+     - +0.722 (eco +0.721)
+     - 0
+     - +0.034
+     - 0
+     - 0
+     - 551,102 (eco 552,320)
+     - 52.05% (eco 52.10%)
+   * - 04_release, record run, head-skew revision with repeatable cones
+     - af225a2
+     - sign-off, PASS
+     - eco +0.721
+     - 0
+     - +0.034
+     - 0
+     - 0
+     - eco 552,320
+     - eco 52.10%
+   * - 04_release, release run (--release), both revisions
+     - 5fb5dbd
+     - sign-off, PASS
+     - +0.722 (eco +0.721)
+     - 0
+     - +0.034
+     - 0
+     - 0
+     - 551,102 (eco 552,320)
+     - 52.05% (eco 52.10%)

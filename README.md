@@ -12,15 +12,25 @@ revision is `ssw_engine`; the head-skew revision `ssw_engine_eco` is an ECO on i
 <img src="doc/layout.png" width="560" alt="routed ssw_engine block">
 
 The routed base revision (supply nets hidden), drawn by `make doc/layout.png` from the layout of the run
-that recorded the release figures (commit 3ce989c).
+that recorded the release figures (commit 3ce989c; the release run's DEF is the same byte for byte).
 
 ## Release 1.0
 
-Release 1.0 hands both revisions to chip integration. Its figures were recorded by `make signoff
-SIGNOFF_FLAGS=--record` at commit 3ce989c (both revisions) and, for the head-skew revision, again at
-commit af225a2 once its cone copy was made repeatable. The release run, `make release` from a clean
-checkout with an empty build folder, rebuilds both revisions from the sources to GDS, runs sign-off with
-its release bars on each, the project's own checks, and writes the hand-off views (runs/04_release.rst).
+Release 1.0 hands both revisions to chip integration. Its figures come from the release run at commit
+5fb5dbd: `make release` from a clean checkout with an empty build folder, which rebuilt both revisions
+from the sources to GDS, ran sign-off with its release bars on each, the project's own checks, and wrote
+the hand-off views (runs/04_release.rst). The figures were recorded before it, by `make signoff
+SIGNOFF_FLAGS=--record` at 3ce989c (base) and af225a2 (head-skew revision), on the same final DEFs byte
+for byte. Verdicts of the release run:
+
+    SIGNOFF PASS ssw_engine: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS ssw_engine_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+    own checks: floorplan targets 26 of 26 (base); XSTATE PASS, SCAN PASS and resolved SDCs 24 of 24
+    (each revision); head-skew equivalence EQUIVALENT with x kept as x; each negative case refused
+
+The lock check is not applicable in a clean clone, which has no locked folder beside it; it passed in
+the record runs. A release run leaves out the kit's extra DRC rules at this size; the record runs ran
+them and passed.
 
 What the release hands off, for each revision, is listed in the integration notes (doc/integration.rst,
 section Views): routed database and DEF, GDS, abstract, routed netlist, timing views and parasitics of the
@@ -33,7 +43,7 @@ with sign-off; the limits of what was checked are listed under Status.
 
 ## Targets and results
 
-Figures recorded at commits 3ce989c (base) and af225a2 (head-skew revision), base revision unless noted.
+Figures from the release run at commit 5fb5dbd (runs/04_release.rst), base revision unless noted.
 
 | Target | Specification | Measured |
 |---|---|---|
@@ -56,9 +66,10 @@ Figures recorded at commits 3ce989c (base) and af225a2 (head-skew revision), bas
 
 Both revisions are signed off at release 1.0, and signoff/pending is empty and not present. The release
 run's figures differ from those of the earlier sign-off (runs/03_signoff.rst) because the stream FIFO's
-storage access changed after RTL freeze (hand-off review V1): synthesis then mapped the phase
-accumulator's carry path differently, and the worst setup slack fell from +0.943 to +0.722 ns and the
-worst hold slack from +0.050 to +0.034 ns, both still met. runs/signoff.csv holds the new figures.
+storage access changed after RTL freeze (hand-off review V1), which gave a different synthesis of the
+whole block and a different layout: the worst setup slack fell from +0.943 to +0.722 ns (now on the
+phase accumulator's carry into the wedge timer) and the worst hold slack from +0.050 to +0.034 ns, both
+still met. runs/signoff.csv holds the new figures.
 
 Known limits of what was checked:
 
@@ -72,12 +83,13 @@ Known limits of what was checked:
 - The resolved SDCs of the hand-off time outputs up to the reference register's late-early clock gap
   (0.14 ns at slow) worse than the project's constraints, since a port constraint cannot carry the credit
   for a shared clock path; inputs are timed exactly. The hand-off parasitics and the views' own timing
-  reports use the kit's nominal extraction rules at both corners, whereas sign-off extracts each corner
-  afresh, so the views' slacks differ from sign-off's by a few tens of picoseconds.
+  reports use the kit's nominal extraction rules at both corners, whereas sign-off scales their
+  capacitance by 1.12 at slow and 0.88 at fast, so the views' slacks differ from sign-off's (in this
+  release -3 ps of setup at slow and +16 ps of hold at fast).
 - The mutant draw of the head-skew revision has one survivor of 20 in control logic (sign-off's bar is
   14): the lost reset of g_channel[0].u_demod.beat_late. By reasoning no test can catch it: beat_late is
-  read only when beat_valid is high, and beat_valid is reset and set only in the cycle after a beat that
-  also writes beat_late, so a stale value is always overwritten before it is read. Sign-off's proof of
+  read only when beat_valid is high, and beat_valid is reset and then set only by the same accepted
+  beat that writes beat_late, so a stale value is always overwritten before it is read. Sign-off's proof of
   that did not finish within its time limit, so it stays a survivor; the base revision's draw has none.
 - The placed cell count is 2.2% above the plan's 31,000 with four channels; three channels would miss
   the four crossings in flight that the specification requires.
