@@ -40,7 +40,7 @@ Verdicts of the release run:
    XSTATE PASS, SCAN PASS (base revision)
    resolved SDCs: 24 of 24 port comparisons ok (base revision)
    the check of the resolved SDC refuses one without the clock arrival
-   equivalence of the head-skew revision's routed netlist: EQUIVALENT (exit 0), x kept as x
+   equivalence of the head-skew revision's routed netlist: proved, x kept as x
    SIGNOFF PASS ssw_engine_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
    XSTATE PASS, SCAN PASS (head-skew revision)
    resolved SDCs: 24 of 24 port comparisons ok (head-skew revision)
@@ -62,7 +62,9 @@ What was not run, or ran with less:
   fill).
 - The record check was not applicable in the record runs, which wrote the figures; the release run
   compared its figures with them.
-- ``make ci`` is not part of the release run; it ran separately on the final commit (README).
+- ``make ci`` is not part of the release run. It ran through .ci/run in a fresh clone at 026f6de, which
+  differs from the release commit in these records only, with an empty HOME: ``ci: 6 of 6 steps
+  passed, 0 failed`` in 1 min 48 s.
 
 Before and after
 ----------------
@@ -157,10 +159,10 @@ includes the lost reset of g_channel[0].u_demod.beat_late, which survives: beat_
 beat_valid, which is reset and then set only by the same accepted beat that writes beat_late, so no
 test can observe it, and sign-off's proof of that did not finish within its time limit.
 
-Equivalence now keeps an x of the RTL as x in both revisions (no golden_x setting). ``make eco-equiv``
-on the head-skew revision's routed netlist passed in the release run (verdict EQUIVALENT, exit 0);
-``make equivalence`` on the base revision's placed netlist is part of ``make ci`` and passed there on
-the final commit, as it did at 39df7a4 on the same placed netlist.
+Equivalence now keeps an x of the RTL as x in both revisions (tools/README.rst, section Equivalence).
+``make eco-equiv`` on the head-skew revision's routed netlist passed in the release run (proved);
+``make equivalence`` on the base revision's placed netlist is part of ``make ci`` and passed there at
+026f6de, as it did at 39df7a4.
 
 Worst paths
 -----------

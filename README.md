@@ -26,7 +26,7 @@ for byte. Verdicts of the release run:
     SIGNOFF PASS ssw_engine: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
     SIGNOFF PASS ssw_engine_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
     own checks: floorplan targets 26 of 26 (base); XSTATE PASS, SCAN PASS and resolved SDCs 24 of 24
-    (each revision); head-skew equivalence EQUIVALENT with x kept as x; each negative case refused
+    (each revision); head-skew equivalence proved with x kept as x; each negative case refused
 
 The lock check is not applicable in a clean clone, which has no locked folder beside it; it passed in
 the record runs. A release run leaves out the kit's extra DRC rules at this size; the record runs ran
@@ -111,6 +111,9 @@ project's own checks and the hand-off views (`SIGNOFF_FLAGS=--record` renews run
 `make release` is the same run with sign-off's release bars, which compare the figures with
 runs/signoff.csv. `make finish` builds the base layout alone, `make eco-layout` the head-skew revision
 on it, and `make views` and `make eco-views` the hand-off views after a sign-off run.
+
+CI (.ci/run, which calls `make ci`) passed in a fresh clone at commit 026f6de with an empty HOME:
+`ci: 6 of 6 steps passed, 0 failed`, in under two minutes.
 
 The project needs the installed sign-off command `signoff`, which is the project's sign-off: only its
 SIGNOFF PASS counts as signed off. Synthesis, the router, the simulator and the equivalence checker are
