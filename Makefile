@@ -12,7 +12,7 @@ include eco/eco.mk
 .DEFAULT_GOAL := finish
 
 .PHONY: ci ci-sources ci-early signoff release views eco-views bench mutants coverage early netlists check-floorplan check-floorplan-bad \
-        check-floorplan-routed check-views-sdc-bad power-sources clean
+        check-floorplan-routed check-views-sdc-bad check-views-standalone power-sources clean
 
 # routed netlists for the own checks
 netlists: $(BUILD)/netlist/6_detail_place.v $(BUILD)/netlist/final.v
@@ -80,9 +80,10 @@ SIGNOFF_FLAGS ?=
 signoff: finish netlists
 	signoff run signoff/ssw_engine.toml -j 12 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ssw_engine
 	$(MAKE) check-floorplan-routed xstate xstate-bad scan-flush scan-flush-bad
-	$(MAKE) views check-views-sdc-bad
+	$(MAKE) views check-views-sdc-bad check-views-standalone
 	$(MAKE) eco-signoff
 	$(MAKE) eco-views
+	$(MAKE) check-views-standalone STANDALONE_VIEWS=$(ECO_VIEW_DIR)
 
 # the release run: both revisions with sign-off's release bars, which compare
 # the figures with runs/signoff.csv; sign-off refuses to record in a release
@@ -160,5 +161,28 @@ check-views-sdc-bad: $(VIEW_DIR)/.written
 	grep -q "^FAIL func    slow  in_setup" $(BUILD)/negative/views_sdc/check.log
 	grep -q "^FAIL func    slow  in_hold" $(BUILD)/negative/views_sdc/check.log
 	@echo "the check of the resolved SDC refuses one without the clock arrival"
+
+# a revision's views (the base revision's unless STANDALONE_VIEWS names
+# another folder) read in the static timer alone, with no warning, for each
+# mode and corner; and an SDC that names a pin the netlist lacks must fail
+# that read
+STANDALONE_VIEWS ?= $(VIEW_DIR)
+check-views-standalone:
+	@test -f $(STANDALONE_VIEWS)/.written || { echo "no views in $(STANDALONE_VIEWS): make them first"; exit 1; }
+	@for corner in $(VIEW_CORNERS); do for mode in $(VIEW_MODES); do \
+	    VIEWS=$(STANDALONE_VIEWS) CORNER=$$corner MODE=$$mode sta -no_init -exit scripts/views_standalone.tcl \
+	        > $(STANDALONE_VIEWS)/work/standalone_$${mode}_$$corner.log 2>&1 || exit 1; \
+	    if grep -E "^(Warning|Error)" $(STANDALONE_VIEWS)/work/standalone_$${mode}_$$corner.log; then exit 1; fi; \
+	    grep "^views " $(STANDALONE_VIEWS)/work/standalone_$${mode}_$$corner.log || exit 1; \
+	done; done
+	mkdir -p $(BUILD)/negative
+	sed -e 's|get_pins {u_gain.g_macro.u_macro/A_DOUT\[0\]}|get_pins {u_gain.g_macro.u_macro/A_NOPIN[0]}|' \
+	    $(STANDALONE_VIEWS)/ssw_engine_func_slow.sdc > $(BUILD)/negative/views_unknown_pin.sdc
+	! grep -q A_NOPIN $(STANDALONE_VIEWS)/ssw_engine_func_slow.sdc
+	grep -q A_NOPIN $(BUILD)/negative/views_unknown_pin.sdc
+	VIEWS=$(STANDALONE_VIEWS) CORNER=slow MODE=func SDC=$(BUILD)/negative/views_unknown_pin.sdc sta -no_init -exit \
+	    scripts/views_standalone.tcl > $(BUILD)/negative/views_unknown_pin.log 2>&1 || true
+	grep -qE "^(Warning|Error)" $(BUILD)/negative/views_unknown_pin.log
+	@echo "a resolved SDC naming a pin the netlist lacks fails the standalone read"
 
 FORCE:

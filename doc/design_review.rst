@@ -238,7 +238,8 @@ severity, the fix and what now shows it.
      - make views: a session reads each resolved SDC and compares the ports'
        slacks with those of the constraints (build/views/reports/
        resolved_sdc_check.txt); make check-views-sdc-bad shows it refusing an
-       SDC without the arrival
+       SDC without the arrival; make check-views-standalone reads the views
+       in the static timer alone, with no warning
    * - V3
      - The timing and drop reports and the routed database were not in the
        hand-off; the reports stood only in sign-off's working folder.

@@ -108,8 +108,11 @@ clk_core port edge, at the file's own corner:
   reference register's late-early gap (0.14 ns at slow, 0.06 ns at fast)
   worse than the source constraints give.
 
-The header of each file states the two arrival values. An SoC timing run
-uses:
+The header of each file states the two arrival values. Each revision's views
+read in OpenSTA alone, without the project's scripts: the corner's Liberty of
+the cells and SRAMs, ssw_engine.v, a resolved SDC and the corner's SPEF give
+no warning for any mode and corner (make check-views-standalone). An SoC
+timing run uses:
 
 .. list-table::
    :header-rows: 1

@@ -229,3 +229,11 @@ capacitance by 1.12 at slow and 0.88 at fast):
 
 The views' own slacks differ from sign-off's by the extraction: -3 ps of setup at slow against sign-off's
 +0.722 ns, and +16 ps of hold at fast against its +0.034 ns, for the same layout.
+
+After the release run, ``make check-views-standalone`` (added in the commit after this record's first
+version) read the release run's views of both revisions in OpenSTA alone, as an integrator would:
+Liberty of the corner, ssw_engine.v, each resolved SDC and the corner's SPEF. No warning in any of the
+12 reads; worst slacks 0.719 / 0.148 ns (func, slow) and 3.133 / 0.050 ns (func, fast) for the base
+revision, 0.718 / 0.148 and 3.136 / 0.050 ns for the head-skew revision. An SDC naming a pin that the
+netlist lacks failed the read, as it must. ``make signoff`` and ``make release`` run this check from
+then on.

@@ -110,7 +110,8 @@ floorplan and scan target check with its negative case, and prints how many of t
 project's own checks and the hand-off views (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv).
 `make release` is the same run with sign-off's release bars, which compare the figures with
 runs/signoff.csv. `make finish` builds the base layout alone, `make eco-layout` the head-skew revision
-on it, and `make views` and `make eco-views` the hand-off views after a sign-off run.
+on it, and `make views` and `make eco-views` the hand-off views after a sign-off run;
+`make check-views-standalone` reads a revision's views in the static timer alone.
 
 CI (.ci/run, which calls `make ci`) passed in a fresh clone at commit 026f6de with an empty HOME:
 `ci: 6 of 6 steps passed, 0 failed`, in under two minutes.
