@@ -62,9 +62,10 @@ What was not run, or ran with less:
   fill).
 - The record check was not applicable in the record runs, which wrote the figures; the release run
   compared its figures with them.
-- ``make ci`` is not part of the release run. It ran through .ci/run in a fresh clone at 026f6de, which
-  differs from the release commit in these records only, with an empty HOME: ``ci: 6 of 6 steps
-  passed, 0 failed`` in 1 min 48 s.
+- ``make ci`` is not part of the release run. It ran through .ci/run in fresh clones with an empty HOME
+  at 026f6de, which differs from the release commit in these records only, and at 9452d11, after the
+  standalone read of the views was added: ``ci: 6 of 6 steps passed, 0 failed`` in 1 min 48 s and
+  1 min 47 s.
 
 Before and after
 ----------------
@@ -162,7 +163,7 @@ test can observe it, and sign-off's proof of that did not finish within its time
 Equivalence now keeps an x of the RTL as x in both revisions (tools/README.rst, section Equivalence).
 ``make eco-equiv`` on the head-skew revision's routed netlist passed in the release run (proved);
 ``make equivalence`` on the base revision's placed netlist is part of ``make ci`` and passed there at
-026f6de, as it did at 39df7a4.
+026f6de and 9452d11, as it did at 39df7a4.
 
 Worst paths
 -----------

@@ -113,7 +113,7 @@ runs/signoff.csv. `make finish` builds the base layout alone, `make eco-layout` 
 on it, and `make views` and `make eco-views` the hand-off views after a sign-off run;
 `make check-views-standalone` reads a revision's views in the static timer alone.
 
-CI (.ci/run, which calls `make ci`) passed in a fresh clone at commit 026f6de with an empty HOME:
+CI (.ci/run, which calls `make ci`) passed in a fresh clone at commit 9452d11 with an empty HOME:
 `ci: 6 of 6 steps passed, 0 failed`, in under two minutes.
 
 The project needs the installed sign-off command `signoff`, which is the project's sign-off: only its
