@@ -4,6 +4,17 @@ SIGNOFF_OUT ?= $(BUILD)/signoff
 # files whose content is unchanged keep the date of their last build
 CONTENT_DATES := $(shell python3 scripts/content_dates.py $(BUILD)/content_dates.json)
 
+# the level that the targets build: release 1.0's ssw_engine, or the compact
+# derivative ssw_engine_compact (make LEVEL=ssw_engine_compact ..., or a target
+# with the prefix compact-); each level has its settings and its build folder
+LEVEL ?= ssw_engine
+include levels/$(LEVEL).mk
+FLOW_OUT := $(LEVEL_DIR)/flow
+ECO_DIR := $(LEVEL_DIR)/eco
+VIEW_DIR := $(LEVEL_DIR)/views
+NEGATIVE := $(LEVEL_DIR)/negative
+LEVEL_CONFIG := signoff/$(LEVEL).toml
+
 include tools/flow.mk
 include tools/equiv.mk
 include tests/tests.mk
@@ -11,13 +22,13 @@ include eco/eco.mk
 
 .DEFAULT_GOAL := finish
 
-.PHONY: ci ci-sources ci-early signoff release views eco-views bench mutants coverage early netlists check-floorplan check-floorplan-bad \
+.PHONY: ci ci-sources ci-early signoff signoff-level picture release views eco-views bench mutants coverage early netlists check-floorplan check-floorplan-bad \
         check-floorplan-routed check-views-sdc-bad check-views-standalone power-sources clean
 
 # routed netlists for the own checks
-netlists: $(BUILD)/netlist/6_detail_place.v $(BUILD)/netlist/final.v
+netlists: $(LEVEL_DIR)/netlist/6_detail_place.v $(LEVEL_DIR)/netlist/final.v
 
-$(BUILD)/netlist/%.v: $(FLOW_OUT)/%.def scripts/write_netlist.tcl
+$(LEVEL_DIR)/netlist/%.v: $(FLOW_OUT)/%.def scripts/write_netlist.tcl
 	@mkdir -p $(dir $@)
 	DEF=$< NETLIST=$@ openroad -exit -no_init scripts/write_netlist.tcl > $@.log 2>&1
 
@@ -32,26 +43,34 @@ coverage:
 	signoff run signoff/ssw_engine.toml --only coverage --out $(SIGNOFF_OUT)/coverage
 
 early: $(FLOW_OUT)/6_detail_place.def
-	signoff run signoff/ssw_engine.toml --early $< --out $(SIGNOFF_OUT)/early
+	signoff run $(LEVEL_CONFIG) --early $< --out $(SIGNOFF_OUT)/early_$(LEVEL)
 
-# floorplan and scan targets, and a bad floorplan that the check must refuse
+# floorplan and scan targets, and bad floorplans that the check must refuse
+FLOORPLAN_CHECK = TARGETS=$(FLOORPLAN_TARGETS) SETTINGS=$(FLOW_SETTINGS) openroad -exit -no_init scripts/check_floorplan.tcl
+
 check-floorplan: $(FLOW_OUT)/6_detail_place.def
-	DEF=$< STAGE=placed openroad -exit -no_init scripts/check_floorplan.tcl
+	DEF=$< STAGE=placed $(FLOORPLAN_CHECK)
 
 check-floorplan-routed: $(FLOW_OUT)/final.def
-	DEF=$< STAGE=routed openroad -exit -no_init scripts/check_floorplan.tcl
+	DEF=$< STAGE=routed $(FLOORPLAN_CHECK)
 
 check-floorplan-bad: $(FLOW_OUT)/6_detail_place.def
-	mkdir -p $(BUILD)/negative
-	sed -e '/u_gain\.g_macro\.u_macro/s/ E ;/ N ;/' $< > $(BUILD)/negative/rotated_gain.def
-	! DEF=$(BUILD)/negative/rotated_gain.def STAGE=placed \
-	    openroad -exit -no_init scripts/check_floorplan.tcl > $(BUILD)/negative/check_floorplan.log 2>&1
-	grep -q "FAIL orient_u_gain" $(BUILD)/negative/check_floorplan.log
+	mkdir -p $(NEGATIVE)
+	sed -e '/u_gain\.g_macro\.u_macro/$(FLOORPLAN_TURNED_GAIN)' $< > $(NEGATIVE)/turned_gain.def
+	! DEF=$(NEGATIVE)/turned_gain.def STAGE=placed $(FLOORPLAN_CHECK) > $(NEGATIVE)/check_floorplan.log 2>&1
+	grep -q "FAIL orient_u_gain" $(NEGATIVE)/check_floorplan.log
 	@echo "check_floorplan refuses a turned u_gain"
+
+check-floorplan-pin-bad: $(FLOW_OUT)/6_detail_place.def scripts/move_pin.py
+	mkdir -p $(NEGATIVE)
+	python3 scripts/move_pin.py $< $(FLOORPLAN_MOVED_PIN) $(NEGATIVE)/moved_pin.def
+	! DEF=$(NEGATIVE)/moved_pin.def STAGE=placed $(FLOORPLAN_CHECK) > $(NEGATIVE)/check_floorplan_pin.log 2>&1
+	grep -q "FAIL pin_" $(NEGATIVE)/check_floorplan_pin.log
+	@echo "check_floorplan refuses $(word 1,$(FLOORPLAN_MOVED_PIN)) beside a macro"
 
 # supply feed points for the drop analysis
 power-sources: $(FLOW_OUT)/final.def
-	python3 scripts/power_sources.py $< signoff/ssw_engine.power.toml
+	python3 scripts/power_sources.py $< signoff/$(LEVEL).power.toml
 
 # continuous integration: sources, bench and mutants, the flow through
 # placement with its equivalence, early sign-off and the floorplan check.
@@ -72,18 +91,27 @@ ci-sources:
 	signoff run signoff/ssw_engine.toml --only lock,design,bench,mutants,coverage -j $(THREADS) \
 	    --out $(SIGNOFF_OUT)/ci
 
-ci-early: $(FLOW_OUT)/6_detail_place.def
-	signoff run signoff/ssw_engine.toml --early $(FLOW_OUT)/6_detail_place.def --out $(SIGNOFF_OUT)/early
+ci-early: early
 
-# every level from the sources to GDS, the sign-off command and the own checks
+# every level from the sources to GDS, the sign-off command and the own
+# checks: release 1.0's two revisions, then the compact derivative's two
 SIGNOFF_FLAGS ?=
-signoff: finish netlists
-	signoff run signoff/ssw_engine.toml -j 12 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ssw_engine
-	$(MAKE) check-floorplan-routed xstate xstate-bad scan-flush scan-flush-bad
+signoff:
+	$(MAKE) LEVEL=ssw_engine signoff-level
+	$(MAKE) LEVEL=ssw_engine_compact signoff-level
+
+# one level's base and head-skew revisions
+signoff-level: finish netlists
+	signoff run $(LEVEL_CONFIG) -j 12 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(LEVEL)
+	$(MAKE) check-floorplan-routed check-floorplan-bad check-floorplan-pin-bad xstate xstate-bad scan-flush scan-flush-bad
 	$(MAKE) views check-views-sdc-bad check-views-standalone
 	$(MAKE) eco-signoff
 	$(MAKE) eco-views
 	$(MAKE) check-views-standalone STANDALONE_VIEWS=$(ECO_VIEW_DIR)
+
+# any target for the compact derivative: make compact-place, compact-signoff-level, ...
+compact-%:
+	$(MAKE) --no-print-directory LEVEL=ssw_engine_compact $*
 
 # the release run: both revisions with sign-off's release bars, which compare
 # the figures with runs/signoff.csv; sign-off refuses to record in a release
@@ -93,14 +121,16 @@ release:
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/netlist $(BUILD)/signoff $(BUILD)/negative \
-	    $(BUILD)/equiv_run $(BUILD)/tests $(BUILD)/eco
+	    $(BUILD)/equiv_run $(BUILD)/tests $(BUILD)/eco $(BUILD)/views $(BUILD)/compact
 
-# picture of the routed block for the README
-doc/layout.png: $(FLOW_OUT)/final.def scripts/routed_picture.tcl
-	mkdir -p $(BUILD)/pictures
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PREFIX=$(BUILD)/pictures/final PICTURE_WIDTH=560 \
-	    openroad -exit -no_init scripts/routed_picture.tcl > $(BUILD)/pictures/final.log 2>&1
-	cp $(BUILD)/pictures/final_routed.png $@
+# picture of the routed block for the README and the integration notes
+picture: $(LAYOUT_PICTURE)
+
+$(LAYOUT_PICTURE): $(FLOW_OUT)/final.def scripts/routed_picture.tcl
+	mkdir -p $(LEVEL_DIR)/pictures
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PREFIX=$(LEVEL_DIR)/pictures/final PICTURE_WIDTH=560 \
+	    openroad -exit -no_init scripts/routed_picture.tcl > $(LEVEL_DIR)/pictures/final.log 2>&1
+	cp $(LEVEL_DIR)/pictures/final_routed.png $@
 
 # hand-off views of each revision: the routed database and its DEF, GDS,
 # abstract, netlist, timing views and parasitics of the slow and fast
@@ -128,7 +158,6 @@ define write_views
 	cp $(4) $(1)/$(5)
 endef
 
-VIEW_DIR ?= $(BUILD)/views
 views: $(VIEW_DIR)/.written $(VIEW_DIR)/reports/ir_drop.rpt
 
 $(VIEW_DIR)/.written: $(FLOW_OUT)/11_finish.odb $(FLOW_OUT)/final.def $(FLOW_OUT)/ssw_engine.gds \
@@ -137,7 +166,7 @@ $(VIEW_DIR)/.written: $(FLOW_OUT)/11_finish.odb $(FLOW_OUT)/final.def $(FLOW_OUT
 	touch $@
 
 $(VIEW_DIR)/reports/ir_drop.rpt: $(VIEW_DIR)/.written scripts/ir_excerpt.py FORCE
-	python3 scripts/ir_excerpt.py $(SIGNOFF_OUT)/ssw_engine $@
+	python3 scripts/ir_excerpt.py $(SIGNOFF_OUT)/$(LEVEL) $@
 
 ECO_VIEW_DIR := $(ECO_DIR)/views
 eco-views: $(ECO_VIEW_DIR)/.written $(ECO_VIEW_DIR)/reports/ir_drop.rpt
@@ -147,19 +176,19 @@ $(ECO_VIEW_DIR)/.written: $(ECO_DIR)/final.def $(ECO_DIR)/ssw_engine_eco.gds flo
 	touch $@
 
 $(ECO_VIEW_DIR)/reports/ir_drop.rpt: $(ECO_VIEW_DIR)/.written scripts/ir_excerpt.py FORCE
-	python3 scripts/ir_excerpt.py $(SIGNOFF_OUT)/ssw_engine_eco $@
+	python3 scripts/ir_excerpt.py $(SIGNOFF_OUT)/$(ECO_LEVEL) $@
 
 # a resolved SDC without the clock arrival must fail its check
 check-views-sdc-bad: $(VIEW_DIR)/.written
-	rm -rf $(BUILD)/negative/views_sdc
-	mkdir -p $(BUILD)/negative/views_sdc
+	rm -rf $(NEGATIVE)/views_sdc
+	mkdir -p $(NEGATIVE)/views_sdc
 	sed -e 's/ -reference_pin \[get_pins {[^}]*}\]//' $(VIEW_DIR)/work/func_slow.sdc \
-	    > $(BUILD)/negative/views_sdc/ssw_engine_func_slow.sdc
-	! VIEW_DB=$(FLOW_OUT)/11_finish.odb VIEW_DIR=$(VIEW_DIR) VIEW_SDC_DIR=$(BUILD)/negative/views_sdc \
+	    > $(NEGATIVE)/views_sdc/ssw_engine_func_slow.sdc
+	! VIEW_DB=$(FLOW_OUT)/11_finish.odb VIEW_DIR=$(VIEW_DIR) VIEW_SDC_DIR=$(NEGATIVE)/views_sdc \
 	    VIEW_CORNER=slow VIEW_KIND=check VIEW_MODE=func $(LAYOUT_TOOL) -threads $(THREADS) -exit \
-	    -log $(BUILD)/negative/views_sdc/check.log flow/12_views.tcl > /dev/null
-	grep -q "^FAIL func    slow  in_setup" $(BUILD)/negative/views_sdc/check.log
-	grep -q "^FAIL func    slow  in_hold" $(BUILD)/negative/views_sdc/check.log
+	    -log $(NEGATIVE)/views_sdc/check.log flow/12_views.tcl > /dev/null
+	grep -q "^FAIL func    slow  in_setup" $(NEGATIVE)/views_sdc/check.log
+	grep -q "^FAIL func    slow  in_hold" $(NEGATIVE)/views_sdc/check.log
 	@echo "the check of the resolved SDC refuses one without the clock arrival"
 
 # a revision's views (the base revision's unless STANDALONE_VIEWS names
@@ -175,14 +204,14 @@ check-views-standalone:
 	    if grep -E "^(Warning|Error)" $(STANDALONE_VIEWS)/work/standalone_$${mode}_$$corner.log; then exit 1; fi; \
 	    grep "^views " $(STANDALONE_VIEWS)/work/standalone_$${mode}_$$corner.log || exit 1; \
 	done; done
-	mkdir -p $(BUILD)/negative
+	mkdir -p $(NEGATIVE)
 	sed -e 's|get_pins {u_gain.g_macro.u_macro/A_DOUT\[0\]}|get_pins {u_gain.g_macro.u_macro/A_NOPIN[0]}|' \
-	    $(STANDALONE_VIEWS)/ssw_engine_func_slow.sdc > $(BUILD)/negative/views_unknown_pin.sdc
+	    $(STANDALONE_VIEWS)/ssw_engine_func_slow.sdc > $(NEGATIVE)/views_unknown_pin.sdc
 	! grep -q A_NOPIN $(STANDALONE_VIEWS)/ssw_engine_func_slow.sdc
-	grep -q A_NOPIN $(BUILD)/negative/views_unknown_pin.sdc
-	VIEWS=$(STANDALONE_VIEWS) CORNER=slow MODE=func SDC=$(BUILD)/negative/views_unknown_pin.sdc sta -no_init -exit \
-	    scripts/views_standalone.tcl > $(BUILD)/negative/views_unknown_pin.log 2>&1 || true
-	grep -qE "^(Warning|Error)" $(BUILD)/negative/views_unknown_pin.log
+	grep -q A_NOPIN $(NEGATIVE)/views_unknown_pin.sdc
+	VIEWS=$(STANDALONE_VIEWS) CORNER=slow MODE=func SDC=$(NEGATIVE)/views_unknown_pin.sdc sta -no_init -exit \
+	    scripts/views_standalone.tcl > $(NEGATIVE)/views_unknown_pin.log 2>&1 || true
+	grep -qE "^(Warning|Error)" $(NEGATIVE)/views_unknown_pin.log
 	@echo "a resolved SDC naming a pin the netlist lacks fails the standalone read"
 
 FORCE:

@@ -1,6 +1,8 @@
+# the revision's layout folder is the level's; the patched sources and their
+# synthesis are the same for both levels and stand in release 1.0's folder
 ECO_DIR ?= $(BUILD)/eco
-ECO_SRC := $(ECO_DIR)/src
-ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_SRC := $(BUILD)/eco/src
+ECO_SYNTH_DIR := $(BUILD)/eco/synth
 ECO_NETLIST := $(ECO_SYNTH_DIR)/ssw_engine.v
 ECO_PATCH := eco/head_skew.patch
 ECO_COPIED := rtl tb model doc constraints
@@ -40,6 +42,7 @@ $(ECO_NETLIST): $(ECO_SRC)/.patched tools/synth.tcl
 eco-layout: $(ECO_DIR)/final.def $(ECO_DIR)/ssw_engine_eco.gds
 
 $(ECO_DIR)/cones.tcl: $(ECO_NETLIST) $(ECO_START_DEF) flow/eco_cones.py
+	@mkdir -p $(ECO_DIR)
 	python3 flow/eco_cones.py --netlist $(ECO_NETLIST) --def $(ECO_START_DEF) \
 	    $(foreach lef,$(ECO_LEFS),--lef $(lef)) --liberty $(ECO_CELL_LIBRARY) \
 	    $(foreach register,$(ECO_REGISTERS),--register '$(register)') --out $@ > $(ECO_DIR)/cones.log
@@ -57,5 +60,5 @@ include tools/eco_equiv.mk
 
 # sign-off of the revision, and the netlist checks of the base on its layout
 eco-signoff: eco-src eco-synth eco-layout eco-equiv
-	signoff run signoff/ssw_engine_eco.toml -j 12 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/ssw_engine_eco
+	signoff run signoff/$(ECO_LEVEL).toml -j 12 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(ECO_LEVEL)
 	$(MAKE) xstate scan-flush FINAL_DEF=$(ECO_DIR)/final.def TESTS_OUT=$(ECO_DIR)/tests

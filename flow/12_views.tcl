@@ -12,7 +12,7 @@
 set views $::env(VIEW_DIR)
 set corner $::env(VIEW_CORNER)
 set kind $::env(VIEW_KIND)
-source flow/settings.tcl
+source $::env(FLOW_SETTINGS)
 read_db $::env(VIEW_DB)
 file mkdir $views $views/reports $views/work
 

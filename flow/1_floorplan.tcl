@@ -1,6 +1,6 @@
 set out $::env(FLOW_OUT)
 file mkdir $out
-source flow/settings.tcl
+source $::env(FLOW_SETTINGS)
 
 read_lef $::env(PLATFORM_DIR)/lef/sg13g2_tech.lef
 read_lef $::env(PLATFORM_DIR)/lef/sg13g2_stdcell.lef

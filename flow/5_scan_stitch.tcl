@@ -1,5 +1,5 @@
 set out $::env(FLOW_OUT)
-source flow/settings.tcl
+source $::env(FLOW_SETTINGS)
 read_db $out/4_global_place.odb
 source flow/libraries.tcl
 source flow/constraints.tcl

@@ -1,5 +1,5 @@
 set out $::env(FLOW_OUT)
-source flow/settings.tcl
+source $::env(FLOW_SETTINGS)
 read_db $out/7_cts.odb
 source flow/libraries.tcl
 set ::clock_tree_built 1

@@ -1,6 +1,6 @@
 set out $::env(ECO_OUT)
 file mkdir $out
-source flow/settings.tcl
+source $::env(FLOW_SETTINGS)
 read_db $::env(ECO_START)
 source flow/libraries.tcl
 set ::clock_tree_built 1

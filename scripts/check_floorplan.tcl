@@ -1,32 +1,9 @@
-# usage: openroad -exit -no_init scripts/check_floorplan.tcl (env: DEF, STAGE = placed | routed, SETTINGS,
-# PLATFORM_DIR, SRAM_DIR, SRAM_MACROS)
-# holds a layout to the floorplan and scan targets of the specification
+# usage: openroad -exit -no_init scripts/check_floorplan.tcl (env: DEF, STAGE = placed | routed, TARGETS,
+# SETTINGS, PLATFORM_DIR, SRAM_DIR, SRAM_MACROS)
+# holds a layout to the floorplan and scan targets of its level, which the Tcl file TARGETS sets
 
-set def_file $::env(DEF)
-set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "placed"}]
-set settings_file [expr {[info exists ::env(SETTINGS)] ? $::env(SETTINGS) : "flow/settings.tcl"}]
-set platform $::env(PLATFORM_DIR)
-
-read_lef $platform/lef/sg13g2_tech.lef
-read_lef $platform/lef/sg13g2_stdcell.lef
-foreach macro $::env(SRAM_MACROS) {
-  set view $platform/lef/$macro.lef
-  if {![file exists $view]} {
-    set view $::env(SRAM_DIR)/lef/$macro.lef
-  }
-  read_lef $view
-}
-read_def $def_file
-
-set block [ord::get_db_block]
-set dbu [$block getDefUnits]
 set failures 0
 set checks 0
-
-proc um {value} {
-  global dbu
-  return [expr {double($value) / $dbu}]
-}
 
 proc verdict {ok name detail} {
   global failures checks
@@ -39,17 +16,105 @@ proc verdict {ok name detail} {
   }
 }
 
-# outline
+proc finish {} {
+  global failures checks
+  puts "check_floorplan: [expr {$checks - $failures}] passed, $failures failed"
+  exit [expr {$failures > 0 ? 1 : 0}]
+}
+
+# a range is {low high}, inclusive, where - leaves that end open
+proc within {value range} {
+  lassign $range low high
+  if {$value eq ""} {
+    return 0
+  }
+  return [expr {($low eq "-" || $value >= $low) && ($high eq "-" || $value <= $high)}]
+}
+
+proc range_text {range} {
+  lassign [lmap end $range {regsub {\.0+$} $end ""}] low high
+  if {$low eq $high} {
+    return $low
+  } elseif {$low eq "-"} {
+    return "at most $high"
+  } elseif {$high eq "-"} {
+    return "at least $low"
+  }
+  return "$low to $high"
+}
+
+# inputs
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "placed"}]
+if {$stage ni {placed routed}} {
+  verdict 0 inputs "STAGE is $stage, expected placed or routed"
+}
+foreach variable {DEF TARGETS PLATFORM_DIR SRAM_DIR SRAM_MACROS} {
+  if {![info exists ::env($variable)] || $::env($variable) eq ""} {
+    verdict 0 inputs "$variable is not set"
+  }
+}
+if {$failures > 0} {
+  finish
+}
+
+set platform $::env(PLATFORM_DIR)
+set views [list $platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.lef]
+foreach macro $::env(SRAM_MACROS) {
+  set view $platform/lef/$macro.lef
+  if {![file exists $view]} {
+    set view $::env(SRAM_DIR)/lef/$macro.lef
+  }
+  lappend views $view
+}
+foreach file [list {*}$views $::env(DEF) $::env(TARGETS)] {
+  if {![file exists $file]} {
+    verdict 0 inputs "$file not found"
+  }
+}
+if {$failures > 0} {
+  finish
+}
+
+# level targets
+if {[catch {namespace eval targets [list source $::env(TARGETS)]} message]} {
+  verdict 0 targets "$::env(TARGETS): $message"
+  finish
+}
+foreach name {outline macro_orient macro_edge_reach macro_places macro_spacing macro_neighbours macro_halo
+              pin_groups pin_strip_depth utilisation utilisation_tolerance reserve_density
+              scan_chains scan_balance scan_masters scan_path_cells signal_layers} {
+  if {![info exists targets::$name]} {
+    verdict 0 targets "$name is not set in $::env(TARGETS)"
+  }
+}
+if {$failures > 0} {
+  finish
+}
+puts "  targets $::env(TARGETS), layout $::env(DEF), stage $stage"
+
+foreach view $views {
+  read_lef $view
+}
+read_def $::env(DEF)
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+proc um {value} {
+  global dbu
+  return [expr {double($value) / $dbu}]
+}
+
 set die [$block getDieArea]
 set die_x0 [um [$die xMin]]
 set die_y0 [um [$die yMin]]
 set die_x1 [um [$die xMax]]
 set die_y1 [um [$die yMax]]
-set die_w [expr {$die_x1 - $die_x0}]
-set die_h [expr {$die_y1 - $die_y0}]
-set aspect [expr {$die_w / $die_h}]
-verdict [expr {$die_w >= 1880.0}] die_width [format "%.2f um, at least 1880 um for the macro rows" $die_w]
-verdict [expr {$aspect >= 1.4 && $aspect <= 1.6}] aspect [format "%.3f, about 1.5" $aspect]
+set core [$block getCoreArea]
+set core_x0 [um [$core xMin]]
+set core_y0 [um [$core yMin]]
+set core_x1 [um [$core xMax]]
+set core_y1 [um [$core yMax]]
 
 # macros by instance name
 set macro_box [dict create]
@@ -57,56 +122,166 @@ foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
-  set name [$inst getName]
-  set wrapper [lindex [split $name "/."] 0]
+  set unit [lindex [split [$inst getName] "/."] 0]
   set box [$inst getBBox]
-  dict set macro_box $wrapper [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]] [$inst getOrient]]
+  dict set macro_box $unit [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]] [$inst getOrient]]
 }
-set expected_orient {u_map_even R90 u_map_odd R90 u_state R0 u_rro R0 u_pat0 MX u_pat1 MX u_gain R270}
-foreach {wrapper orient} $expected_orient {
-  if {![dict exists $macro_box $wrapper]} {
-    verdict 0 macro_$wrapper "not found"
+
+# a macro's side as a coordinate, or "" for a unit without a macro
+proc macro_side {unit side} {
+  global macro_box
+  if {![dict exists $macro_box $unit]} {
+    return ""
+  }
+  lassign [dict get $macro_box $unit] x0 y0 x1 y1
+  set sides [dict create west $x0 south $y0 east $x1 north $y1]
+  return [expr {[dict exists $sides $side] ? [dict get $sides $side] : ""}]
+}
+
+proc edge_gap {unit side} {
+  global die_x0 die_y0 die_x1 die_y1
+  set value [macro_side $unit $side]
+  if {$value eq ""} {
+    return ""
+  }
+  return [dict get [dict create west [expr {$value - $die_x0}] south [expr {$value - $die_y0}] \
+    east [expr {$die_x1 - $value}] north [expr {$die_y1 - $value}]] $side]
+}
+
+# outline
+set die_width [expr {$die_x1 - $die_x0}]
+set die_height [expr {$die_y1 - $die_y0}]
+foreach {item range} $targets::outline {
+  switch -- $item {
+    die_width {
+      verdict [within $die_width $range] die_width [format "%.2f um, %s" $die_width [range_text $range]]
+    }
+    die_area {
+      set area [expr {$die_width * $die_height}]
+      verdict [within $area $range] die_area \
+        [format "%.0f um2 (%.2f x %.2f um), %s" $area $die_width $die_height [range_text $range]]
+    }
+    aspect {
+      set aspect [expr {$die_width / $die_height}]
+      verdict [within $aspect $range] aspect [format "%.3f, %s" $aspect [range_text $range]]
+    }
+    core_rows {
+      set rows [$block getRows]
+      set lines [lsort -unique -real [lmap row $rows {um [[$row getBBox] yMin]}]]
+      set row_height [expr {[llength $rows] > 0 ? [um [[[lindex $rows 0] getSite] getHeight]] : 0.0}]
+      set whole [expr {[llength $lines] > 0 && abs([lindex $lines 0] - $core_y0) < 0.01
+                       && abs([llength $lines] * $row_height - ($core_y1 - $core_y0)) < 0.01}]
+      set outside {}
+      dict for {unit box} $macro_box {
+        lassign $box x0 y0 x1 y1
+        if {$x0 < $core_x0 - 0.01 || $y0 < $core_y0 - 0.01 || $x1 > $core_x1 + 0.01 || $y1 > $core_y1 + 0.01} {
+          lappend outside $unit
+        }
+      }
+      verdict [expr {$whole && [within [llength $lines] $range] && [llength $outside] == 0}] core_rows \
+        [format "%d rows of %.2f um over a core %.2f um tall (%s rows), macros outside it: %s" \
+          [llength $lines] $row_height [expr {$core_y1 - $core_y0}] [range_text $range] \
+          [expr {[llength $outside] > 0 ? $outside : "none"}]]
+    }
+    default {
+      verdict 0 $item "no such outline item in the check"
+    }
+  }
+}
+
+# orientations
+set missing 0
+dict for {unit orient} $targets::macro_orient {
+  if {![dict exists $macro_box $unit]} {
+    verdict 0 macro_$unit "not found"
+    incr missing
     continue
   }
-  verdict [expr {[lindex [dict get $macro_box $wrapper] 4] eq $orient}] orient_$wrapper \
-    "[lindex [dict get $macro_box $wrapper] 4], expected $orient"
+  set placed [lindex [dict get $macro_box $unit] 4]
+  verdict [expr {$placed eq $orient}] orient_$unit "$placed, expected $orient"
 }
-if {$failures > 0} {
-  puts "check_floorplan: $failures of $checks checks failed"
-  exit 1
+dict for {unit box} $macro_box {
+  if {![dict exists $targets::macro_orient $unit]} {
+    verdict 0 orient_$unit "[lindex $box 4], no target for this macro"
+  }
 }
-
-lassign [dict get $macro_box u_map_even] me_x0 me_y0 me_x1 me_y1
-lassign [dict get $macro_box u_map_odd] mo_x0 mo_y0 mo_x1 mo_y1
-lassign [dict get $macro_box u_state] st_x0 st_y0 st_x1 st_y1
-lassign [dict get $macro_box u_rro] ro_x0 ro_y0 ro_x1 ro_y1
-lassign [dict get $macro_box u_pat0] p0_x0 p0_y0 p0_x1 p0_y1
-lassign [dict get $macro_box u_pat1] p1_x0 p1_y0 p1_x1 p1_y1
-lassign [dict get $macro_box u_gain] gn_x0 gn_y0 gn_x1 gn_y1
+if {$missing > 0} {
+  finish
+}
 
 # places
-set edge 25.0
-verdict [expr {$me_x0 - $die_x0 <= $edge && $die_y1 - $me_y1 <= $edge}] place_u_map_even "west edge, north corner"
-verdict [expr {$mo_x0 - $die_x0 <= $edge && $mo_y0 - $die_y0 <= $edge}] place_u_map_odd "west edge, south corner"
-verdict [expr {abs($st_x0 - $die_x0 - 250.0) <= 1.0 && $die_y1 - $st_y1 <= $edge}] place_u_state \
-  [format "north row, x = %.2f um" [expr {$st_x0 - $die_x0}]]
-verdict [expr {$ro_x0 > $st_x1 && $die_y1 - $ro_y1 <= $edge}] place_u_rro "north row, east of u_state"
-verdict [expr {abs($p0_x0 - $die_x0 - 250.0) <= 1.0 && abs($p0_y0 - $die_y0 - 40.0) <= 1.0}] place_u_pat0 \
-  [format "south row at (%.2f, %.2f) um" [expr {$p0_x0 - $die_x0}] [expr {$p0_y0 - $die_y0}]]
-verdict [expr {$p1_x0 > $p0_x1 && abs($p1_y0 - $p0_y0) <= 1.0}] place_u_pat1 "south row, east of u_pat0"
-set gain_mid [expr {($gn_y0 + $gn_y1) / 2.0}]
-set die_mid [expr {($die_y0 + $die_y1) / 2.0}]
-verdict [expr {$die_x1 - $gn_x1 <= $edge && abs($gain_mid - $die_mid) <= 10.0}] place_u_gain \
-  [format "east edge, centre %.2f um from the die centre" [expr {$gain_mid - $die_mid}]]
-
-# spacing between neighbours
-foreach {a b} {u_state u_rro u_pat0 u_pat1} {
-  set gap [expr {[lindex [dict get $macro_box $b] 0] - [lindex [dict get $macro_box $a] 2]}]
-  verdict [expr {$gap >= 40.0 - 0.01}] spacing_${a}_$b [format "%.2f um, at least 40" $gap]
+# each term measures one distance of the macro's outline and holds it to a range
+set die_middle [expr {($die_y0 + $die_y1) / 2.0}]
+dict for {unit terms} $targets::macro_places {
+  if {![dict exists $macro_box $unit]} {
+    verdict 0 place_$unit "no such macro"
+    continue
+  }
+  lassign [dict get $macro_box $unit] x0 y0 x1 y1
+  set ok 1
+  set phrases {}
+  foreach term $terms {
+    lassign $term kind
+    set value ""
+    switch -- $kind {
+      edge {
+        lassign $term - side
+        set range [list 0 $targets::macro_edge_reach]
+        set value [edge_gap $unit $side]
+        set text "%.2f um from the $side edge"
+      }
+      from {
+        lassign $term - side low high
+        set range [list $low $high]
+        set value [edge_gap $unit $side]
+        set text "%.2f um from the $side edge"
+      }
+      east_of - west_of - under - level_with {
+        lassign $term - other low high
+        set range [list $low $high]
+        set text "%.2f um [string map {_ " "} $kind] $other"
+        if {[dict exists $macro_box $other]} {
+          lassign [dict get $macro_box $other] ox0 oy0 ox1 oy1
+          set value [dict get [dict create east_of [expr {$x0 - $ox1}] west_of [expr {$ox0 - $x1}] \
+            under [expr {$oy0 - $y1}] level_with [expr {$y0 - $oy0}]] $kind]
+        }
+      }
+      centre_y {
+        lassign $term - low high
+        set range [list $low $high]
+        set value [expr {($y0 + $y1) / 2.0 - $die_middle}]
+        set text "centre %.2f um north of the die centre"
+      }
+    }
+    if {$value eq ""} {
+      set ok 0
+      lappend phrases "{$term} cannot be measured"
+      continue
+    }
+    if {![within $value $range]} {
+      set ok 0
+    }
+    lappend phrases "[format $text $value] ([range_text $range])"
+  }
+  verdict $ok place_$unit [join $phrases ", "]
 }
 
-# keep-outs: no standard cell within 20 um of a macro
-set halo 20.0
+# spacing between neighbours
+foreach pair $targets::macro_neighbours {
+  lassign $pair a b
+  if {![dict exists $macro_box $a] || ![dict exists $macro_box $b]} {
+    verdict 0 spacing_${a}_$b "no such macro"
+    continue
+  }
+  lassign [dict get $macro_box $a] ax0 ay0 ax1 ay1
+  lassign [dict get $macro_box $b] bx0 by0 bx1 by1
+  set gap [tcl::mathfunc::max [expr {$bx0 - $ax1}] [expr {$ax0 - $bx1}] [expr {$by0 - $ay1}] [expr {$ay0 - $by1}]]
+  verdict [expr {$gap >= $targets::macro_spacing - 0.01}] spacing_${a}_$b \
+    [format "%.2f um, at least %g" $gap $targets::macro_spacing]
+}
+
+# keep-outs: no standard cell inside a macro halo
+set halo $targets::macro_halo
 set intruders 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -118,61 +293,140 @@ foreach inst [$block getInsts] {
   set y0 [um [$box yMin]]
   set x1 [um [$box xMax]]
   set y1 [um [$box yMax]]
-  dict for {wrapper mbox} $macro_box {
+  dict for {unit mbox} $macro_box {
     lassign $mbox mx0 my0 mx1 my1
     if {$x1 > $mx0 - $halo + 0.01 && $x0 < $mx1 + $halo - 0.01 && $y1 > $my0 - $halo + 0.01 && $y0 < $my1 + $halo - 0.01} {
       incr intruders
       if {$intruders <= 5} {
-        puts "  [$inst getName] lies within $halo um of $wrapper"
+        puts [format "  %s lies within %g um of %s" [$inst getName] $halo $unit]
       }
     }
   }
 }
-verdict [expr {$intruders == 0}] keepout "$intruders standard cells inside the 20 um halos"
+verdict [expr {$intruders == 0}] keepout [format "%d standard cells inside the %g um halos" $intruders $halo]
 
-# pin sides
-set pin_fail 0
+# pin spans, as coordinates along their edge
+set spans {}
+set bad_span 0
+foreach {patterns edge low high} $targets::pin_groups {
+  set ends {}
+  foreach end [list $low $high] {
+    if {$end eq "-" || [string is double -strict $end]} {
+      lappend ends $end
+      continue
+    }
+    lassign $end unit side offset
+    set value [macro_side $unit $side]
+    if {$value eq ""} {
+      puts "  span end {$end} of $patterns names no macro side"
+      set bad_span 1
+      set value 0
+    }
+    lappend ends [expr {$value + ($offset eq "" ? 0.0 : $offset)}]
+  }
+  lappend spans $patterns $edge $ends
+}
+
+# pin sides and openings
+# a pin is beside or under a macro where the macro, grown by its halo towards
+# the edge, comes within the strip depth of that edge along the pin's extent;
+# the halo is not added along the edge, because a pin beside a halo corner
+# still escapes straight in (the halo keeps out cells, not wires)
+set depth $targets::pin_strip_depth
 set pin_count 0
+set side_fail 0
+set opening_fail 0
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
-  set sig [$bterm getSigType]
-  if {$sig eq "POWER" || $sig eq "GROUND"} {
+  if {[$bterm getSigType] in {POWER GROUND}} {
     continue
   }
-  set bpins [$bterm getBPins]
-  if {[llength $bpins] == 0} {
-    puts "  $name has no pin shape"
-    incr pin_fail
-    continue
-  }
-  set box [lindex [[lindex $bpins 0] getBoxes] 0]
-  set x [expr {([um [$box xMin]] + [um [$box xMax]]) / 2.0}]
-  set y [expr {([um [$box yMin]] + [um [$box yMax]]) / 2.0}]
   incr pin_count
-  set ok 0
-  if {[regexp {^(smp_|act_|cmd_)} $name]} {
-    set ok [expr {$x - $die_x0 < 1.0 && $y > $mo_y1 && $y < $me_y0}]
-  } elseif {[regexp {^wr_} $name]} {
-    set ok [expr {$die_x1 - $x < 1.0 && $y < $gn_y0}]
-  } elseif {[regexp {^(pes_|sts_)} $name]} {
-    set ok [expr {$die_x1 - $x < 1.0 && $y > $gn_y1}]
-  } elseif {$name eq "clk_core"} {
-    set ok [expr {$y - $die_y0 < 1.0 && $x > $p0_x1 && $x < $p1_x0}]
-  } elseif {[regexp {^(scan_|test_mode|rst_core_n|bist_)} $name]} {
-    set ok [expr {$y - $die_y0 < 1.0 && $x > $p0_x0 && $x < $p1_x1}]
+  set boxes {}
+  foreach bpin [$bterm getBPins] {
+    lappend boxes {*}[$bpin getBoxes]
   }
-  if {!$ok} {
-    incr pin_fail
-    if {$pin_fail <= 5} {
-      puts [format "  %s at (%.2f, %.2f) um is off its edge" $name $x $y]
+  if {[llength $boxes] == 0} {
+    puts "  $name has no pin shape"
+    incr side_fail
+    incr opening_fail
+    continue
+  }
+  set box [lindex $boxes 0]
+  set px0 [um [$box xMin]]
+  set py0 [um [$box yMin]]
+  set px1 [um [$box xMax]]
+  set py1 [um [$box yMax]]
+  set x [expr {($px0 + $px1) / 2.0}]
+  set y [expr {($py0 + $py1) / 2.0}]
+  set edge ""
+  if {$x - $die_x0 < 1.0} {
+    set edge west
+  } elseif {$die_x1 - $x < 1.0} {
+    set edge east
+  } elseif {$y - $die_y0 < 1.0} {
+    set edge south
+  } elseif {$die_y1 - $y < 1.0} {
+    set edge north
+  }
+  set along [expr {$edge in {west east} ? $y : $x}]
+
+  set matched 0
+  set ok 1
+  foreach {patterns group_edge ends} $spans {
+    set hit 0
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set hit 1
+      }
+    }
+    if {!$hit} {
+      continue
+    }
+    incr matched
+    if {$edge ne $group_edge || ![within $along $ends]} {
+      set ok 0
+    }
+  }
+  if {!$ok || $matched == 0} {
+    incr side_fail
+    if {$side_fail <= 5} {
+      puts [format "  %s at (%.2f, %.2f) um is off its edge or span" $name $x $y]
+    }
+  }
+
+  if {$edge eq ""} {
+    incr opening_fail
+    puts [format "  %s at (%.2f, %.2f) um lies on no die edge" $name $x $y]
+    continue
+  }
+  set beside {}
+  dict for {unit mbox} $macro_box {
+    lassign $mbox mx0 my0 mx1 my1
+    switch -- $edge {
+      west {set reach [expr {$mx0 - $halo - $die_x0}]; set overlap [expr {$py1 > $my0 && $py0 < $my1}]}
+      east {set reach [expr {$die_x1 - $mx1 - $halo}]; set overlap [expr {$py1 > $my0 && $py0 < $my1}]}
+      south {set reach [expr {$my0 - $halo - $die_y0}]; set overlap [expr {$px1 > $mx0 && $px0 < $mx1}]}
+      north {set reach [expr {$die_y1 - $my1 - $halo}]; set overlap [expr {$px1 > $mx0 && $px0 < $mx1}]}
+    }
+    if {$overlap && $reach < $depth} {
+      lappend beside $unit
+    }
+  }
+  if {[llength $beside] > 0} {
+    incr opening_fail
+    if {$opening_fail <= 5} {
+      puts [format "  %s at (%.2f, %.2f) um lies beside or under %s" $name $x $y [join $beside ", "]]
     }
   }
 }
-verdict [expr {$pin_fail == 0 && $pin_count > 0}] pin_sides "$pin_fail of $pin_count signal pins off their edge"
+verdict [expr {$side_fail == 0 && !$bad_span && $pin_count > 0}] pin_sides \
+  "$side_fail of $pin_count signal pins off their edge or span[expr {$bad_span ? {, and a span end names no macro} : {}}]"
+verdict [expr {$opening_fail == 0 && $pin_count > 0}] pin_openings \
+  [format "%d of %d signal pins beside or under a macro (%g um strip, %g um halo)" $opening_fail $pin_count $depth $halo]
 
 # utilisation over the core, cells and macros
-set core [$block getCoreArea]
-set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -188,31 +442,34 @@ foreach inst [$block getInsts] {
   }
 }
 set utilisation [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+set target $targets::utilisation
+set tolerance $targets::utilisation_tolerance
 puts [format "  cells %.0f um2, macros %.0f um2, core %.0f um2" $cell_area $macro_area $core_area]
 if {$stage eq "routed"} {
-  verdict [expr {abs($utilisation - 52.0) <= 1.0}] utilisation [format "%.2f%%, target 52%% at the routed design" $utilisation]
+  verdict [expr {abs($utilisation - $target) <= $tolerance}] utilisation \
+    [format "%.2f%%, target %g%% within %g at the routed design" $utilisation $target $tolerance]
 } else {
-  verdict [expr {$utilisation <= 52.0}] utilisation [format "%.2f%%, at most 52%% before the tree and repair" $utilisation]
+  verdict [expr {$utilisation <= $target}] utilisation \
+    [format "%.2f%%, at most %g%% before the tree and repair" $utilisation $target]
 }
 
-# density reserve by the map address registers
+# density reserve for the late change
 set reserve 0
 foreach blockage [$block getBlockages] {
-  if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] <= 50} {
+  if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] <= $targets::reserve_density} {
     incr reserve
   }
 }
-verdict [expr {$reserve > 0}] density_reserve "$reserve partial blockages at 50% or less"
+verdict [expr {$reserve > 0}] density_reserve "$reserve partial blockages at $targets::reserve_density% or less"
 
 # scan chains
-set chain_lengths {}
 set scan_flops 0
-set chained [dict create]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "sg13g2_sdfrbpq_1" || [[$inst getMaster] getName] eq "sg13g2_sdfrbpq_2"} {
+  if {[[$inst getMaster] getName] in $targets::scan_masters} {
     incr scan_flops
   }
 }
+
 # traced back from each scan output, since every net has a single driver
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
@@ -222,7 +479,10 @@ proc net_driver {net} {
   }
   return ""
 }
-for {set chain 0} {$chain < 8} {incr chain} {
+
+set chain_lengths {}
+set chained [dict create]
+for {set chain 0} {$chain < $targets::scan_chains} {incr chain} {
   set bterm [$block findBTerm "scan_out\[$chain\]"]
   set length 0
   set reached_in 0
@@ -242,11 +502,17 @@ for {set chain 0} {$chain < 8} {incr chain} {
     }
     set inst [$driver getInst]
     set cell [[$inst getMaster] getName]
-    if {[lsearch -exact {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2} $cell] >= 0} {
+    set path_cell 0
+    foreach pattern $targets::scan_path_cells {
+      if {[string match $pattern $cell]} {
+        set path_cell 1
+      }
+    }
+    if {$cell in $targets::scan_masters} {
       incr length
       dict set chained [$inst getName] $chain
       set net [[$inst findITerm SCD] getNet]
-    } elseif {[regexp {^sg13g2_(buf_|dlygate|inv_)} $cell]} {
+    } elseif {$path_cell} {
       set net [[$inst findITerm A] getNet]
     } else {
       break
@@ -258,23 +524,28 @@ for {set chain 0} {$chain < 8} {incr chain} {
   }
   lappend chain_lengths $length
 }
+if {[llength $chain_lengths] == 0} {
+  set chain_lengths -1
+}
 set shortest [tcl::mathfunc::min {*}$chain_lengths]
 set longest [tcl::mathfunc::max {*}$chain_lengths]
-verdict [expr {$shortest > 0}] scan_chains "8 chains of lengths $chain_lengths"
-verdict [expr {$longest - $shortest <= 1}] scan_balance "longest $longest, shortest $shortest"
+verdict [expr {$shortest > 0}] scan_chains "$targets::scan_chains chains of lengths $chain_lengths"
+verdict [expr {$longest - $shortest <= $targets::scan_balance}] scan_balance "longest $longest, shortest $shortest"
 verdict [expr {[dict size $chained] == $scan_flops && $scan_flops > 0}] scan_coverage \
   "[dict size $chained] of $scan_flops scan flops on a chain"
 
 # routing layers in the flow settings
 set signal_layers ""
-set settings [open $settings_file]
-foreach line [split [read $settings] "\n"] {
-  regexp {^\s*set\s+signal_layers\s+(\S+)} $line -> signal_layers
+if {[info exists ::env(SETTINGS)] && [file exists $::env(SETTINGS)]} {
+  set settings [open $::env(SETTINGS)]
+  foreach line [split [read $settings] "\n"] {
+    regexp {^\s*set\s+signal_layers\s+(\S+)} $line -> signal_layers
+  }
+  close $settings
+  verdict [expr {$signal_layers eq $targets::signal_layers}] routing_layers \
+    "signal layers $signal_layers, $targets::signal_layers required"
+} else {
+  verdict 0 routing_layers "no flow settings file (SETTINGS)"
 }
-close $settings
-verdict [expr {$signal_layers eq "Metal1-Metal5"}] routing_layers "signal layers $signal_layers, Metal1-Metal5 required"
 
-puts "check_floorplan: [expr {$checks - $failures}] passed, $failures failed"
-if {$failures > 0} {
-  exit 1
-}
+finish

@@ -16,7 +16,7 @@ save_image -width 1600 \
     ${prefix}_layout.png
 
 # congestion by the global router's estimate
-source flow/settings.tcl
+source $::env(FLOW_SETTINGS)
 set_routing_layers -signal $signal_layers
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment

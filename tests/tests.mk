@@ -1,6 +1,6 @@
 include tools/sim.mk
 
-TESTS_OUT ?= $(or $(BUILD),build)/tests
+TESTS_OUT ?= $(or $(LEVEL_DIR),build)/tests
 FINAL_DEF ?= $(or $(FLOW_OUT),build/flow)/final.def
 SCAN_CHAINS ?= $(dir $(FINAL_DEF))scan_chains.txt
 FINAL_NETLIST := $(TESTS_OUT)/ssw_engine_final.v

@@ -1,0 +1,10 @@
+# release 1.0: ssw_engine on its 1,922.88 x 1,281.42 um outline
+LEVEL_DIR := $(BUILD)
+FLOW_SETTINGS := flow/settings.tcl
+FLOORPLAN_TARGETS := levels/ssw_engine_targets.tcl
+ECO_LEVEL := ssw_engine_eco
+LAYOUT_PICTURE := doc/layout.png
+
+# negative floorplans: u_gain turned from R270, and pes_valid beside u_gain
+FLOORPLAN_TURNED_GAIN := s/ E ;/ N ;/
+FLOORPLAN_MOVED_PIN := pes_valid 1922.52 700.0
