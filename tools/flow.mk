@@ -12,12 +12,13 @@ SRAM_MACROS ?= RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist \
 SYNTH_DIR ?= build/synth
 SYNTH_NETLIST ?= $(SYNTH_DIR)/ssw_engine.v
 FLOW_OUT ?= build/flow
+FLOW_SETTINGS ?= flow/settings.tcl
 
-export PLATFORM_DIR SRAM_DIR SRAM_MACROS THREADS SYNTH_DIR SYNTH_NETLIST FLOW_OUT
+export PLATFORM_DIR SRAM_DIR SRAM_MACROS THREADS SYNTH_DIR SYNTH_NETLIST FLOW_OUT FLOW_SETTINGS
 
 RTL_FILES := $(wildcard rtl/*.v)
 SDC_FILES := $(wildcard constraints/*.sdc)
-FLOW_SETUP := flow/settings.tcl flow/libraries.tcl flow/constraints.tcl tools/routed_repair.tcl $(SDC_FILES)
+FLOW_SETUP := $(FLOW_SETTINGS) flow/libraries.tcl flow/constraints.tcl tools/routed_repair.tcl $(SDC_FILES)
 
 .PHONY: synth synth_by_module floorplan place cts route finish pictures
 
