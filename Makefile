@@ -22,7 +22,7 @@ include eco/eco.mk
 
 .DEFAULT_GOAL := finish
 
-.PHONY: ci ci-sources ci-early signoff signoff-level picture release views eco-views bench mutants coverage early netlists check-floorplan check-floorplan-bad \
+.PHONY: ci ci-sources ci-early signoff signoff-level picture congestion release views eco-views bench mutants coverage early netlists check-floorplan check-floorplan-bad \
         check-floorplan-routed check-views-sdc-bad check-views-standalone power-sources clean
 
 # routed netlists for the own checks
@@ -65,17 +65,35 @@ check-floorplan-pin-bad: $(FLOW_OUT)/6_detail_place.def scripts/move_pin.py
 	mkdir -p $(NEGATIVE)
 	python3 scripts/move_pin.py $< $(FLOORPLAN_MOVED_PIN) $(NEGATIVE)/moved_pin.def
 	! DEF=$(NEGATIVE)/moved_pin.def STAGE=placed $(FLOORPLAN_CHECK) > $(NEGATIVE)/check_floorplan_pin.log 2>&1
-	grep -q "FAIL pin_" $(NEGATIVE)/check_floorplan_pin.log
+	grep -q "FAIL pin_sides" $(NEGATIVE)/check_floorplan_pin.log
+	grep -q "FAIL pin_openings" $(NEGATIVE)/check_floorplan_pin.log
 	@echo "check_floorplan refuses $(word 1,$(FLOORPLAN_MOVED_PIN)) beside a macro"
+
+# the routed level held to the other outline's utilisation must fail
+check-floorplan-utilisation-bad: $(FLOW_OUT)/final.def
+	mkdir -p $(NEGATIVE)
+	sed -e 's/^set utilisation .*/set utilisation $(FLOORPLAN_OTHER_UTILISATION)/' $(FLOORPLAN_TARGETS) \
+	    > $(NEGATIVE)/other_utilisation_targets.tcl
+	! DEF=$< STAGE=routed TARGETS=$(NEGATIVE)/other_utilisation_targets.tcl SETTINGS=$(FLOW_SETTINGS) \
+	    openroad -exit -no_init scripts/check_floorplan.tcl > $(NEGATIVE)/check_floorplan_utilisation.log 2>&1
+	grep -q "FAIL utilisation" $(NEGATIVE)/check_floorplan_utilisation.log
+	@echo "check_floorplan refuses the routed design held to $(FLOORPLAN_OTHER_UTILISATION)%"
+
+# global-route congestion over the die and the level's judged areas
+congestion: $(FLOW_OUT)/8_global_route.odb scripts/congestion_summary.py
+	python3 scripts/congestion_summary.py $(FLOW_OUT)/8_congestion_repaired.rpt $(CONGESTION_REGIONS)
 
 # supply feed points for the drop analysis
 power-sources: $(FLOW_OUT)/final.def
 	python3 scripts/power_sources.py $< signoff/$(LEVEL).power.toml
 
-# continuous integration: sources, bench and mutants, the flow through
-# placement with its equivalence, early sign-off and the floorplan check.
-# Every step runs; the count printed at the end is of the steps that ran.
-CI_STEPS := ci-sources place equivalence ci-early check-floorplan check-floorplan-bad
+# continuous integration: sources, bench and mutants, then for each outline
+# the flow through placement with its equivalence, early sign-off and the
+# floorplan check with its negative cases. Every step runs; the count printed
+# at the end is of the steps that ran.
+CI_STEPS := ci-sources place equivalence ci-early check-floorplan check-floorplan-bad check-floorplan-pin-bad \
+    compact-place compact-equivalence compact-ci-early compact-check-floorplan compact-check-floorplan-bad \
+    compact-check-floorplan-pin-bad
 
 ci:
 	@passed=0; failed=0; missed=""; \
@@ -103,7 +121,7 @@ signoff:
 # one level's base and head-skew revisions
 signoff-level: finish netlists
 	signoff run $(LEVEL_CONFIG) -j 12 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(LEVEL)
-	$(MAKE) check-floorplan-routed check-floorplan-bad check-floorplan-pin-bad xstate xstate-bad scan-flush scan-flush-bad
+	$(MAKE) check-floorplan-routed check-floorplan-bad check-floorplan-pin-bad check-floorplan-utilisation-bad xstate xstate-bad scan-flush scan-flush-bad
 	$(MAKE) views check-views-sdc-bad check-views-standalone
 	$(MAKE) eco-signoff
 	$(MAKE) eco-views

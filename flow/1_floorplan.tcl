@@ -71,9 +71,7 @@ foreach unit $skew_room_units {
 }
 
 # pins
-# west: read channel centred between the map banks, actuator above it and
-# command stream below; east: write path under u_gain, streams above it;
-# south: test and reset under the pattern row, clock in its middle gap
+# each group keeps its edge, inside the span that the level's settings give it
 foreach {ports edge begin end} $pin_groups {
     set_io_pin_constraint -pin_names [get_ports $ports] -region $edge:$begin-$end
 }

@@ -1,6 +1,3 @@
-# compact derivative: the same stage scripts as release 1.0, with this outline,
-# floorplan and placement density (Architecture, Compact derivative)
-
 # outline
 # 1,686.72 x 1,126.44 um, a core of 292 rows; the core starts on whole sites
 # and rows, so tracks at 0.48 and 0.42 from the die origin meet the cell pins
