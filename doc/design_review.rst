@@ -278,3 +278,87 @@ every arc. Both are fixed in the same views script: the parasitics are
 written and read back before the model, and the model's session reads the
 constraints without port drivers. The routed stages' own timing reports had
 the same fault and now read the parasitics back too.
+
+Compact derivative
+==================
+
+The plan of the compact derivative (ssw_engine_compact and its head-skew
+revision ssw_engine_compact_eco) was reviewed in the same way, against the
+requirements and release 1.0's settings and specification. The failing cases
+lie between the new outline, the floorplan settings and the checks, so each is
+covered by a floorplan or sign-off check of the compact levels rather than by
+a testbench run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Release 1.0's cells (551,102 um2) and the macros (695,494 um2) need a
+       core of 2,397,300 um2 at 52%, about the size of release 1.0's core. The
+       largest core inside the 1,900,000 um2 die-area limit is
+       1,839,482 um2, where the same content sits at 67.8%. A floorplan check
+       held to 52% therefore fails on every die that meets the limit.
+     - high
+     - Utilization is the one target that the derivative replaces. Its figure
+       is derived from the outline at release 1.0's cell area. It is 67.8%,
+       within one percentage point at the routed design and at most 67.8%
+       when placed. Release 1.0 keeps 52%.
+     - make compact-check-floorplan on the placed compact base in CI, and
+       make compact-check-floorplan-routed on the routed one in make signoff.
+       make compact-check-floorplan-utilisation-bad holds the routed base to
+       release 1.0's 52% and must fail (FAIL utilisation: 67.90%, target 52%
+       within 1 at the routed design). Sign-off's goal on utilisation_pct is
+       66.8 to 68.8.
+   * - C2
+     - Release 1.0's pin spans scaled by 0.879 put the west groups at
+       y = 413 to 712 um, against 230 um between the map banks' halos. Part of
+       pes_* and sts_* lands beside u_rro and u_state outside the state
+       channel, and clk_core and every bist_* pin land under u_pat0, which
+       now stands at the south edge of the core.
+     - medium
+     - Every span is set inside its opening in the compact settings: west
+       groups at y = 450 to 676 um, wr_* in the pattern channel, pes_* and
+       sts_* at y = 826 to 902 um in the state channel, and the south groups
+       at x = 226 to 868 um with clk_core at 543 to 551 um.
+     - the floorplan check's pin_sides item (every group inside its span) and
+       pin_openings item (no pin where a macro grown by its 20 um halo comes
+       within 15 um of the die edge). make compact-check-floorplan-pin-bad
+       moves pes_valid to y = 700 um on the east edge, beside u_rro, and must
+       fail on both items.
+   * - C3
+     - A die of about 1,688 x 1,125 um holds 291 whole rows (1,099.98 um),
+       0.26 um less than the 1,100.24 um east stack.
+     - low
+     - The die is 1,686.72 x 1,126.44 um with a core of 292 rows
+       (1,103.76 um). The floorplan stage places u_state flush with the
+       core's north edge and u_pat0 flush with its south edge, and the
+       3.52 um left over widens the pattern channel to 323.52 um.
+     - the floorplan check's core_rows item (292 whole rows, no macro outside
+       the core) and place_* items (stack on the east edge, channel and
+       spacing distances), sign-off's placement and macros checks
+
+The review also proposed moving the position-error and status FIFOs to the
+east end of the state channel, beside their pins, so that their 52 output nets
+would not have to go round the east stack. This was tried on the first compact
+floorplan by holding the registers of both FIFOs in a region at x = 1,196 to
+1,676.64 um, y = 823.76 to 903.76 um. Global routing then stopped with
+congestion, because 1,563 nets had to enter the east end of the state channel
+(x = 1,080 to 1,686.7 um, y = 792 to 928.8 um) across an edge where the router
+counted 420 tracks.
+
+The status FIFO takes four pushed words of 32 bits, from the command unit, the
+wedge generator, the scheduler and the estimator, so the region drew far more
+nets into the channel than the 52 that it saved. The layout therefore leaves
+both FIFOs to the placer. The position-error FIFO lands in the state channel
+beside the estimator, which feeds it, and the status FIFO in the pattern
+channel. Its 34 port nets run north to the state channel round the east end of
+the stack, in the 10 um between the macros and the die edge. That strip is the
+most crowded area at global route (499 tracks over the adjusted capacity, all
+on free tracks) and routes clean. The figures are in the run record of the
+compact derivative.

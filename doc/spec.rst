@@ -584,6 +584,167 @@ The drop is computed up to the macro supply pins, because the abstract views
 hold no grid inside the macros, so the drop and the macro power are estimates
 for the macros.
 
+Compact derivative
+==================
+
+Release 1.1 adds the level ssw_engine_compact, the same block on a smaller
+outline for an SoC slot about a quarter smaller, and its head-skew revision
+ssw_engine_compact_eco. Both are built from the same RTL, constraints,
+testbench and layout stage scripts as release 1.0, with their own flow
+settings. The function, clocks, modes, ports, pin edges and order, memories
+and every limit of release 1.0 apply, except the die area, which must be at
+most 1,900,000 um2 at an aspect of 1.4 to 1.6, and the utilization, which
+follows from the outline. The head-skew revision is the same RTL patch and
+ECO script, run on the compact base's routed database with the same frozen
+set and at most 300 moved cells. Release 1.0's outline, floorplan and 52%
+utilization stand unchanged for ssw_engine and ssw_engine_eco.
+
+The die is 1,686.72 x 1,126.44 um (1,899,989 um2, aspect 1.50). The core is
+1,666.56 x 1,103.76 um with its lower left corner at (10.08, 11.34) and holds
+292 rows. Release 1.0's cells (551,102 um2) and the macros (695,494 um2) over
+this core of 1,839,482 um2 give a utilization of 67.8%. The routed design
+must lie within one percentage point of 67.8%, and the placed design, before
+the tree and repair, at no more than 67.8%.
+
+Release 1.0's arrangement does not fit this die, because the map column and
+two 784.48 um macros side by side, with their halos and spacing, need a die at
+least 1,861 um wide. The map banks therefore keep the west column and the four
+wide macros are stacked at the east edge in facing pairs.
+
+.. list-table:: Macro placement of the compact derivative (lower left corner of the placed outline)
+   :header-rows: 1
+   :widths: 14 20 22 44
+
+   * - Macro
+     - Orientation
+     - Corner (um)
+     - Place
+   * - u_map_even
+     - R90, pins east
+     - 10.08, 698.46
+     - west edge, north corner
+   * - u_map_odd
+     - R90, pins east
+     - 10.08, 11.34
+     - west edge, south corner
+   * - u_gain
+     - R0, pins south
+     - 435.52, 996.32
+     - north edge, 40 um west of u_state
+   * - u_state
+     - R0, pins south
+     - 892.16, 923.76
+     - east stack, north corner
+   * - u_rro
+     - MX, pins north
+     - 892.16, 612.42
+     - east stack, 120 um under u_state
+   * - u_pat1
+     - R0, pins south
+     - 892.16, 453.64
+     - east stack, 40 um under u_rro
+   * - u_pat0
+     - MX, pins north
+     - 892.16, 11.34
+     - east stack, south corner
+
+Each macro has a 20 um halo, and neighbours are at least 40 um apart. The map
+banks sit at the core's west corners, 270.48 um apart. The east stack is flush
+with the core's east edge and is 784.48 um wide (x = 892.16 to 1,676.64 um)
+and 1,100.24 um tall. u_state and u_rro face each other across the 120 um
+state channel, and u_pat1 and u_pat0 across the pattern channel. u_state is
+flush with the core's north edge and u_pat0 with its south edge, so the
+3.52 um that the 292 rows leave over the stack goes into the pattern channel,
+which is 323.52 um.
+
+No net crosses the east stack north to south, because the macros block Metal1
+to Metal4 and Metal5 carries the macro grid over them. Nets between the two
+channels go round the stack, through the middle region or through the 10.08 um
+strip between the stack and the east die edge.
+
+Each pin group keeps its edge and order from release 1.0, but its span is set
+inside its opening rather than scaled, so that no pin lies beside or under a
+macro. A pin lies beside or under a macro where the macro, grown by its 20 um
+halo towards the edge, comes within 15 um of the die edge along the pin. The
+openings are the 230 um of the west edge between the map banks' halos
+(y = 447.98 to 678.46 um), the pattern and state channels on the east edge,
+and the south edge under the middle region between the halos of u_map_odd and
+u_pat0 (x = 221.42 to 872.16 um). The pattern row now stands on the core's
+south edge, so no south pin can sit under it.
+
+.. list-table:: Pin spans of the compact derivative
+   :header-rows: 1
+   :widths: 44 10 12 34
+
+   * - Pins
+     - Edge
+     - Layer
+     - Span (um)
+   * - cmd_data[31:0], cmd_valid, cmd_ready
+     - west
+     - Metal3
+     - y = 450 to 526
+   * - smp_data[47:0], smp_valid
+     - west
+     - Metal3
+     - y = 530 to 640
+   * - act_data[15:0], act_valid
+     - west
+     - Metal3
+     - y = 644 to 676
+   * - wr_nrz[7:0], wr_gate, wr_phase[6:0]
+     - east
+     - Metal3
+     - y = 180 to 420, pattern channel
+   * - pes_data[15:0], pes_valid, pes_ready
+     - east
+     - Metal3
+     - y = 826 to 852, state channel
+   * - sts_data[31:0], sts_valid, sts_ready
+     - east
+     - Metal3
+     - y = 856 to 902, state channel
+   * - scan_in[7:0], scan_out[7:0], scan_en, test_mode, rst_core_n
+     - south
+     - Metal2
+     - x = 226 to 520
+   * - clk_core
+     - south
+     - Metal2
+     - x = 543 to 551
+   * - bist_*
+     - south
+     - Metal2
+     - x = 574 to 868
+
+The scheduler sits east of the map banks' pin edges, mostly beside
+u_map_odd in the south of the middle region, and the density reserve for the
+head-skew revision follows the rule of section Floorplan. An area
+120 um wide east of each map bank's halo, spanning its address pins with 60 um
+to spare at each end, is held to at most 40% placement density. The
+demodulator channels fill the west of the middle region beside the sample
+pins. The estimator sits in the state channel and west of it, under the pin
+edge of u_gain. The wedge generator sits in the pattern channel, next to the wr_* pins, and
+the phase accumulator west of the channel's mouth.
+
+The two stream FIFOs are left to the placer. The position-error FIFO lands in
+the state channel beside the estimator, which feeds it. The status FIFO takes
+its words from the command unit, the wedge generator, the scheduler and the
+estimator and lands in the pattern channel, and its 34 port nets run north to
+the sts_* pins round the east end of the stack. Note that the FIFOs must not be
+held at the east end of the state channel beside their pins, because the
+status FIFO's four 32-bit push buses then crowd into that channel and global
+routing fails (ssw_engine design review, section Compact derivative).
+
+The power grid follows the rules of section Power without change. TopMetal1
+straps run north-south at a 30 um pitch for each net and Metal5 straps
+east-west at 98.28 um. The Metal5 macro grid crosses the macros in R0 and MX,
+which now include u_gain, and the core's TopMetal1 straps reach the rotated
+map banks. The SoC's TopMetal2 straps keep the same 100 um pitch and offsets
+(VDD from y = 25 um, VSS from y = 75 um), and the block is fed where they
+cross its TopMetal1 straps of the same net. Scan keeps 8 chains, and every
+clock leaf keeps one sink free for the head-skew flops.
+
 Test
 ====
 
