@@ -2,8 +2,9 @@
 ssw_engine integration notes
 ==============================
 
-These notes go with release 1.0 of the block (see the README for the
-commit and run that made it). The ssw_engine is a flat hard block of the SoC, one for each actuator, on IHP
+These notes go with release 1.0 of the block, and with release 1.1, which
+adds the compact derivative described in its own section at the end (see the
+README for the commits and runs that made them). The ssw_engine is a flat hard block of the SoC, one for each actuator, on IHP
 SG13G2. Its die is 1,922.88 x 1,281.42 um, it has one clock port and one
 supply pair, and it uses every layer up to TopMetal1. The SoC may route over
 the block on TopMetal2 only. Two revisions are delivered with the same
@@ -307,3 +308,99 @@ The budget of every port in each mode, the driving cell and the load are given
 in the ssw_engine interface, section Ports. The project's constraints file
 applies them, and the resolved SDC of each mode and corner in the views
 folder carries them as plain numbers (see Views, Constraints).
+
+Compact derivative
+==================
+
+Release 1.1 delivers ssw_engine_compact, the same block on a
+1,686.72 x 1,126.44 um die (1,899,989 um2) for a smaller SoC slot, and its
+head-skew revision ssw_engine_compact_eco. Function, ports, clock, modes,
+budgets and every section above apply unchanged, except the outline, the pin
+places, the supply straps and the clock figures below. The top module is
+ssw_engine in all four levels, so a chip that holds both outlines must rename
+one of them. The floorplan is given in the ssw_engine specification, section
+Compact derivative.
+
+``make compact-views`` and ``make compact-eco-views`` write the same set of
+views as the Views section lists, with the same file names, into
+build/compact/views/ for the base revision and build/compact/eco/views/ for
+the head-skew revision. ``make compact-check-views-standalone`` reads them in
+the static timer alone, and the resolved constraints of each mode and corner
+are checked against their source as in release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 50 28
+
+   * - Edge
+     - Layer
+     - Pins
+     - Place (um)
+   * - west
+     - Metal3
+     - cmd_data[31:0], cmd_ready, cmd_valid
+     - y = 450.66 to 478.38
+   * - west
+     - Metal3
+     - smp_data[47:0], smp_valid
+     - y = 543.90 to 634.62
+   * - west
+     - Metal3
+     - act_valid, act_data[15:0]
+     - y = 662.34 to 674.94
+   * - east
+     - Metal3
+     - wr_nrz[7:0], wr_gate
+     - y = 217.98 to 230.58
+   * - east
+     - Metal3
+     - wr_phase[6:0]
+     - y = 413.70 to 419.58
+   * - east
+     - Metal3
+     - pes_ready, pes_valid, pes_data[15:0]
+     - y = 826.14 to 851.34
+   * - east
+     - Metal3
+     - sts_data[31:0], sts_ready, sts_valid
+     - y = 856.38 to 884.10
+   * - south
+     - Metal2
+     - scan_in[7:0]
+     - x = 226.08 to 232.80
+   * - south
+     - Metal2
+     - scan_out[7:0], scan_en, rst_core_n, test_mode
+     - x = 509.28 to 519.84
+   * - south
+     - Metal2
+     - clk_core
+     - x = 550.56
+   * - south
+     - Metal2
+     - bist_pattern[7:0], bist_fail, bist_addr[8:0], bist_en, bist_ren,
+       bist_sel[2:0], bist_wen
+     - x = 828.00 to 867.36
+
+The west pins lie between the map banks, the wr_* pins in the pattern
+channel and the pes_* and sts_* pins in the state channel, so every pin
+faces the standard-cell area and none lies beside or under a macro.
+
+The TopMetal1 straps keep release 1.0's width and pitch over the smaller
+core: VDD centred at x = 31.08 + 30k um (k = 0 to 54) and VSS at
+x = 16.08 + 30k um (k = 0 to 55), from y = 11.12 to 1,115.32 um. The SoC's
+TopMetal2 straps keep their pitch and offsets (VDD every 100 um from
+y = 25 um, VSS every 100 um from y = 75 um), which gives the 605 VDD and 616
+VSS feed points at which sign-off of the compact levels feeds the grid.
+
+In the compact base, the clock arrives at the flip-flops 1.284 to 1.428 ns
+after the port edge at the slow corner (mean 1.352 ns, 0.145 ns spread) and
+0.567 to 0.622 ns at the fast corner (mean 0.595 ns), the mean of early and
+late arrival at each pin. The seven SRAMs are reached at 1.080 to 1.184 ns at
+slow and 0.486 to 0.530 ns at fast. These figures come from the views of the
+release 1.1 record run; each views folder holds them for its revision in
+reports/MODE_CORNER.rpt.
+
+The scan chains hold 597 or 598 flops, as in release 1.0, and their order is
+written to build/compact/flow/scan_chains.txt and, for the head-skew revision,
+build/compact/eco/scan_chains.txt.
