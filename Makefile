@@ -22,7 +22,7 @@ include eco/eco.mk
 
 .DEFAULT_GOAL := finish
 
-.PHONY: ci ci-sources ci-early signoff signoff-level picture congestion release views eco-views bench mutants coverage early netlists check-floorplan check-floorplan-bad \
+.PHONY: ci ci-sources ci-early signoff signoff-level picture congestion congestion-picture release views eco-views bench mutants coverage early netlists check-floorplan check-floorplan-bad \
         check-floorplan-routed check-views-sdc-bad check-views-standalone power-sources clean
 
 # routed netlists for the own checks
@@ -82,6 +82,15 @@ check-floorplan-utilisation-bad: $(FLOW_OUT)/final.def
 # global-route congestion over the die and the level's judged areas
 congestion: $(FLOW_OUT)/8_global_route.odb scripts/congestion_summary.py
 	python3 scripts/congestion_summary.py $(FLOW_OUT)/8_congestion_repaired.rpt $(CONGESTION_REGIONS)
+
+# the global router's congestion map of the placed layout, for the run records
+congestion-picture: $(CONGESTION_PICTURE)
+
+$(CONGESTION_PICTURE): $(FLOW_OUT)/6_detail_place.def scripts/layout_pictures.tcl
+	mkdir -p $(LEVEL_DIR)/pictures
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PREFIX=$(LEVEL_DIR)/pictures/placed PICTURE_WIDTH=800 \
+	    openroad -exit -no_init scripts/layout_pictures.tcl > $(LEVEL_DIR)/pictures/placed.log 2>&1
+	cp $(LEVEL_DIR)/pictures/placed_congestion.png $@
 
 # supply feed points for the drop analysis
 power-sources: $(FLOW_OUT)/final.def

@@ -13,3 +13,6 @@ FLOORPLAN_OTHER_UTILISATION := 67.8
 
 # areas where global routing is judged, boxes in um: the whole die only
 CONGESTION_REGIONS :=
+
+# congestion map of the placed layout, not kept in the run records
+CONGESTION_PICTURE := $(BUILD)/pictures/placed_congestion_map.png

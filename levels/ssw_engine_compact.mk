@@ -19,3 +19,6 @@ CONGESTION_REGIONS := "state channel west mouth:852,804,952,924" \
     "u_map_even pin edge:201,698,261,1115" \
     "u_map_odd pin edge:201,11,261,428" \
     "east stack east end:1660,130,1687,924"
+
+# congestion map of the placed layout for the run records
+CONGESTION_PICTURE := runs/05_compact_congestion.png

@@ -38,7 +38,7 @@ def main():
             totals[name][direction] += excess
             totals[name][2] += 1
 
-    print(f"{report}: {len(entries)} gcell edges over the adjusted capacity in the report")
+    print(f"{report}: {len(entries)} entries over the adjusted capacity, excess in tracks")
     print(f"{'area':32s} {'entries':>7s} {'horizontal':>11s} {'vertical':>9s}")
     for name, (horizontal, vertical, count) in totals.items():
         print(f"{name:32s} {count:7d} {horizontal:11d} {vertical:9d}")

@@ -11,7 +11,7 @@ read_def $::env(PICTURE_DEF)
 set prefix $::env(PICTURE_PREFIX)
 
 # cells and macros
-save_image -width 1600 \
+save_image -width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1600}] \
     -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     ${prefix}_layout.png
 
@@ -22,7 +22,7 @@ foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -allow_congestion
-save_image -width 1600 \
+save_image -width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1600}] \
     -display_option {{Heat Maps/Routing Congestion} true} \
     -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
     -display_option {Nets/Power false} -display_option {Nets/Ground false} \
