@@ -134,6 +134,7 @@ signoff-level: finish netlists
 	$(MAKE) views check-views-sdc-bad check-views-standalone
 	$(MAKE) eco-signoff
 	$(MAKE) eco-views
+	$(MAKE) check-views-sdc-bad SDC_BAD_VIEWS=$(ECO_VIEW_DIR) SDC_BAD_DB=$(ECO_DIR)/eco_final.odb
 	$(MAKE) check-views-standalone STANDALONE_VIEWS=$(ECO_VIEW_DIR)
 
 # any target for the compact derivative: make compact-place, compact-signoff-level, ...
@@ -205,18 +206,23 @@ $(ECO_VIEW_DIR)/.written: $(ECO_DIR)/final.def $(ECO_DIR)/ssw_engine_eco.gds flo
 $(ECO_VIEW_DIR)/reports/ir_drop.rpt: $(ECO_VIEW_DIR)/.written scripts/ir_excerpt.py FORCE
 	python3 scripts/ir_excerpt.py $(SIGNOFF_OUT)/$(ECO_LEVEL) $@
 
-# a resolved SDC without the clock arrival must fail its check
-check-views-sdc-bad: $(VIEW_DIR)/.written
+# a resolved SDC without the clock arrival must fail its check, in a
+# revision's views (the base revision's unless SDC_BAD_VIEWS names another
+# folder, with SDC_BAD_DB its routed database)
+SDC_BAD_VIEWS ?= $(VIEW_DIR)
+SDC_BAD_DB ?= $(FLOW_OUT)/11_finish.odb
+check-views-sdc-bad:
+	@test -f $(SDC_BAD_VIEWS)/.written || { echo "no views in $(SDC_BAD_VIEWS): make them first"; exit 1; }
 	rm -rf $(NEGATIVE)/views_sdc
 	mkdir -p $(NEGATIVE)/views_sdc
-	sed -e 's/ -reference_pin \[get_pins {[^}]*}\]//' $(VIEW_DIR)/work/func_slow.sdc \
+	sed -e 's/ -reference_pin \[get_pins {[^}]*}\]//' $(SDC_BAD_VIEWS)/work/func_slow.sdc \
 	    > $(NEGATIVE)/views_sdc/ssw_engine_func_slow.sdc
-	! VIEW_DB=$(FLOW_OUT)/11_finish.odb VIEW_DIR=$(VIEW_DIR) VIEW_SDC_DIR=$(NEGATIVE)/views_sdc \
+	! VIEW_DB=$(SDC_BAD_DB) VIEW_DIR=$(SDC_BAD_VIEWS) VIEW_SDC_DIR=$(NEGATIVE)/views_sdc \
 	    VIEW_CORNER=slow VIEW_KIND=check VIEW_MODE=func $(LAYOUT_TOOL) -threads $(THREADS) -exit \
 	    -log $(NEGATIVE)/views_sdc/check.log flow/12_views.tcl > /dev/null
 	grep -q "^FAIL func    slow  in_setup" $(NEGATIVE)/views_sdc/check.log
 	grep -q "^FAIL func    slow  in_hold" $(NEGATIVE)/views_sdc/check.log
-	@echo "the check of the resolved SDC refuses one without the clock arrival"
+	@echo "the check of the resolved SDC in $(SDC_BAD_VIEWS) refuses one without the clock arrival"
 
 # a revision's views (the base revision's unless STANDALONE_VIEWS names
 # another folder) read in the static timer alone, with no warning, for each

@@ -61,4 +61,4 @@ include tools/eco_equiv.mk
 # sign-off of the revision, and the netlist checks of the base on its layout
 eco-signoff: eco-src eco-synth eco-layout eco-equiv
 	signoff run signoff/$(ECO_LEVEL).toml -j 12 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(ECO_LEVEL)
-	$(MAKE) xstate scan-flush FINAL_DEF=$(ECO_DIR)/final.def TESTS_OUT=$(ECO_DIR)/tests
+	$(MAKE) xstate xstate-bad scan-flush scan-flush-bad FINAL_DEF=$(ECO_DIR)/final.def TESTS_OUT=$(ECO_DIR)/tests

@@ -8,7 +8,7 @@ LAYOUT_PICTURE := doc/layout.png
 # negative floorplans: u_gain turned from R270, pes_valid beside u_gain, and
 # the compact outline's utilisation
 FLOORPLAN_TURNED_GAIN := s/ E ;/ N ;/
-FLOORPLAN_MOVED_PIN := pes_valid 1922.52 700.0
+FLOORPLAN_MOVED_PIN := pes_valid - 700.0
 FLOORPLAN_OTHER_UTILISATION := 67.8
 
 # areas where global routing is judged, boxes in um: the whole die only

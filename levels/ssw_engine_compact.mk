@@ -9,7 +9,7 @@ LAYOUT_PICTURE := doc/layout_compact.png
 # negative floorplans: u_gain turned from R0, pes_valid beside u_rro, and
 # release 1.0's utilisation
 FLOORPLAN_TURNED_GAIN := s/ N ;/ S ;/
-FLOORPLAN_MOVED_PIN := pes_valid 1686.36 700.0
+FLOORPLAN_MOVED_PIN := pes_valid - 700.0
 FLOORPLAN_OTHER_UTILISATION := 52.0
 
 # areas where global routing is judged: the two channel mouths, the map

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-# usage: move_pin.py IN.def PIN X_UM Y_UM OUT.def (moves the pin's PLACED or FIXED point)
+# usage: move_pin.py IN.def PIN X_UM Y_UM OUT.def (moves the pin's PLACED or FIXED point; - keeps
+# that coordinate, so the pin slides along its edge)
 
 import os
 import re
@@ -16,14 +17,14 @@ if len(sys.argv) != 6:
     fail("usage: move_pin.py IN.def PIN X_UM Y_UM OUT.def")
 source, pin, x_text, y_text, target = sys.argv[1:]
 try:
-    x_um = float(x_text)
-    y_um = float(y_text)
+    x_um = None if x_text == "-" else float(x_text)
+    y_um = None if y_text == "-" else float(y_text)
 except ValueError:
-    fail(f"coordinates {x_text} {y_text} are not numbers")
+    fail(f"coordinates {x_text} {y_text} are neither numbers nor -")
 
 # DEF may escape the bus brackets of a pin name
 names = {pin, pin.replace("[", "\\[").replace("]", "\\]")}
-point = re.compile(r"\+\s*(PLACED|FIXED)\s*\(\s*-?\d+\s+-?\d+\s*\)")
+point = re.compile(r"\+\s*(PLACED|FIXED)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)")
 
 units = None
 in_pins = False
@@ -46,9 +47,13 @@ with open(source) as def_in, open(target, "w") as def_out:
         if in_pins and in_statement:
             if units is None:
                 break
-            x = round(x_um * units)
-            y = round(y_um * units)
-            line, count = point.subn(lambda match: f"+ {match.group(1)} ( {x} {y} )", line)
+
+            def place(match):
+                x = match.group(2) if x_um is None else round(x_um * units)
+                y = match.group(3) if y_um is None else round(y_um * units)
+                return f"+ {match.group(1)} ( {x} {y} )"
+
+            line, count = point.subn(place, line)
             moved += count
             if ";" in line:
                 in_statement = False
@@ -60,4 +65,4 @@ if statements != 1:
     fail(f"pin {pin} found {statements} times in the PINS section of {source}", target)
 if moved != 1:
     fail(f"pin {pin} has {moved} PLACED or FIXED points, expected one", target)
-print(f"move_pin: {pin} placed at ({x_um:.3f}, {y_um:.3f}) um in {target}")
+print(f"move_pin: {pin} placed at ({x_text}, {y_text}) um in {target}")
