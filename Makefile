@@ -22,7 +22,7 @@ include eco/eco.mk
 
 .DEFAULT_GOAL := finish
 
-.PHONY: ci ci-sources ci-early signoff signoff-level picture congestion congestion-picture release views eco-views bench mutants coverage early netlists check-floorplan check-floorplan-bad \
+.PHONY: ci ci-sources ci-early signoff signoff-level picture congestion congestion-picture hold-buffers release views eco-views bench mutants coverage early netlists check-floorplan check-floorplan-bad \
         check-floorplan-routed check-views-sdc-bad check-views-standalone power-sources clean
 
 # routed netlists for the own checks
@@ -91,6 +91,10 @@ $(CONGESTION_PICTURE): $(FLOW_OUT)/6_detail_place.def scripts/layout_pictures.tc
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PREFIX=$(LEVEL_DIR)/pictures/placed PICTURE_WIDTH=800 \
 	    openroad -exit -no_init scripts/layout_pictures.tcl > $(LEVEL_DIR)/pictures/placed.log 2>&1
 	cp $(LEVEL_DIR)/pictures/placed_congestion.png $@
+
+# hold buffers of the routed level, and those at the SRAM inputs
+hold-buffers: $(FLOW_OUT)/final.def scripts/hold_buffers.py
+	python3 scripts/hold_buffers.py $<
 
 # supply feed points for the drop analysis
 power-sources: $(FLOW_OUT)/final.def

@@ -129,3 +129,33 @@ extraction; the others are sign-off's.
      - 0
      - 551,102 (eco 552,320)
      - 52.05% (eco 52.10%)
+   * - 05_compact A, ssw_engine_compact, placer's FIFOs
+     - 9a056e7
+     - sign-off, all but record
+     - +0.964
+     - 0
+     - +0.032
+     - 0 (877 tracks over the adjusted capacity, all free)
+     - 0
+     - 553,537
+     - 67.90%
+   * - 05_compact B, FIFOs held at the state channel's east end
+     - scratch
+     - global route, stopped
+     - +0.269 (flow, after the tree)
+     - 0
+     - +0.012 (flow, after the tree)
+     - 1,563 nets for 420 tracks
+     - not routed
+     - about 554,000 (flow, after the tree)
+     - 67.9% (flow, after the tree)
+   * - 05_compact C, die 1,577.28 x 1,126.44 um
+     - scratch
+     - routed
+     - +1.071 (flow)
+     - 0
+     - +0.056 (flow)
+     - 0 (789 tracks over the adjusted capacity, all free)
+     - 0 (router)
+     - about 554,000
+     - 72.7% (flow)
