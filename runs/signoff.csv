@@ -22,6 +22,52 @@ ssw_engine,synth_cells,26136
 ssw_engine,timed_endpoints,37274
 ssw_engine,wedge_latency_spread,0
 ssw_engine,wire_length_um,1.8608e+06
+ssw_engine_compact,bench_crossing_latency_max,18
+ssw_engine_compact,bench_crossing_latency_min,18
+ssw_engine_compact,bench_crossings_in_flight,4
+ssw_engine_compact,bench_cycles,6983
+ssw_engine_compact,bench_samples_per_cycle,8
+ssw_engine_compact,bench_wedge_latency_max,4
+ssw_engine_compact,bench_wedge_latency_min,4
+ssw_engine_compact,cell_area_um2,553537
+ssw_engine_compact,core_area_um2,1.83948e+06
+ssw_engine_compact,crossing_latency_spread,0
+ssw_engine_compact,die_area_um2,1.89999e+06
+ssw_engine_compact,excepted_endpoints,9448
+ssw_engine_compact,exceptions,8
+ssw_engine_compact,hold_slack_ns,0.032497
+ssw_engine_compact,max_delays_ns,5
+ssw_engine_compact,outline_aspect,1.49739
+ssw_engine_compact,period_ns,8.51
+ssw_engine_compact,power_mw,28.1564
+ssw_engine_compact,setup_slack_ns,0.964181
+ssw_engine_compact,synth_cells,26136
+ssw_engine_compact,timed_endpoints,37274
+ssw_engine_compact,wedge_latency_spread,0
+ssw_engine_compact,wire_length_um,1.83874e+06
+ssw_engine_compact_eco,bench_crossing_latency_max,18
+ssw_engine_compact_eco,bench_crossing_latency_min,18
+ssw_engine_compact_eco,bench_crossings_in_flight,4
+ssw_engine_compact_eco,bench_cycles,6983
+ssw_engine_compact_eco,bench_samples_per_cycle,8
+ssw_engine_compact_eco,bench_wedge_latency_max,4
+ssw_engine_compact_eco,bench_wedge_latency_min,4
+ssw_engine_compact_eco,cell_area_um2,554756
+ssw_engine_compact_eco,core_area_um2,1.83948e+06
+ssw_engine_compact_eco,crossing_latency_spread,0
+ssw_engine_compact_eco,die_area_um2,1.89999e+06
+ssw_engine_compact_eco,excepted_endpoints,9480
+ssw_engine_compact_eco,exceptions,8
+ssw_engine_compact_eco,hold_slack_ns,0.032291
+ssw_engine_compact_eco,max_delays_ns,5
+ssw_engine_compact_eco,outline_aspect,1.49739
+ssw_engine_compact_eco,period_ns,8.51
+ssw_engine_compact_eco,power_mw,28.211
+ssw_engine_compact_eco,setup_slack_ns,0.964218
+ssw_engine_compact_eco,synth_cells,26140
+ssw_engine_compact_eco,timed_endpoints,37346
+ssw_engine_compact_eco,wedge_latency_spread,0
+ssw_engine_compact_eco,wire_length_um,1.85113e+06
 ssw_engine_eco,bench_crossing_latency_max,18
 ssw_engine_eco,bench_crossing_latency_min,18
 ssw_engine_eco,bench_crossings_in_flight,4
