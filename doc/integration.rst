@@ -398,7 +398,7 @@ after the port edge at the slow corner (mean 1.352 ns, 0.145 ns spread) and
 0.567 to 0.622 ns at the fast corner (mean 0.595 ns), the mean of early and
 late arrival at each pin. The seven SRAMs are reached at 1.080 to 1.184 ns at
 slow and 0.486 to 0.530 ns at fast. These figures come from the views of the
-release 1.1 record run; each views folder holds them for its revision in
+release 1.1 release run; each views folder holds them for its revision in
 reports/MODE_CORNER.rpt.
 
 The scan chains hold 597 or 598 flops, as in release 1.0, and their order is

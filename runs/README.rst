@@ -159,3 +159,23 @@ extraction; the others are sign-off's.
      - 0 (router)
      - about 554,000
      - 72.7% (flow)
+   * - 06_release_1_1, record run, ssw_engine_compact and its head-skew revision
+     - ee03a43
+     - sign-off, PASS
+     - +0.964 (eco +0.964)
+     - 0
+     - +0.032 (eco +0.032)
+     - 0 (877 tracks over the adjusted capacity, all free)
+     - 0
+     - 553,537 (eco 554,756)
+     - 67.90% (eco 67.97%)
+   * - 06_release_1_1, release run (--release), all four levels
+     - 232693c
+     - sign-off, PASS
+     - +0.722 (1.0), +0.964 (compact)
+     - 0
+     - +0.034 (1.0), +0.032 (compact)
+     - 0
+     - 0
+     - 551,102 (1.0), 553,537 (compact)
+     - 52.05% (1.0), 67.90% (compact)
