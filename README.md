@@ -16,7 +16,8 @@ Release 1.1 adds a compact derivative of both revisions, `ssw_engine_compact` an
 The routed base revision of release 1.0 (supply nets hidden), drawn by `make doc/layout.png` from the
 layout of the run that recorded its figures (commit 3ce989c; every later release run's DEF is the same
 byte for byte). The compact base is drawn the same way by `make compact-picture` in
-[doc/layout_compact.png](doc/layout_compact.png).
+[doc/layout_compact.png](doc/layout_compact.png), from a layout whose DEF is that of release 1.1's
+release run byte for byte.
 
 ## Release 1.1
 
@@ -49,7 +50,8 @@ ee03a43 in a clean clone. Verdicts of the release run:
 
 Release 1.0's two revisions rebuilt in the same run to their release DEFs byte for byte (SHA-256
 8078eec26710... and 75e6a7e3c2c2...). The floorplans tried for the derivative, judged at global route,
-are in runs/05_compact.rst.
+are in runs/05_compact.rst. The lock check passed in all four sign-off runs. A release run leaves out
+the kit's extra DRC rules at this size; the record run ran them on both compact levels and passed.
 
 ## Release 1.0
 
@@ -172,8 +174,8 @@ targets builds release 1.0's level, and with the prefix `compact-` (or `LEVEL=ss
 compact derivative's, whose results go to `build/compact/`. `make congestion` sums the global router's
 report over the level's judged areas.
 
-CI (.ci/run, which calls `make ci`) passed in a fresh clone at commit CICOMMIT with an empty HOME:
-`ci: 13 of 13 steps passed, 0 failed`, in CITIME.
+CI (.ci/run, which calls `make ci`) passed in a fresh clone at commit 7e1eb21 with an empty HOME:
+`ci: 13 of 13 steps passed, 0 failed`, in 2 min 9 s.
 
 The project needs the installed sign-off command `signoff`, which is the project's sign-off: only its
 SIGNOFF PASS counts as signed off. Synthesis, the router, the simulator and the equivalence checker are
