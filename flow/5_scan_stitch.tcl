@@ -149,6 +149,11 @@ foreach inst [$block getInsts] {
     }
 }
 
+# spare cells, on levels that carry them
+if {[info exists spare_prefix]} {
+    source flow/spares.tcl
+}
+
 # scan_en, reset and other wide nets get their buffer trees
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin

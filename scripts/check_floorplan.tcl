@@ -460,12 +460,33 @@ foreach blockage [$block getBlockages] {
     incr reserve
   }
 }
-verdict [expr {$reserve > 0}] density_reserve "$reserve partial blockages at $targets::reserve_density% or less"
+if {[info exists targets::reserve_spares]} {
+  # a spare base keeps its spare room set in place of the density limit
+  set reserve 0
+  foreach inst [$block getInsts] {
+    if {[string match $targets::reserve_spares [$inst getName]]} {
+      incr reserve
+    }
+  }
+  verdict [expr {$reserve > 0}] density_reserve "$reserve spare cells in the head-skew rooms"
+} else {
+  verdict [expr {$reserve > 0}] density_reserve "$reserve partial blockages at $targets::reserve_density% or less"
+}
 
 # scan chains
+# spare flops, where a level has them, stand outside the chains
+set scan_skip [expr {[info exists targets::scan_skip] ? $targets::scan_skip : {}}]
+proc skipped {inst} {
+  foreach pattern $::scan_skip {
+    if {[string match $pattern [$inst getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] in $targets::scan_masters} {
+  if {[[$inst getMaster] getName] in $targets::scan_masters && ![skipped $inst]} {
     incr scan_flops
   }
 }
