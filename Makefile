@@ -19,6 +19,7 @@ include tools/flow.mk
 include tools/equiv.mk
 include tests/tests.mk
 include eco/eco.mk
+include levels/spare_report.mk
 
 .DEFAULT_GOAL := finish
 
@@ -102,11 +103,13 @@ power-sources: $(FLOW_OUT)/final.def
 
 # continuous integration: sources, bench and mutants, then for each outline
 # the flow through placement with its equivalence, early sign-off and the
-# floorplan check with its negative cases. Every step runs; the count printed
+# floorplan check with its negative cases; for the spare base also the spare
+# report and the mapper's refusal. Every step runs; the count printed
 # at the end is of the steps that ran.
 CI_STEPS := ci-sources place equivalence ci-early check-floorplan check-floorplan-bad check-floorplan-pin-bad \
     compact-place compact-equivalence compact-ci-early compact-check-floorplan compact-check-floorplan-bad \
-    compact-check-floorplan-pin-bad
+    compact-check-floorplan-pin-bad spare-place spare-equivalence spare-ci-early spare-check-floorplan \
+    spare-report-placed spare-report-bad spare-map-bad
 
 ci:
 	@passed=0; failed=0; missed=""; \
@@ -125,16 +128,18 @@ ci-sources:
 ci-early: early
 
 # every level from the sources to GDS, the sign-off command and the own
-# checks: release 1.0's two revisions, then the compact derivative's two
+# checks: release 1.0's two revisions, the compact derivative's two, then the
+# spare-cell base and its metal-only revision
 SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) LEVEL=ssw_engine signoff-level
 	$(MAKE) LEVEL=ssw_engine_compact signoff-level
+	$(MAKE) LEVEL=ssw_engine_spare signoff-level
 
 # one level's base and head-skew revisions
 signoff-level: finish netlists
 	signoff run $(LEVEL_CONFIG) -j 12 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(LEVEL)
-	$(MAKE) check-floorplan-routed check-floorplan-bad check-floorplan-pin-bad check-floorplan-utilisation-bad xstate xstate-bad scan-flush scan-flush-bad
+	$(MAKE) check-floorplan-routed check-floorplan-bad check-floorplan-pin-bad check-floorplan-utilisation-bad xstate xstate-bad scan-flush scan-flush-bad $(LEVEL_CHECKS)
 	$(MAKE) views check-views-sdc-bad check-views-standalone
 	$(MAKE) eco-signoff
 	$(MAKE) eco-views
@@ -145,6 +150,10 @@ signoff-level: finish netlists
 compact-%:
 	$(MAKE) --no-print-directory LEVEL=ssw_engine_compact $*
 
+# any target for the spare-cell base: make spare-place, spare-signoff-level, ...
+spare-%:
+	$(MAKE) --no-print-directory LEVEL=ssw_engine_spare $*
+
 # the release run: both revisions with sign-off's release bars, which compare
 # the figures with runs/signoff.csv; sign-off refuses to record in a release
 # run, so the figures are recorded first by make signoff SIGNOFF_FLAGS=--record
@@ -153,10 +162,19 @@ release:
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/netlist $(BUILD)/signoff $(BUILD)/negative \
-	    $(BUILD)/equiv_run $(BUILD)/tests $(BUILD)/eco $(BUILD)/views $(BUILD)/compact
+	    $(BUILD)/equiv_run $(BUILD)/tests $(BUILD)/eco $(BUILD)/views $(BUILD)/compact $(BUILD)/spare
 
 # picture of the routed block for the README and the integration notes
-picture: $(LAYOUT_PICTURE)
+picture: $(LAYOUT_PICTURE) $(SPARE_PICTURE)
+
+# the spares of a spare base beside the macros, drawn from a copy of the
+# routed DEF that holds only those cells
+$(SPARE_PICTURE): $(FLOW_OUT)/final.def scripts/spare_def.py scripts/routed_picture.tcl
+	mkdir -p $(LEVEL_DIR)/pictures
+	python3 scripts/spare_def.py $< $(LEVEL_DIR)/pictures/spares.def
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LEVEL_DIR)/pictures/spares.def PICTURE_PREFIX=$(LEVEL_DIR)/pictures/spares \
+	    PICTURE_WIDTH=560 openroad -exit -no_init scripts/routed_picture.tcl > $(LEVEL_DIR)/pictures/spares.log 2>&1
+	cp $(LEVEL_DIR)/pictures/spares_routed.png $@
 
 $(LAYOUT_PICTURE): $(FLOW_OUT)/final.def scripts/routed_picture.tcl
 	mkdir -p $(LEVEL_DIR)/pictures

@@ -47,10 +47,15 @@ $(ECO_DIR)/cones.tcl: $(ECO_NETLIST) $(ECO_START_DEF) flow/eco_cones.py
 	    $(foreach lef,$(ECO_LEFS),--lef $(lef)) --liberty $(ECO_CELL_LIBRARY) \
 	    $(foreach register,$(ECO_REGISTERS),--register '$(register)') --out $@ > $(ECO_DIR)/cones.log
 
+# a spare base takes the change in metal only, by its own stages
+ifeq ($(ECO_METHOD),metal)
+include eco/metal.mk
+else
 $(ECO_DIR)/final.def $(ECO_DIR)/ssw_engine_eco.v &: flow/eco_head_skew.tcl $(ECO_DIR)/cones.tcl $(ECO_START) $(FLOW_SETUP)
 	ECO_START=$(ECO_START) ECO_CONES=$(ECO_DIR)/cones.tcl ECO_SCAN_CHAINS=$(FLOW_OUT)/scan_chains.txt \
 	ECO_OUT=$(ECO_DIR) $(LAYOUT_TOOL) -threads $(THREADS) -exit -log $(ECO_DIR)/eco_head_skew.log \
 	    flow/eco_head_skew.tcl > /dev/null
+endif
 
 $(ECO_DIR)/ssw_engine_eco.gds: $(ECO_DIR)/final.def flow/gds_merge.py
 	$(GDS_TOOL) -zz -rd def_file=$< -rd gds_file=$@ -r flow/gds_merge.py > $(ECO_DIR)/gds_merge.log 2>&1

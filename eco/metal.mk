@@ -1,0 +1,50 @@
+# metal-only change on a spare base: the patch mapped onto spares, the
+# connections changed, the changed nets routed with every other wire held,
+# and their routes spliced into the base
+SPARE_REACH ?= 600
+SPARE_MAP = python3 flow/spare_map.py --def $(2) $(foreach lef,$(ECO_LEFS),--lef $(lef)) \
+    --liberty $(ECO_CELL_LIBRARY) --chains $(FLOW_OUT)/scan_chains.txt --cones $(1) $(3)
+
+$(ECO_DIR)/edits.tcl $(ECO_DIR)/spare_map.json &: $(ECO_DIR)/cones.tcl $(ECO_START_DEF) flow/spare_map.py flow/eco_cones.py
+	$(call SPARE_MAP,$(ECO_DIR)/cones.tcl,$(ECO_START_DEF),--reach $(SPARE_REACH) \
+	    --edits $(ECO_DIR)/edits.tcl --report $(ECO_DIR)/spare_map.json) > $(ECO_DIR)/spare_map.log
+
+$(ECO_DIR)/patched.def: flow/eco_metal_edit.tcl $(ECO_DIR)/edits.tcl $(ECO_START_DEF) $(FLOW_SETUP)
+	ECO_START_DEF=$(ECO_START_DEF) ECO_EDITS=$(ECO_DIR)/edits.tcl ECO_OUT=$(ECO_DIR) \
+	    $(LAYOUT_TOOL) -threads $(THREADS) -exit -log $(ECO_DIR)/eco_metal_edit.log flow/eco_metal_edit.tcl > /dev/null
+
+# where the router is left with violations, the nets beside them are routed
+# again with the change, up to three rounds
+$(ECO_DIR)/route/routed.def: $(ECO_DIR)/patched.def flow/eco_route_held.tcl flow/route_neighbours.py
+	cp $(ECO_DIR)/edits.tcl.nets $(ECO_DIR)/route_nets.txt
+	for round in 1 2 3 4; do \
+	    ROUTE_DEF=$< ROUTE_NETS=$(ECO_DIR)/route_nets.txt ROUTE_OUT=$(ECO_DIR)/route \
+	        $(LAYOUT_TOOL) -threads $(THREADS) -exit -log $(ECO_DIR)/eco_route_held_$$round.log \
+	        flow/eco_route_held.tcl > /dev/null || exit 1; \
+	    test $$round -lt 4 || break; \
+	    python3 flow/route_neighbours.py $(ECO_DIR)/route/route_drc.rpt $(ECO_DIR)/route_nets.txt || break; \
+	done
+	! grep -q "violation type" $(ECO_DIR)/route/route_drc.rpt
+
+$(ECO_DIR)/spliced.def: $(ECO_DIR)/route/routed.def flow/splice_routes.py
+	python3 flow/splice_routes.py --patched $(ECO_DIR)/patched.def --routed $< \
+	    --nets $(ECO_DIR)/route_nets.txt --out $@
+
+$(ECO_DIR)/final.def $(ECO_DIR)/ssw_engine_eco.v &: $(ECO_DIR)/spliced.def flow/eco_metal_check.tcl
+	ECO_OUT=$(ECO_DIR) $(LAYOUT_TOOL) -threads $(THREADS) -exit -log $(ECO_DIR)/eco_metal_check.log \
+	    flow/eco_metal_check.tcl > /dev/null
+
+# the mapper must refuse a patch that needs more spares than are in reach,
+# and write no edits; on the placed base with a reach of 40 um
+.PHONY: spare-map-bad
+spare-map-bad: $(ECO_NETLIST) $(FLOW_OUT)/6_detail_place.def flow/spare_map.py
+	mkdir -p $(NEGATIVE)
+	rm -f $(NEGATIVE)/edits.tcl
+	python3 flow/eco_cones.py --netlist $(ECO_NETLIST) --def $(FLOW_OUT)/6_detail_place.def \
+	    $(foreach lef,$(ECO_LEFS),--lef $(lef)) --liberty $(ECO_CELL_LIBRARY) \
+	    $(foreach register,$(ECO_REGISTERS),--register '$(register)') --out $(NEGATIVE)/cones_placed.tcl > /dev/null
+	! $(call SPARE_MAP,$(NEGATIVE)/cones_placed.tcl,$(FLOW_OUT)/6_detail_place.def,--reach 40 \
+	    --edits $(NEGATIVE)/edits.tcl --report $(NEGATIVE)/spare_map.json) > $(NEGATIVE)/spare_map.log 2>&1
+	grep -q "^refused: .* needs .* spares, .* within 40 um" $(NEGATIVE)/spare_map.log
+	test ! -e $(NEGATIVE)/edits.tcl
+	@echo "the spare mapper refuses a patch with too few spares in reach: $$(grep -c '^refused' $(NEGATIVE)/spare_map.log) kinds short"
