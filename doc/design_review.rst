@@ -362,3 +362,103 @@ the stack, in the 10 um between the macros and the die edge. That strip is the
 most crowded area at global route (499 tracks over the adjusted capacity, all
 on free tracks) and routes clean. The figures are in the run record of the
 compact derivative.
+
+Spare-cell base and metal-only revision
+=======================================
+
+The plan of the spare-cell base ssw_engine_spare and of the head-skew change
+done on it in metal only (ssw_engine_spare_eco) was reviewed against the
+requirements, release 1.0's settings, the head-skew patch and the rules of a
+frozen layout. Five faults were shown, and each is fixed in the plan. Two
+faults in the documents of release 1.1 were found by a reading of that
+release and are fixed in its README and integration notes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - A map bank's A_CLK lies in the head-skew room, so its clock leaf is a
+       likely nearest leaf for a new flop. Another sink and its spur on that
+       leaf delay A_CLK alone, and the bank's input hold (+0.034 ns at
+       release 1.0) fails.
+     - high
+     - New flops join only ungated clk_core leaves that have a free sink and
+       drive no macro clock pin. The tree of the spare base leaves such
+       leaves within reach of the room.
+     - the spare mapper's leaf choice, which refuses a flop with no such leaf
+       within 150 um; the spare report's leaves items (8 and 13 such leaves
+       within 150 um of the two room sets, against 6 spare flops in each);
+       sign-off's hold at fast on the metal-only revision
+   * - M2
+     - With one tie-high and one tie-low, a group of 28 spare inputs puts 14
+       or more pins on a tie net, over the fanout limit of 8, and the spares
+       are kept out of repair.
+     - high
+     - Ties are added until no tie net carries more than seven pins. The
+       diodes are tied low too, so a group holds 30 tied pins and five ties.
+     - the spare report's ties item (388 tie nets, largest fanout 7);
+       sign-off's electrical check on the spare base
+   * - M3
+     - An antenna repair adds diodes, which fails the frozen base layers, and
+       the router moves neighbouring wires and clock trunks when it routes a
+       change.
+     - high
+     - Every group holds two antenna diodes and each room set eight, all
+       connected in metal only. The changed nets are routed in a session
+       from the DEF in which every other net is special wiring, and their
+       routes are spliced into the base's DEF.
+     - the held-wiring route stage, which fails on an unrouted listed net;
+       sign-off's antenna, frozen and hold checks on the metal-only revision
+   * - M4
+     - Stitching and the scan check select every flop of the scan master, so
+       a spare flop either breaks the flush or fails the check's coverage.
+     - medium
+     - Spares are inserted after stitching and carry the prefix spare\_, which
+       the floorplan check's scan items skip. Spare flops are not
+       dont_touch. The run record states the shift length of each chain
+       after the change.
+     - make spare-check-floorplan and its negative cases; the scan flush of
+       the metal-only revision
+   * - M5
+     - The base computes spiral[9:1] + spiral[0] and spiral + 2 with shared
+       carry terms, so rewiring a shared gate onto the skewed index also
+       moves the spiral counter.
+     - medium
+     - The mapper reuses an existing gate only when every load of its output
+       lies in the old cones of the reconnected registers. It finds such
+       gates before any edit, and copies shared logic from spares.
+     - the equivalence of the metal-only revision with the changed RTL, with
+       x kept as x; make spare-map-bad, in which the mapper refuses a patch
+       with too few spares in reach and writes no edits
+   * - L1
+     - The README's targets table repeats, in the compact column of its
+       second head-skew row, the figures of the row above, with a stray
+       "SO".
+     - low
+     - The row states the compact head-skew revision's equivalence result
+       and its sign-off slacks (+0.964 ns setup, +0.032 ns hold).
+     - reading of the README
+   * - L2
+     - The integration notes of the compact derivative do not say that the
+       sts_* nets run inside the block, in the strip between the east macro
+       stack and the die's east edge.
+     - low
+     - The compact section of the integration notes gives the strip, the
+       layers of those nets and the obstructions of the abstract that cover
+       them.
+     - reading of the routed DEF and the abstract of the release 1.1 release
+       run
+
+The review's counts were estimates from the plan. On the first spare bases
+that were built, the patch mapped onto 145 to 152 gates of the spare mix and
+8 flops. The mapper reused 35 to 44 dead gates of the old cones, and took
+every other gate from the grid. No gate was taken from the room sets, because
+the change settles between the spiral index, the configuration bus and the
+map address registers, 300 to 500 um from the rooms. The run record of the
+spare base gives the figures.

@@ -386,6 +386,18 @@ The west pins lie between the map banks, the wr_* pins in the pattern
 channel and the pes_* and sts_* pins in the state channel, so every pin
 faces the standard-cell area and none lies beside or under a macro.
 
+The status stream's nets leave the block's cell area. The status FIFO is
+placed in the pattern channel, and its nets to the sts_* pins, with their port
+buffers, run north inside the block through the 10.08 um strip between the
+east macro stack and the die's east edge (x = 1,676.64 to 1,686.72 um). In
+that strip they run upright on Metal2 and Metal4, with short pieces on
+Metal1, Metal3 and Metal5. The abstract's obstructions on Metal1 to Metal5
+reach to within 0.4 um of the east edge there, so a neighbour that abuts the
+east edge sees the strip as blocked. Its own wiring and straps on Metal1 to
+Metal5 must stay out of the strip, and only TopMetal2 may cross it. These
+figures were read from the routed DEF and the abstract of the release 1.1
+release run.
+
 The TopMetal1 straps keep release 1.0's width and pitch over the smaller
 core: VDD centred at x = 31.08 + 30k um (k = 0 to 54) and VSS at
 x = 16.08 + 30k um (k = 0 to 55), from y = 11.12 to 1,115.32 um. The SoC's
@@ -404,3 +416,94 @@ reports/MODE_CORNER.rpt.
 The scan chains hold 597 or 598 flops, as in release 1.0, and their order is
 written to build/compact/flow/scan_chains.txt and, for the head-skew revision,
 build/compact/eco/scan_chains.txt.
+
+Spare-cell base
+===============
+
+Release 1.2 prepares ssw_engine_spare, release 1.0's block on release 1.0's
+outline with spare cells, so that the head-skew change can be made after the
+base's masks in metal only. Its ports, pins, supply grid and clock are those of
+release 1.0. It is not signed off at this release of the notes (README,
+section Release 1.2).
+
+Every spare's name begins with spare\_. A group holds one fixed mix, and each
+room set holds more of the same kinds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - In a group
+     - In each room set
+   * - inverter
+     - sg13g2_inv_1
+     - 2
+     - 30
+   * - NAND2
+     - sg13g2_nand2_1
+     - 2
+     - 24
+   * - NOR2
+     - sg13g2_nor2_1
+     - 2
+     - 14
+   * - XNOR2
+     - sg13g2_xnor2_1
+     - 1
+     - 10
+   * - MUX2
+     - sg13g2_mux2_1
+     - 1
+     - 1
+   * - AOI21
+     - sg13g2_a21oi_1
+     - 1
+     - 14
+   * - OAI21
+     - sg13g2_o21ai_1
+     - 1
+     - 17
+   * - buffer
+     - sg13g2_buf_4
+     - 1
+     - 2
+   * - delay cell
+     - sg13g2_dlygate4sd3_1
+     - 1
+     - 4
+   * - scan flop with reset
+     - sg13g2_sdfrbpq_1
+     - 1
+     - 6
+   * - antenna diode
+     - sg13g2_antennanp
+     - 2
+     - 8
+   * - ties
+     - sg13g2_tiehi, sg13g2_tielo
+     - 5
+     - 39
+
+Every spare input is tied, the flop's reset and the NAND2 inputs high and the
+rest low, and no tie net carries more than seven pins. A spare flop's clock is
+tied low, so it is on no clock tree and in no scan chain. Spare outputs are
+open. The spares are fixed in place and kept out of repair.
+
+The groups stand on a lattice over the rows: one every 280 um along a row of
+groups, the rows of groups 140 um apart and offset by 140 um. A group is four
+cell rows of 16.8 um. Where macros leave a row point more than 140 um from a
+group, a group is added near it, so that no point of a row is more than
+150 um from a full group or a room set. The two room sets stand beside the
+address pins of the map banks, at x = 223.68 um, with the map address
+registers beside them. doc/layout_spare_cells.png shows the macros and the
+spares alone.
+
+A later metal-only change is made by ``make spare-eco-layout`` from the
+patch in eco/. The patch's changed cones are mapped onto spares and onto dead
+gates whose every load lies in the old cones. Each new flop takes a spare flop,
+joins an ungated clock leaf with a free sink that drives no macro clock pin,
+and is put into the nearest scan chain. Freed inputs are tied. Only
+connections change, and the changed nets are routed while every other net is
+held. Which masks the head-skew change alters is not known yet, because its
+route has not closed.

@@ -179,3 +179,33 @@ extraction; the others are sign-off's.
      - 0
      - 551,102 (1.0), 553,537 (compact)
      - 52.05% (1.0), 67.90% (compact)
+   * - 07_spare B, spare base, groups of two rows
+     - this record's commit
+     - GDS
+     - +1.020 (flow)
+     - 0
+     - +0.052 (flow)
+     - 0
+     - 0 (router)
+     - not recorded
+     - not recorded
+   * - 07_spare D, spare base, groups of four rows
+     - this record's commit
+     - GDS, sign-off: routing fails (2 Metal2 spacing)
+     - +1.151 (flow)
+     - 0
+     - +0.052 (flow)
+     - 0
+     - 0 (router), 2 (sign-off)
+     - 571,001 placed, spares included
+     - 52.88%
+   * - 07_spare, metal-only revision on D
+     - this record's commit
+     - held-wiring route, 7 to 9 router violations left
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 7 to 9 (router)
+     - unchanged (no cell added)
+     - 52.88%

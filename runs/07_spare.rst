@@ -1,0 +1,112 @@
+Spare-cell base and metal-only revision, first builds
+=====================================================
+
+These runs built the spare-cell base ssw_engine_spare (flow/settings_spare.tcl)
+and tried the metal-only head-skew revision on it. All were made with 8
+threads and seed 1 in placement and routing, unless noted, from the working
+tree that became the commit of this record.
+
+Spare base
+----------
+
+The spares are inserted by flow/spares.tcl at the end of the scan stage, after
+stitching, so that no spare flop joins a chain. Four builds decided the
+arrangement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Spares
+     - Result
+   * - A: room sets fixed inside the rooms' 40% density blockages, map
+       address registers held in the rooms by a region
+     - 57 groups, 304 room cells
+     - detailed placement could not place the region's members, and then
+       refused the 304 fixed room cells as off the rows, whose sites the
+       blockage withholds (tools/README.rst, log excerpts)
+   * - B: the rooms' blockages removed once the room sets stand, the map
+       address registers moved into the rooms after global placement
+     - 57 groups of two rows, 1,140 + 338 cells
+     - routed, +1.020 ns setup and +0.052 ns hold (flow); the spare report
+       failed reach at 345.1 um (the 33.6 um strips east of u_rro, u_pat1
+       and u_gain hold no group two rows wide with its edge clearance)
+   * - C: groups of four rows 16.8 um wide, edge clearance 5 um, lattice
+       130 um, and a group for each row point left more than 140 um from
+       one
+     - 67 groups, 1,678 cells
+     - 5.2% of the placed cells, over the 5% ceiling; stopped after
+       placement
+   * - D: as C with a lattice of 140 um
+     - 62 groups (52 on the lattice, 10 for rows out of reach), 1,240 +
+       338 cells
+     - routed, +1.151 ns setup and +0.052 ns hold (flow), 0 router
+       violations, utilisation 52.88%; spare report passes
+
+The spare report of build D (``make spare-report``)::
+
+   count: 1578 spares of 33322 placed cells (4.74%), 17770 of 571001 um2 (3.11%), limit under 5% of cells: PASS
+   groups: 62 groups, 62 full (g001 to g062), not full: none: PASS
+   reach: worst 142.2 um at (1764.00, 502.74) in ROW_129_1 to group g026, 0 um of row edge over 150 um, 62 full groups and 2 room sets: PASS
+     grid groups alone: worst 151.3 um at (270.72, 181.44), 2 um of row edge over
+   ties: 388 tie nets, largest fanout 7 (spare_room_u_map_odd_tielo_387_net), 0 over 7: PASS
+   leaves u_map_even: ... 431 of those drive no macro clock pin, 8 within 150 um of a spare flop, 6 spare flops: PASS
+   leaves u_map_odd: ... 431 of those drive no macro clock pin, 13 within 150 um of a spare flop, 6 spare flops: PASS
+   SPARES PASS
+
+The reach counts each room set as a full group, since each holds at least
+a group's mix. The grid groups alone leave 2 um of row edge beside the odd
+room at 151.3 um. Its negative case (``make spare-report-bad``, every second
+group taken out) fails reach as it must. The floorplan check passes 27 of 27
+on the placed base. Equivalence of the placed netlist with the RTL is proved,
+and the early sign-off passes.
+
+Sign-off of build D (``signoff run signoff/ssw_engine_spare.toml``) passed
+every check it had finished at the time of this record but routing::
+
+   FAIL  routing      5 of 6 items passed, 293 s
+           fail rules/Metal_Spacing/Metal2: 2 in .../routing/violations.txt: macro_tie_213_net and net1358 at 202.080 1038.472 um, ...
+
+The two nets meet at u_map_even's pin edge, where the moved map address
+registers and the room set make the area beside the pins denser than in
+release 1.0. The router's own checker reports no violation there. The fault
+is listed in signoff/pending. No repair has been tried yet.
+
+Metal-only revision
+-------------------
+
+flow/spare_map.py maps the eco/ patch's cones (the same cone extraction as
+release 1.0's head-skew revision) onto the spare mix. On build D the patch
+takes 104 cells of the synthesised cones, which become 145 gates of the mix
+(inv 43, nand2 26, nor2 19, xnor2 13, aoi21 20, oai21 24) and 8 flops, and
+19 registers are reconnected. 35 gates go onto dead gates of the old cones,
+whose every load lies in those cones, and the rest onto grid spares. 5 spare
+buffers take over a load of a signal whose copies were all at the fanout
+limit. The change edits 325 nets and no cell: the edit stage checks that
+every cell keeps its master, place and orientation and that no input is left
+open.
+
+No gate landed in the room sets. The change's ideal places lie between the
+spiral index (about x = 710 um, y = 490 um), the configuration bus and the map
+address registers, 300 to 500 um from the rooms, so the grid spares there
+are nearer. The largest distance from a gate's ideal place to its spare is
+580 um on the first build and the mean 203 um.
+
+The held-wiring route (flow/eco_route_held.tcl) routed the 325 nets with every
+other net as special wiring. With 4 threads it was left with 9 violations
+after 28 rounds, and with 8 threads with 7 to 9. Most are Metal1 or Metal2
+spacing at the pins of rewired spares and reused gates, and one is the base's
+own fault above. A second attempt routes, in up to three more rounds, the
+nets beside the remaining violations as well (flow/route_neighbours.py). Its
+result is in the run table. The revision has no final layout yet, so its
+sign-off was not run.
+
+Not run
+-------
+
+- Sign-off of ssw_engine_spare_eco, its equivalence with the changed RTL, its
+  four-state run and scan flush, and its views.
+- The trial of the metal-only stage on a base without the room sets. Since
+  the change takes no room spare on the base with them, such a trial would
+  map the same way, but it was not run.
+- The hand-off views of the spare base.

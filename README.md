@@ -19,6 +19,36 @@ byte for byte). The compact base is drawn the same way by `make compact-picture`
 [doc/layout_compact.png](doc/layout_compact.png), from a layout whose DEF is that of release 1.1's
 release run byte for byte.
 
+## Release 1.2 (in progress, not signed off)
+
+Release 1.2 adds a spare-cell base, `ssw_engine_spare`, and the head-skew change done on it in metal
+only, `ssw_engine_spare_eco`. The base is release 1.0's RTL, constraints, outline, macros, pins, grid,
+clock-tree rules and scan chains, with 1,578 spare cells (4.7% of the placed cells): 62 groups of one
+mix on a grid over the rows, and a room set beside each map bank's address pins
+(doc/design_review.rst, section Spare-cell base and metal-only revision). `make LEVEL=ssw_engine_spare
+...` or a target with the prefix `spare-` builds it, from flow/settings_spare.tcl and the same stage
+scripts; the spares are put in by flow/spares.tcl after the scan chains are stitched. The metal-only
+revision maps the eco/ patch onto the spares and onto dead gates of the old cones (flow/spare_map.py),
+changes connections only, and routes the changed nets while every other net is held as special wiring
+(flow/eco_metal_edit.tcl, flow/eco_route_held.tcl, flow/splice_routes.py, eco/metal.mk).
+
+Status at this commit (runs/07_spare.rst):
+
+- The spare base routes with +1.151 ns setup and +0.052 ns hold in the flow. Its sign-off run fails one
+  check, routing: two Metal2 spacing faults between macro_tie_213_net and net1358 at u_map_even's pin
+  edge (202.08, 1038.47 um), which the router's own checker does not report. No fix has been tried yet.
+- The spare report (`make spare-report`) passes: no row point is more than 142.2 um from a full group
+  or room set, no tie net carries more than seven pins, and 8 and 13 qualifying clock leaves lie within
+  150 um of the two room sets. Its negative case, a grid of every second group, fails as it must.
+- The metal-only revision is not built to the end. The mapping holds (145 gates of the spare mix and 8
+  flops, 35 of the gates on dead gates of the old cones, 0 cells added, removed, moved or resized), but
+  the router is left with 7 to 9 spacing faults beside the rewired spares when every other net is held.
+  The room sets were not used: the change settles 300 to 500 um from the rooms, between the spiral
+  index, the configuration bus and the map address registers.
+- Neither new level has been signed off, and release 1.2 is not released. Releases 1.0 and 1.1 still
+  build from this commit to their released DEFs byte for byte (8078eec26710... and a3c742408da9...
+  checked here; the head-skew revisions were not rebuilt).
+
 ## Release 1.1
 
 Release 1.1 adds the compact derivative for an SoC slot about a quarter smaller: `ssw_engine_compact`
@@ -99,13 +129,15 @@ from its release run at commit 232693c (runs/06_release_1_1.rst), base revisions
 | static IR drop per rail | 3% | 0.016% (0.19 mV) at 28.1 mW, estimate for the macros | 0.022% (0.26 mV) at 28.2 mW, estimate for the macros |
 | cells | about 31,000 with four channels; synthesis at most 1.5 times that | 31,670 placed standard cells; 26,136 after synthesis | 31,872 placed standard cells; 26,136 after synthesis |
 | head-skew change | about 100 gates and 8 flops, at most 300 cells moved | 104 gates and 8 flops added, 46 dead gates removed; sign-off counts 130 cells added with ties and repair, 46 removed, 0 moved | 104 gates and 8 flops added, 44 dead gates removed; sign-off counts 129 added, 44 removed, 0 moved |
-| head-skew change | proved equal to the changed RTL, signed off at the same targets | equivalence proved with x kept as x; SIGNOFF PASS at +0.721 / +0.034 ns | 104 gates and 8 flops added, 44 dead gates removed; sign-off counts 129 added, 44 removed, 0 movedSO |
+| head-skew change | proved equal to the changed RTL, signed off at the same targets | equivalence proved with x kept as x; SIGNOFF PASS at +0.721 / +0.034 ns | equivalence proved with x kept as x; SIGNOFF PASS at +0.964 / +0.032 ns |
 | DRC, LVS, antennas | clean | 0 violations, LVS clean, both revisions | 0 violations, LVS clean, both revisions |
 
 ## Status
 
-All four levels are signed off at release 1.1, release 1.0's two with the same final DEFs as at
-release 1.0, and signoff/pending is empty and not present. The derivative's own weak points:
+The four levels of releases 1.0 and 1.1 are signed off, release 1.0's two with the same final DEFs as
+at release 1.0. The two levels of release 1.2 are not: signoff/pending lists the spare base's routing
+faults and the metal-only revision's unfinished route (section Release 1.2). The compact derivative's
+own weak points:
 
 - The status FIFO is placed in the pattern channel, near the four units that push into it, so its 34
   port nets run north to the sts_* pins round the east end of the macro stack, in the 10 um between
