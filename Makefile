@@ -109,7 +109,7 @@ power-sources: $(FLOW_OUT)/final.def
 CI_STEPS := ci-sources place equivalence ci-early check-floorplan check-floorplan-bad check-floorplan-pin-bad \
     compact-place compact-equivalence compact-ci-early compact-check-floorplan compact-check-floorplan-bad \
     compact-check-floorplan-pin-bad spare-place spare-equivalence spare-ci-early spare-check-floorplan \
-    spare-report-placed spare-report-bad spare-map-bad
+    spare-report-placed spare-report-bad spare-eco-map-bad
 
 ci:
 	@passed=0; failed=0; missed=""; \

@@ -434,7 +434,7 @@ release and are fixed in its README and integration notes.
        lies in the old cones of the reconnected registers. It finds such
        gates before any edit, and copies shared logic from spares.
      - the equivalence of the metal-only revision with the changed RTL, with
-       x kept as x; make spare-map-bad, in which the mapper refuses a patch
+       x kept as x; make spare-eco-map-bad, in which the mapper refuses a patch
        with too few spares in reach and writes no edits
    * - L1
      - The README's targets table repeats, in the compact column of its

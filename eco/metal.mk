@@ -36,8 +36,8 @@ $(ECO_DIR)/final.def $(ECO_DIR)/ssw_engine_eco.v &: $(ECO_DIR)/spliced.def flow/
 
 # the mapper must refuse a patch that needs more spares than are in reach,
 # and write no edits; on the placed base with a reach of 40 um
-.PHONY: spare-map-bad
-spare-map-bad: $(ECO_NETLIST) $(FLOW_OUT)/6_detail_place.def flow/spare_map.py
+.PHONY: eco-map-bad
+eco-map-bad: $(ECO_NETLIST) $(FLOW_OUT)/6_detail_place.def flow/spare_map.py
 	mkdir -p $(NEGATIVE)
 	rm -f $(NEGATIVE)/edits.tcl
 	python3 flow/eco_cones.py --netlist $(ECO_NETLIST) --def $(FLOW_OUT)/6_detail_place.def \

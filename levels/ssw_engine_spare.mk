@@ -22,4 +22,4 @@ ECO_METHOD := metal
 
 # the level's own checks: the spare report and its negative case, and the
 # mapper's refusal of a patch with too few spares in reach
-LEVEL_CHECKS := spare-report spare-report-bad spare-map-bad
+LEVEL_CHECKS := spare-report spare-report-bad eco-map-bad
