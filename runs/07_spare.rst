@@ -97,9 +97,22 @@ other net as special wiring. With 4 threads it was left with 9 violations
 after 28 rounds, and with 8 threads with 7 to 9. Most are Metal1 or Metal2
 spacing at the pins of rewired spares and reused gates, and one is the base's
 own fault above. A second attempt routes, in up to three more rounds, the
-nets beside the remaining violations as well (flow/route_neighbours.py). Its
-result is in the run table. The revision has no final layout yet, so its
-sign-off was not run.
+nets beside the remaining violations as well (flow/route_neighbours.py). With
+8 threads, the first round left 9 violations, and the second, which also
+routed the 6 nets beside them (the base's faulty pair among them), left 2::
+
+   violation type: Metal Spacing
+           srcs: net:eco_37892_X inst:g_channel\[3\].u_demod.part_valid$_DFF_PP0_
+           bbox = (576.1450, 847.6200) - (576.2950, 847.6650) on Layer Metal1
+   violation type: Metal Spacing
+           srcs: net:eco_37894_m111 inst:u_wedge_gen.fetch_addr\[0\]$_DFFE_PP0P_
+           bbox = (1135.8250, 290.1150) - (1135.9750, 290.2600) on Layer Metal1
+
+Both are a new wire against the Metal1 inside a neighbouring flop, at a
+rewired gate's pin, so there is no neighbouring net to route again and the
+rounds stop there. A third attempt would keep the mapper off the spares and
+dead gates whose pins these are, or give the router more rounds. The revision
+has no final layout yet, so its sign-off was not run.
 
 Not run
 -------

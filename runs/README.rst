@@ -201,11 +201,12 @@ extraction; the others are sign-off's.
      - 52.88%
    * - 07_spare, metal-only revision on D
      - this record's commit
-     - held-wiring route, 7 to 9 router violations left
+     - held-wiring route, 9 router violations left, 2 after routing the
+       neighbouring nets again
      - not timed
      - not timed
      - not timed
      - 0
-     - 7 to 9 (router)
+     - 2 (router)
      - unchanged (no cell added)
      - 52.88%

@@ -42,9 +42,13 @@ Status at this commit (runs/07_spare.rst):
   150 um of the two room sets. Its negative case, a grid of every second group, fails as it must.
 - The metal-only revision is not built to the end. The mapping holds (145 gates of the spare mix and 8
   flops, 35 of the gates on dead gates of the old cones, 0 cells added, removed, moved or resized), but
-  the router is left with 7 to 9 spacing faults beside the rewired spares when every other net is held.
+  the router is left with 9 spacing faults beside the rewired spares when every other net is held, and
+  with 2 (a new wire against a neighbouring flop's Metal1) once the nets beside them are routed again.
   The room sets were not used: the change settles 300 to 500 um from the rooms, between the spiral
   index, the configuration bus and the map address registers.
+- CI runs the spare base through placement, its equivalence, early sign-off, floorplan check, spare
+  report and the mapper's refusal: `.ci/run` in a fresh clone gave `ci: 20 of 20 steps passed, 0 failed`
+  in 3 min 16 s.
 - Neither new level has been signed off, and release 1.2 is not released. Releases 1.0 and 1.1 still
   build from this commit to their released DEFs byte for byte (8078eec26710... and a3c742408da9...
   checked here; the head-skew revisions were not rebuilt).
