@@ -61,11 +61,19 @@ group taken out) fails reach as it must. The floorplan check passes 27 of 27
 on the placed base. Equivalence of the placed netlist with the RTL is proved,
 and the early sign-off passes.
 
-Sign-off of build D (``signoff run signoff/ssw_engine_spare.toml``) passed
-every check it had finished at the time of this record but routing::
+Sign-off of build D (``signoff run signoff/ssw_engine_spare.toml``, with the
+kit's extra DRC rules)::
 
    FAIL  routing      5 of 6 items passed, 293 s
            fail rules/Metal_Spacing/Metal2: 2 in .../routing/violations.txt: macro_tie_213_net and net1358 at 202.080 1038.472 um, ...
+   FAIL  drc          3 of 4 items passed, 1239 s
+           fail rule/M2.b: 1 of '5.17. M2.b: Min. Metal2 space or notch: 0.21 μm.' at (202.02, 1038.47) in ssw_engine
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for ssw_engine_spare: run once with --record, and commit it
+   SIGNOFF FAIL ssw_engine_spare (not signed off): 27 passed; failed: routing, drc, record; not applicable: frozen, rebuilt, levels, faults
+
+Timing, electrical limits, antennas, the grid, drop, LVS, equivalence, the
+bench and the goals (utilisation 51 to 53%, outline) passed.
 
 The two nets meet at u_map_even's pin edge, where the moved map address
 registers and the room set make the area beside the pins denser than in

@@ -34,9 +34,11 @@ changes connections only, and routes the changed nets while every other net is h
 
 Status at this commit (runs/07_spare.rst):
 
-- The spare base routes with +1.151 ns setup and +0.052 ns hold in the flow. Its sign-off run fails one
-  check, routing: two Metal2 spacing faults between macro_tie_213_net and net1358 at u_map_even's pin
-  edge (202.08, 1038.47 um), which the router's own checker does not report. No fix has been tried yet.
+- The spare base routes with +1.151 ns setup and +0.052 ns hold in the flow. Its sign-off run gives
+  `SIGNOFF FAIL ssw_engine_spare (not signed off): 27 passed; failed: routing, drc, record`. Routing and
+  DRC find the same fault: Metal2 spacing between macro_tie_213_net and net1358 at u_map_even's pin edge
+  (202.08, 1038.47 um), which the router's own checker does not report. No fix has been tried yet. The
+  record check fails because no figures are recorded for the level.
 - The spare report (`make spare-report`) passes: no row point is more than 142.2 um from a full group
   or room set, no tie net carries more than seven pins, and 8 and 13 qualifying clock leaves lie within
   150 um of the two room sets. Its negative case, a grid of every second group, fails as it must.
