@@ -118,8 +118,15 @@ routed the 6 nets beside them (the base's faulty pair among them), left 2::
 
 Both are a new wire against the Metal1 inside a neighbouring flop, at a
 rewired gate's pin, so there is no neighbouring net to route again and the
-rounds stop there. A third attempt would keep the mapper off the spares and
-dead gates whose pins these are, or give the router more rounds. The revision
+rounds stop there. Both rewired gates are grid inverters (spare_g036_inv_1 and
+spare_g010_inv_1). A third attempt barred them from the mapping
+(SPARE_MAP_ARGS). With the reach of 600 um the greedy assignment then left
+one inverter without a spare in reach, and with 700 um it gave a new flop a
+spare flop (spare_g029_flop_0) that has no qualifying clock leaf within
+150 um, which the mapper refused before any edit. Two weaknesses of the mapper
+follow: its closest-pairs-first assignment can refuse where a full
+assignment exists, and it picks spare flops without regard to the clock-leaf
+rule, which it only checks afterwards. The revision
 has no final layout yet, so its sign-off was not run.
 
 Not run
