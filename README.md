@@ -48,6 +48,9 @@ Status at this commit (runs/07_spare.rst):
   with 2 (a new wire against a neighbouring flop's Metal1) once the nets beside them are routed again.
   The room sets were not used: the change settles 300 to 500 um from the rooms, between the spiral
   index, the configuration bus and the map address registers.
+- The mapper assigns spares closest pairs first, which can refuse where a full assignment exists, and
+  it picks spare flops before it checks their clock leaves; a third route attempt that barred the two
+  inverters ran into both (runs/07_spare.rst).
 - CI runs the spare base through placement, its equivalence, early sign-off, floorplan check, spare
   report and the mapper's refusal: `.ci/run` in a fresh clone gave `ci: 20 of 20 steps passed, 0 failed`
   in 3 min 16 s.
