@@ -52,8 +52,8 @@ Status at this commit (runs/07_spare.rst):
   it picks spare flops before it checks their clock leaves; a third route attempt that barred the two
   inverters ran into both (runs/07_spare.rst).
 - CI runs the spare base through placement, its equivalence, early sign-off, floorplan check, spare
-  report and the mapper's refusal: `.ci/run` in a fresh clone gave `ci: 20 of 20 steps passed, 0 failed`
-  in 3 min 16 s.
+  report and the mapper's refusal: `.ci/run` in a fresh clone at 31bd20f gave `ci: 20 of 20 steps passed,
+  0 failed` in 3 min 33 s; the only later commit changes this line.
 - Neither new level has been signed off, and release 1.2 is not released. Releases 1.0 and 1.1 still
   build from this commit to their released DEFs byte for byte (8078eec26710... and a3c742408da9...
   checked here; the head-skew revisions were not rebuilt).
