@@ -1,0 +1,56 @@
+# Violations that the router leaves on a routed database: the nets at each
+# marker, and the nets whose pins lie within route_clear_window of it, lose
+# their wires and are routed again, up to route_clear_rounds times. A route
+# that is still not clean stops the stage. Sourced only when the last route
+# left violations, so a clean route is left as it is.
+proc route_clear {out bottom top seed window rounds} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set report $out/route_clear_$round.rpt
+        detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -or_seed $seed \
+            -output_drc $report
+        set left [detailed_route_num_drvs]
+        puts "route clear round $round: $left violations"
+        if {$left == 0} { return }
+        set text [read [open $report]]
+        set nets [dict create]
+        foreach {_ name} [regexp -all -inline {net:(\S+)} $text] {
+            dict set nets $name 1
+        }
+        set boxes [regexp -all -inline {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\)\s*-\s*\(\s*([-0-9.]+),\s*([-0-9.]+)\)} $text]
+        foreach {_ x0 y0 x1 y1} $boxes {
+            set x0 [expr {round(($x0 - $window * $round) * $dbu)}]
+            set y0 [expr {round(($y0 - $window * $round) * $dbu)}]
+            set x1 [expr {round(($x1 + $window * $round) * $dbu)}]
+            set y1 [expr {round(($y1 + $window * $round) * $dbu)}]
+            foreach inst [$block getInsts] {
+                set box [$inst getBBox]
+                if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} continue
+                foreach iterm [$inst getITerms] {
+                    set net [$iterm getNet]
+                    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+                    set pin [$iterm getBBox]
+                    if {[$pin xMax] < $x0 || [$pin xMin] > $x1 || [$pin yMax] < $y0 || [$pin yMin] > $y1} continue
+                    dict set nets [$net getName] 1
+                }
+            }
+        }
+        set cleared {}
+        global_route -start_incremental
+        foreach name [dict keys $nets] {
+            set net [$block findNet $name]
+            if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+            lappend cleared $name
+        }
+        global_route -end_incremental
+        puts "route clear round $round: routing again [llength $cleared] nets: [lsort $cleared]"
+    }
+    detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -or_seed $seed \
+        -output_drc $out/route_clear_last.rpt
+    set left [detailed_route_num_drvs]
+    if {$left > 0} {
+        error "route clear: $left violations left after $rounds rounds, see $out/route_clear_last.rpt"
+    }
+}
