@@ -303,6 +303,63 @@ def distance(a, b):
     return abs(a[0] - b[0]) + abs(a[1] - b[1])
 
 
+FAR = 1.0e9
+
+
+def least_cost_assignment(cost):
+    """Rows to columns at the least total cost (Hungarian method with
+    potentials); cost is a list of rows, no longer than a row. Returns the
+    column of each row."""
+    rows = len(cost)
+    if rows == 0:
+        return []
+    columns = len(cost[0])
+    if columns < rows:
+        raise ValueError("fewer columns than rows")
+    u = [0.0] * (rows + 1)
+    v = [0.0] * (columns + 1)
+    owner = [0] * (columns + 1)
+    way = [0] * (columns + 1)
+    for row in range(1, rows + 1):
+        owner[0] = row
+        column = 0
+        least = [math.inf] * (columns + 1)
+        used = [False] * (columns + 1)
+        while True:
+            used[column] = True
+            current_row = owner[column]
+            delta = math.inf
+            next_column = 0
+            for j in range(1, columns + 1):
+                if used[j]:
+                    continue
+                value = cost[current_row - 1][j - 1] - u[current_row] - v[j]
+                if value < least[j]:
+                    least[j] = value
+                    way[j] = column
+                if least[j] < delta:
+                    delta = least[j]
+                    next_column = j
+            for j in range(columns + 1):
+                if used[j]:
+                    u[owner[j]] += delta
+                    v[j] -= delta
+                else:
+                    least[j] -= delta
+            column = next_column
+            if owner[column] == 0:
+                break
+        while column:
+            previous = way[column]
+            owner[column] = owner[previous]
+            column = previous
+    result = [None] * rows
+    for j in range(1, columns + 1):
+        if owner[j]:
+            result[owner[j] - 1] = j - 1
+    return result
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--cones", required=True)
@@ -479,6 +536,20 @@ def map_layout(args, gates, flops, reconnected, needed):
     def kind_of_node(node):
         return nodes[node]["kind"] if node in nodes else "flop"
 
+    # ungated clk_core leaves that drive only standard-cell flops (no macro
+    # clock pin, no gate) and have a free sink
+    clock_root = next(net for net, driver in layout.driver.items() if driver == ("PIN", "clk_core"))
+    leaves = []
+    for net in layout.copies(clock_root)[1:]:
+        sinks = layout.loads[net]
+        if sinks and all(inst != "PIN" and not PASS_THROUGH.match(layout.master(inst))
+                         and layout.master(inst).startswith("sg13g2_") for inst, _ in sinks) \
+                and layout.load_count(net) < MAX_LOADS:
+            leaves.append(net)
+
+    def flop_leaves(slot):
+        return [net for net in leaves if distance(layout.net_place(net), layout.place(slot)) <= args.leaf_reach]
+
     # spares in reach, and the refusal
     short = []
     for kind in sorted(needed):
@@ -496,33 +567,55 @@ def map_layout(args, gates, flops, reconnected, needed):
         json.dump(report, open(args.report, "w"), indent=1)
         sys.exit(1)
 
-    # assignment: nearest free spare of the kind, closest pairs first, then again
-    # from the places of the assigned neighbours
+    # assignment: for each kind, the spares that give the least total distance
+    # from the gates' places (a full assignment, so that no gate is left
+    # without a spare while one in reach is free), then again from the places
+    # of the assigned neighbours. A new flop may only take a spare flop with a
+    # qualifying clock leaf in reach.
     assigned = {}
     for round_index in range(3):
         assigned = {}
-        taken = set()
         for kind in sorted(needed):
-            members = [node for node in every if kind_of_node(node) == kind]
-            pairs = sorted((distance(layout.place(slot), place[node]), str(node), slot, node)
-                           for node in members for slot in slots[kind]
-                           if distance(layout.place(slot), ideal[node]) <= args.reach)
-            for _, _, slot, node in pairs:
-                if node in assigned or slot in taken:
-                    continue
-                assigned[node] = slot
-                taken.add(slot)
-            missing = [node for node in members if node not in assigned]
+            members = sorted((node for node in every if kind_of_node(node) == kind), key=str)
+            candidates = sorted({slot for slot in slots[kind] for node in members
+                                 if distance(layout.place(slot), ideal[node]) <= args.reach})
+            if kind == "flop":
+                candidates = [slot for slot in candidates if flop_leaves(slot)]
+            if len(candidates) < len(members):
+                print("refused: %s needs %d spares, %d usable within %.0f um"
+                      % (kind, len(members), len(candidates), args.reach))
+                report["refused"] = [(kind, len(members), len(candidates))]
+                json.dump(report, open(args.report, "w"), indent=1)
+                sys.exit(1)
+            cost = [[distance(layout.place(slot), place[node])
+                     if distance(layout.place(slot), ideal[node]) <= args.reach else FAR
+                     for slot in candidates] for node in members]
+            choice = least_cost_assignment(cost)
+            missing = [node for node, column in zip(members, choice) if cost[members.index(node)][column] >= FAR]
             if missing:
                 print("refused: %s left %d of %d gates without a spare in reach" % (kind, len(missing), len(members)))
                 report["refused"] = [(kind, len(members), len(members) - len(missing))]
                 json.dump(report, open(args.report, "w"), indent=1)
                 sys.exit(1)
+            for node, column in zip(members, choice):
+                assigned[node] = candidates[column]
         slot_place = {node: layout.place(slot) for node, slot in assigned.items()}
         for node in every:
             around = neighbours(node, slot_place)
             if around:
                 place[node] = (sum(p[0] for p in around) / len(around), sum(p[1] for p in around) / len(around))
+
+    # clock leaves of the new flops: one free sink each, the least total distance
+    flop_slots = sorted(assigned[pins["Q"]] for _, _, pins in flops)
+    leaf_columns = [net for net in sorted(leaves) for _ in range(MAX_LOADS - layout.load_count(net))]
+    cost = [[distance(layout.net_place(net), layout.place(slot))
+             if distance(layout.net_place(net), layout.place(slot)) <= args.leaf_reach else FAR
+             for net in leaf_columns] for slot in flop_slots]
+    choice = least_cost_assignment(cost) if len(leaf_columns) >= len(flop_slots) else []
+    if len(choice) < len(flop_slots) or any(cost[i][c] >= FAR for i, c in enumerate(choice)):
+        raise SystemExit("refused: the new flops' spares share too few ungated clock leaves with a "
+                         "free sink within %.0f um" % args.leaf_reach)
+    leaf_of = {slot: leaf_columns[column] for slot, column in zip(flop_slots, choice)}
 
     edits = Edits(layout)
 
@@ -621,14 +714,7 @@ def map_layout(args, gates, flops, reconnected, needed):
         attach(inst, "D", pins["D"])
 
     # new flops: clock leaf, scan chain, reset and scan enable
-    clock_root = next(net for net, driver in layout.driver.items() if driver == ("PIN", "clk_core"))
     scan_root = next(net for net, driver in layout.driver.items() if driver == ("PIN", "scan_en"))
-    leaves = []
-    for net in layout.copies(clock_root)[1:]:
-        sinks = layout.loads[net]
-        if sinks and all(inst != "PIN" and not PASS_THROUGH.match(layout.master(inst))
-                         and layout.master(inst).startswith("sg13g2_") for inst, _ in sinks):
-            leaves.append(net)
     chains = defaultdict(list)
     for line in open(args.chains):
         chain, name = line.split()
@@ -637,13 +723,9 @@ def map_layout(args, gates, flops, reconnected, needed):
     for name, _, pins in sorted(flops, key=lambda item: item[0]):
         slot = assigned[pins["Q"]]
         here = layout.place(slot)
-        candidates = sorted((distance(layout.net_place(net), here), net) for net in leaves
-                            if edits.loads(net) < MAX_LOADS)
-        candidates = [item for item in candidates if item[0] <= args.leaf_reach]
-        if not candidates:
-            raise SystemExit("refused: no ungated clock leaf with a free sink within %.0f um of %s"
-                             % (args.leaf_reach, slot))
-        leaf = candidates[0][1]
+        leaf = leaf_of[slot]
+        if edits.loads(leaf) >= MAX_LOADS:
+            raise SystemExit("refused: clock leaf %s has no free sink left for %s" % (leaf, slot))
         edits.connect(slot, "CLK", leaf)
         attach(slot, "D", pins["D"])
         attach(slot, "RESET_B", pins["RESET_B"])
@@ -666,7 +748,7 @@ def map_layout(args, gates, flops, reconnected, needed):
         chains[chain].insert(index + 1, slot)
         flop_report.append({"register": name.split("$")[0].replace("\\", ""), "spare": slot,
                             "clock_leaf": leaf, "leaf_sinks": edits.loads(leaf),
-                            "leaf_distance_um": round(candidates[0][0], 1),
+                            "leaf_distance_um": round(distance(layout.net_place(leaf), here), 1),
                             "chain": int(chain), "after": previous.replace("\\", "")})
 
     # record
