@@ -15,8 +15,9 @@ $(ECO_DIR)/patched.def: flow/eco_metal_edit.tcl $(ECO_DIR)/edits.tcl $(ECO_START
 	ECO_START_DEF=$(ECO_START_DEF) ECO_EDITS=$(ECO_DIR)/edits.tcl ECO_OUT=$(ECO_DIR) \
 	    $(LAYOUT_TOOL) -threads $(THREADS) -exit -log $(ECO_DIR)/eco_metal_edit.log flow/eco_metal_edit.tcl > /dev/null
 
-# where the router is left with violations, the nets beside them are routed
-# again with the change, up to three rounds
+# where the router is left with violations, the nets that they name and the
+# signal nets whose wires pass within 1, 2 and 3 um of them are routed again
+# with the change, up to three rounds; the clock nets stay held
 $(ECO_DIR)/route/routed.def: $(ECO_DIR)/patched.def flow/eco_route_held.tcl flow/route_neighbours.py
 	cp $(ECO_DIR)/edits.tcl.nets $(ECO_DIR)/route_nets.txt
 	for round in 1 2 3 4; do \
@@ -24,7 +25,8 @@ $(ECO_DIR)/route/routed.def: $(ECO_DIR)/patched.def flow/eco_route_held.tcl flow
 	        $(LAYOUT_TOOL) -threads $(THREADS) -exit -log $(ECO_DIR)/eco_route_held_$$round.log \
 	        flow/eco_route_held.tcl > /dev/null || exit 1; \
 	    test $$round -lt 4 || break; \
-	    python3 flow/route_neighbours.py $(ECO_DIR)/route/route_drc.rpt $(ECO_DIR)/route_nets.txt || break; \
+	    python3 flow/route_neighbours.py $(ECO_DIR)/route/route_drc.rpt $(ECO_DIR)/route_nets.txt \
+	        --def $< --window $$round || break; \
 	done
 	! grep -q "violation type" $(ECO_DIR)/route/route_drc.rpt
 
