@@ -17,12 +17,12 @@ detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -or_seed $r
 # own, so it stands in a hook with the tool notes
 source tools/routed_repair.tcl
 
-# violations that the route still has: their nets and those of the pins
-# beside them are routed again, and a route that stays dirty stops the stage
-if {[detailed_route_num_drvs] > 0} {
-    source flow/route_clear.tcl
-    route_clear $out $bottom $top $route_seed 2.0 2
-}
+# violations that the route still has, by the router's checker over the whole
+# design (the count of an incremental route covers only what it touched):
+# their nets and those of the pins beside them are routed again, and a route
+# that stays dirty stops the stage
+source flow/route_clear.tcl
+route_clear $out $bottom $top $route_seed 2.0 2
 
 extract_parasitics -ext_model_file $extraction_rules
 # the timer sees the extracted wires once they are read back

@@ -1,16 +1,20 @@
-# Violations that the router leaves on a routed database: the nets at each
-# marker, and the nets whose pins lie within route_clear_window of it, lose
-# their wires and are routed again, up to route_clear_rounds times. A route
-# that is still not clean stops the stage. Sourced only when the last route
-# left violations, so a clean route is left as it is.
+# Violations on a routed database, found by the router's checker over the
+# whole design: the nets at each marker, and the nets whose pins lie within a
+# window of it, lose their wires and are routed again, up to a number of
+# rounds. A route that is still not clean stops the stage. A clean design is
+# left as it is, so the check alone changes nothing.
+
+# markers of the router's checker over the whole design
+proc route_markers {report} {
+    drt::check_drc -output_file $report
+    return [regexp -all {violation type} [read [open $report]]]
+}
 proc route_clear {out bottom top seed window rounds} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     for {set round 1} {$round <= $rounds} {incr round} {
         set report $out/route_clear_$round.rpt
-        detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -or_seed $seed \
-            -output_drc $report
-        set left [detailed_route_num_drvs]
+        set left [route_markers $report]
         puts "route clear round $round: $left violations"
         if {$left == 0} { return }
         set text [read [open $report]]
@@ -46,10 +50,9 @@ proc route_clear {out bottom top seed window rounds} {
         }
         global_route -end_incremental
         puts "route clear round $round: routing again [llength $cleared] nets: [lsort $cleared]"
+        detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -or_seed $seed
     }
-    detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -or_seed $seed \
-        -output_drc $out/route_clear_last.rpt
-    set left [detailed_route_num_drvs]
+    set left [route_markers $out/route_clear_last.rpt]
     if {$left > 0} {
         error "route clear: $left violations left after $rounds rounds, see $out/route_clear_last.rpt"
     }

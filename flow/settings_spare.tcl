@@ -23,13 +23,6 @@ set skew_room_width 120.0
 set skew_room_margin 60.0
 set skew_room_density 40
 
-# the map address registers are moved into the room of their bank after
-# global placement, so that the late change lands among the room's spares
-set skew_room_registers {
-    u_map_even {u_map_even.macro_addr*}
-    u_map_odd  {u_map_odd.macro_addr*}
-}
-
 # pins: ports, edge, span in um
 set pin_groups {
     {smp_data[*] smp_valid}                               left   590  690
@@ -69,11 +62,22 @@ set spare_group_rows 4
 # inside the specification's 150 um
 set spare_reach 140.0
 
-# the room set: the head-skew patch on the spare mix (on the first spare base
-# inv 43, nand2 33, nor2 19, xnor2 13, aoi21 20, oai21 24, flop 8) and more
-# than 30% over it, half of it in each room, with delay cells and buffers for
-# hold and drive, and diodes
-set spare_room_set {inv 30 nand2 24 nor2 14 xnor2 10 aoi21 14 oai21 17 flop 6 mux2 1 buf4 2 delay 4 diode 8}
+# the room set: the head-skew patch on the spare mix (inv 43, nand2 26,
+# nor2 19, xnor2 13, aoi21 20, oai21 24 and 8 flops) and at least 30% more of
+# each kind, with delay cells and buffers for hold and drive, and diodes.
+# It is one block, placed after global placement at the middle of the
+# registers that the change rewires (the map address registers) and reads
+# (the spiral index). The placer puts those registers beside the scheduler,
+# 600 um from the map banks' pins, and the patch mapped onto spares beside the
+# pins missed setup by 7.1 ns (runs/07_spare.rst, build E), so the set follows
+# the registers rather than the pins. The floorplan's rooms beside the pins
+# keep their density limit, as in release 1.0.
+set spare_room_names {head_skew}
+set spare_room_anchors {
+    head_skew {u_map_even.macro_addr* u_map_odd.macro_addr* u_scheduler.spiral*}
+}
+set spare_room_block_width 60.0
+set spare_room_set {inv 60 nand2 48 nor2 28 xnor2 20 aoi21 28 oai21 34 flop 12 mux2 2 buf4 4 delay 8 diode 16}
 
 # every spare input is tied: resets and the NAND2 inputs high, the rest and
 # the diodes low, at most seven pins a tie net, five ties a group

@@ -141,6 +141,71 @@ set row_ys [lsort -integer [dict keys $rows]]
 set anchors {}
 set group_places [dict create]
 
+# the room sets: each is packed as one block of rows, spare_room_block_width
+# wide, at the free place nearest to the middle of the registers that the
+# late change rewires and reads, as global placement left them
+set room_cells 0
+foreach {name patterns} $spare_room_anchors {
+    set xs {}
+    set ys {}
+    foreach inst [$block getInsts] {
+        foreach pattern $patterns {
+            if {[string match $pattern [string map {\\ ""} [$inst getName]]]} {
+                set box [$inst getBBox]
+                lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+                lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+                break
+            }
+        }
+    }
+    if {[llength $xs] == 0} { error "room set $name: no register matches $patterns" }
+    set cx [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}$xs]] / [llength $xs])}]
+    set cy [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}$ys]] / [llength $ys])}]
+
+    set cells [spare_set "${spare_prefix}room_${name}_" $spare_room_set]
+    set width [expr {round($spare_room_block_width * $dbu)}]
+    set width [expr {$width - $width % $site_width}]
+    set area 0
+    foreach inst $cells { incr area [[$inst getMaster] getWidth] }
+    set needed [expr {$area / $width + 2}]
+
+    # nearest place whose rows hold the block whole, clear of the rooms'
+    # density limits and the core edges
+    set best ""
+    set step [expr {round(5.0 * $dbu)}]
+    foreach y $row_ys {
+        set top [expr {$y + $needed * $row_height}]
+        if {abs($y + $needed * $row_height / 2 - $cy) > 300 * $dbu} continue
+        if {$y < [$core yMin] + $clearance || $top > [$core yMax] - $clearance} continue
+        for {set dx [expr {-300 * $dbu}]} {$dx <= 300 * $dbu} {incr dx $step} {
+            set x [expr {$cx - $width / 2 + $dx}]
+            set x [expr {$x - ($x - [$core xMin]) % $site_width}]
+            set gap [expr {abs($x + $width / 2 - $cx) + abs($y + $needed * $row_height / 2 - $cy)}]
+            if {$best ne "" && $gap >= [lindex $best 0]} continue
+            if {$x < [$core xMin] + $clearance || $x + $width > [$core xMax] - $clearance} continue
+            if {[overlaps $x $y [expr {$x + $width}] $top [concat $room_boxes $taken]]} continue
+            set whole 1
+            for {set row 0} {$row < $needed} {incr row} {
+                if {[row_span [expr {$y + $row * $row_height}] $x $width] != $x} { set whole 0; break }
+            }
+            if {$whole} { set best [list $gap $x $y] }
+        }
+    }
+    if {$best eq ""} { error "room set $name: no free block of $needed rows near ($cx, $cy)" }
+    lassign $best gap x y
+    set block_rows {}
+    for {set row 0} {$row < $needed} {incr row} { lappend block_rows [expr {$y + $row * $row_height}] }
+    pack $cells $x $block_rows $width
+    lappend taken [list [expr {$x - $site_width * 4}] $y [expr {$x + $width + $site_width * 4}] \
+        [expr {$y + $needed * $row_height}]]
+    incr room_cells [llength $cells]
+    puts [format "room set %s: %d cells in %d rows at (%.2f, %.2f), %.1f um from the middle of %d registers" \
+        $name [llength $cells] $needed [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
+        [expr {double($gap) / $dbu}] [llength $xs]]
+}
+puts "spare room set: $room_cells cells"
+
+
 # a group at the nearest free place to a point, 1 if placed
 proc place_group {px py keep_apart} {
     global row_ys rows pitch group_width clearance core site_width spare_group_rows row_height
@@ -230,65 +295,6 @@ dict for {index place} $group_places {
     incr spare_cells [llength $cells]
 }
 puts "spare groups: [dict size $group_places], [expr {$spare_cells}] cells"
-
-# the room set, packed about the middle of each room
-set room_cells 0
-foreach unit $skew_room_units {
-    set macro ""
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock] && [string match "$unit.*" [$inst getName]]} { set macro [$inst getBBox] }
-    }
-    foreach box $room_boxes {
-        lassign $box x0 y0 x1 y1
-        if {$y0 < [$macro yMax] && [$macro yMin] < $y1} break
-    }
-    set cells [spare_set "${spare_prefix}room_${unit}_" $spare_room_set]
-    set width [expr {$x1 - $x0 - 2 * round(2.0 * $dbu)}]
-    set width [expr {$width - $width % $site_width}]
-    set start_x [expr {$x0 + round(2.0 * $dbu)}]
-    set start_x [expr {$start_x - ($start_x - [$core xMin]) % $site_width + $site_width}]
-
-    # rows that cross the room whole, the middle ones first
-    set room_rows {}
-    foreach y $row_ys {
-        if {$y >= $y0 && $y + $row_height <= $y1 && [row_span $y $start_x $width] == $start_x} {
-            lappend room_rows $y
-        }
-    }
-    set area 0
-    foreach inst $cells { incr area [[$inst getMaster] getWidth] }
-    set needed [expr {$area / $width + 2}]
-    set first [expr {max(0, ([llength $room_rows] - $needed) / 2)}]
-    pack $cells $start_x [lrange $room_rows $first end] $width
-    incr room_cells [llength $cells]
-
-    # the map address registers move into the room beside the spares, as
-    # placed cells, so that the late change lands among the room's spares
-    set held {}
-    foreach inst [$block getInsts] {
-        foreach pattern [dict get $skew_room_registers $unit] {
-            if {[string match $pattern [string map {\\ ""} [$inst getName]]]} { lappend held $inst }
-        }
-    }
-    set free_rows {}
-    foreach y [lrange $room_rows $first end] {
-        set used 0
-        foreach inst $cells {
-            if {[lindex [$inst getLocation] 1] == $y} { set used 1 }
-        }
-        if {!$used} { lappend free_rows $y }
-    }
-    pack $held $start_x $free_rows $width
-    foreach inst $held { $inst setPlacementStatus PLACED }
-    puts "$unit: [llength $held] registers moved into the room"
-}
-puts "spare room set: $room_cells cells"
-
-# the room set takes the place of the rooms' density limit, whose sites the
-# detailed placer would refuse to the fixed spares
-foreach blockage [$block getBlockages] {
-    if {[$blockage getMaxDensity] == $skew_room_density} { odb::dbBlockage_destroy $blockage }
-}
 
 # kept out of repair: the tie nets and every spare but the flops, which the
 # tree builder must be free to pass over

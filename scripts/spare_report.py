@@ -57,6 +57,10 @@ def read_settings(path, errors):
             words = []
         settings[name] = {kind: int(count) for kind, count in zip(words[::2], words[1::2])}
     settings["skew_room_units"] = settings["skew_room_units"].split()
+    # the room sets by name, where the settings name them apart from the rooms
+    names = tcl_value(text, "spare_room_names")
+    if names is not None:
+        settings["skew_room_units"] = names.split()
     settings["fill_cells"] = settings["fill_cells"].split()
     return settings
 
