@@ -20,6 +20,7 @@ $(ECO_DIR)/patched.def: flow/eco_metal_edit.tcl $(ECO_DIR)/edits.tcl $(ECO_START
 # with the change, up to three rounds; the clock nets stay held
 $(ECO_DIR)/route/routed.def: $(ECO_DIR)/patched.def flow/eco_route_held.tcl flow/route_neighbours.py
 	cp $(ECO_DIR)/edits.tcl.nets $(ECO_DIR)/route_nets.txt
+	rm -f $(ECO_DIR)/eco_route_held_*.log
 	for round in 1 2 3 4; do \
 	    ROUTE_DEF=$< ROUTE_NETS=$(ECO_DIR)/route_nets.txt ROUTE_OUT=$(ECO_DIR)/route \
 	        $(LAYOUT_TOOL) -threads $(THREADS) -exit -log $(ECO_DIR)/eco_route_held_$$round.log \
@@ -52,3 +53,27 @@ eco-map-bad: $(ECO_NETLIST) $(FLOW_OUT)/6_detail_place.def flow/spare_map.py
 	grep -q "^refused: .* needs .* spares, .* within 40 um" $(NEGATIVE)/spare_map.log
 	test ! -e $(NEGATIVE)/edits.tcl
 	@echo "the spare mapper refuses a patch with too few spares in reach: $$(grep -c '^refused' $(NEGATIVE)/spare_map.log) kinds short"
+
+# the change timed after global route (a trial, not signed off): on the room
+# mapping, and on a mapping that bars the room set, which shows whether the
+# uniform grid alone carries the change
+GRID_TRIAL := $(ECO_DIR)/grid_trial
+ECO_TRIAL = ECO_OUT=$(1) $(LAYOUT_TOOL) -threads $(THREADS) -exit -log $(1)/trial.log flow/eco_metal_trial.tcl > /dev/null
+.PHONY: eco-trial eco-grid-trial
+
+eco-trial: $(ECO_DIR)/trial.log
+$(ECO_DIR)/trial.log: $(ECO_DIR)/patched.def flow/eco_metal_trial.tcl
+	$(call ECO_TRIAL,$(ECO_DIR))
+	grep "^worst slack" $@
+
+eco-grid-trial: $(GRID_TRIAL)/trial.log
+$(GRID_TRIAL)/edits.tcl: $(ECO_DIR)/cones.tcl $(ECO_START_DEF) flow/spare_map.py flow/eco_cones.py
+	mkdir -p $(GRID_TRIAL)
+	$(call SPARE_MAP,$(ECO_DIR)/cones.tcl,$(ECO_START_DEF),--reach $(SPARE_REACH) --ignore 'spare_room_.*' \
+	    --edits $@ --report $(GRID_TRIAL)/spare_map.json) > $(GRID_TRIAL)/spare_map.log
+$(GRID_TRIAL)/patched.def: flow/eco_metal_edit.tcl $(GRID_TRIAL)/edits.tcl $(ECO_START_DEF) $(FLOW_SETUP)
+	ECO_START_DEF=$(ECO_START_DEF) ECO_EDITS=$(GRID_TRIAL)/edits.tcl ECO_OUT=$(GRID_TRIAL) \
+	    $(LAYOUT_TOOL) -threads $(THREADS) -exit -log $(GRID_TRIAL)/eco_metal_edit.log flow/eco_metal_edit.tcl > /dev/null
+$(GRID_TRIAL)/trial.log: $(GRID_TRIAL)/patched.def flow/eco_metal_trial.tcl
+	$(call ECO_TRIAL,$(GRID_TRIAL))
+	grep "^worst slack" $@
