@@ -12,7 +12,11 @@ gds = "build/spare/eco/ssw_engine_eco.gds"
 start = "build/spare/flow/final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["TopMetal1", "TopVia1"]
-except = ["spare_*_flop_*"]
+# the spare flops that the mapping makes the skew register (spare_map.json's
+# flop_joins): they become sinks of existing clock leaves
+except = ["spare_g009_flop_0", "spare_g015_flop_0", "spare_g023_flop_0", "spare_room_head_skew_flop_1",
+          "spare_room_head_skew_flop_11", "spare_room_head_skew_flop_2", "spare_room_head_skew_flop_5",
+          "spare_room_head_skew_flop_8"]
 reason = "A metal-only change on the spare base: every cell, master, place and fill stays, the supply grid's TopMetal1 and TopVia1 stay, and the pins, outline and clock tree stay. The spare flops that become the skew register are new sinks on existing clock leaves."
 
 # the change adds, removes, moves and resizes no cell
