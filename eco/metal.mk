@@ -77,3 +77,15 @@ $(GRID_TRIAL)/patched.def: flow/eco_metal_edit.tcl $(GRID_TRIAL)/edits.tcl $(ECO
 $(GRID_TRIAL)/trial.log: $(GRID_TRIAL)/patched.def flow/eco_metal_trial.tcl
 	$(call ECO_TRIAL,$(GRID_TRIAL))
 	grep "^worst slack" $@
+
+# record of the change: masks altered (from the base and revision DEFs), nets
+# rerouted, spares used and left, chain lengths, worst paths through the new logic
+.PHONY: eco-record
+eco-record: $(ECO_DIR)/change_record.txt
+$(ECO_DIR)/masks_changed.txt: $(ECO_START_DEF) $(ECO_DIR)/final.def scripts/masks_changed.py
+	python3 scripts/masks_changed.py $(ECO_START_DEF) $(ECO_DIR)/final.def --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+	    $(foreach lef,$(ECO_LEFS),--lef $(lef)) --out $@ > /dev/null
+$(ECO_DIR)/change_record.txt: $(ECO_DIR)/masks_changed.txt $(ECO_DIR)/spare_map.json $(ECO_DIR)/final.def \
+    scripts/metal_change_record.py
+	python3 scripts/metal_change_record.py --masks $(ECO_DIR)/masks_changed.txt --map $(ECO_DIR)/spare_map.json \
+	    --setup $(ECO_DIR)/eco_new_setup.rpt --hold $(ECO_DIR)/eco_new_hold.rpt --out $@

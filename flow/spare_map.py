@@ -755,10 +755,13 @@ def map_layout(args, gates, flops, reconnected, needed):
     used = defaultdict(Counter)
     for node, slot in assigned.items():
         used[kind_of_node(node)][slot_set[slot]] += 1
+    for buffer in buffers_used:
+        used["buf4"][slot_set[buffer]] += 1
+    taken = set(assigned.values()) | set(buffers_used)
     left = defaultdict(Counter)
     for kind, members in slots.items():
         for slot in members:
-            if slot not in assigned.values() and slot_set[slot] != "reused":
+            if slot not in taken and slot_set[slot] != "reused":
                 left[kind][slot_set[slot]] += 1
     moves = [distance(layout.place(assigned[node]), ideal[node]) for node in every]
     report.update({

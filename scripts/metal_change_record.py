@@ -1,0 +1,90 @@
+#!/usr/bin/env python3
+"""Record of a metal-only change on a spare base, for the run record.
+
+Reads the mask report of scripts/masks_changed.py, the spare mapping's JSON
+report and the timing reports through the new logic, and writes:
+  - the mask layers that the change altered, and nets rerouted;
+  - spares used of each kind, and spares left in the room set and on the grid;
+  - the shift length of each scan chain after the change;
+  - the worst setup and hold paths through the new logic.
+
+A missing input, a report without its section or a line that does not parse
+is an error (exit 1), never an empty record.
+
+usage: metal_change_record.py --masks MASKS.txt --map spare_map.json
+           --setup SETUP.rpt --hold HOLD.rpt [--out FILE]
+"""
+import argparse
+import json
+import re
+import sys
+
+
+def fail(message):
+    sys.exit("metal change record: " + message)
+
+
+def masks(path):
+    text = open(path).read()
+    altered = re.search(r"^masks altered: (.*)$", text, re.M)
+    rerouted = re.search(r"^nets rerouted: (\d+) signal, (\d+) special$", text, re.M)
+    components = re.search(r"^components: (\d+) in the base, (\d+) in the revision, (\d+) entries differ",
+                           text, re.M)
+    if not (altered and rerouted and components):
+        fail("%s lacks the masks, nets or components line" % path)
+    return altered.group(1).split(), int(rerouted.group(1)), int(rerouted.group(2)), int(components.group(3))
+
+
+def worst_path(path, kind):
+    text = open(path).read()
+    start = re.search(r"^Startpoint: (\S+)", text, re.M)
+    end = re.search(r"^Endpoint: (\S+)", text, re.M)
+    corner = re.search(r"^Corner: (\S+)", text, re.M)
+    slack = re.search(r"^\s*(-?[0-9.]+)\s+slack \((MET|VIOLATED)\)", text, re.M)
+    if not (start and end and corner and slack):
+        fail("%s holds no %s path with start, end, corner and slack" % (path, kind))
+    return start.group(1), end.group(1), corner.group(1), float(slack.group(1)), slack.group(2)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
+    parser.add_argument("--masks", required=True)
+    parser.add_argument("--map", required=True)
+    parser.add_argument("--setup", required=True)
+    parser.add_argument("--hold", required=True)
+    parser.add_argument("--out")
+    args = parser.parse_args()
+
+    layers, signal, special, components = masks(args.masks)
+    report = json.load(open(args.map))
+    for key in ("used", "left", "chain_lengths", "nets_changed"):
+        if key not in report:
+            fail("%s has no %s" % (args.map, key))
+    lines = []
+    lines.append("masks altered: %s" % (" ".join(layers) if layers else "none"))
+    lines.append("components changed: %d" % components)
+    lines.append("nets rerouted: %d signal, %d special (%d nets changed by the edits)"
+                 % (signal, special, report["nets_changed"]))
+    kinds = sorted(set(report["used"]) | set(report["left"]))
+    lines.append("spares used and left, by kind (used room/grid/reused; left room/grid):")
+    for kind in kinds:
+        used = report["used"].get(kind, {})
+        left = report["left"].get(kind, {})
+        lines.append("  %-6s used %3d/%3d/%3d  left %3d/%3d" % (
+            kind, used.get("room", 0), used.get("grid", 0), used.get("reused", 0),
+            left.get("room", 0), left.get("grid", 0)))
+    lines.append("chain lengths: %s" % ", ".join(
+        "%s: %d" % (chain, length) for chain, length in sorted(report["chain_lengths"].items(),
+                                                               key=lambda item: int(item[0]))))
+    for kind, path in (("setup", args.setup), ("hold", args.hold)):
+        start, end, corner, slack, state = worst_path(path, kind)
+        lines.append("worst %s through the new logic: %+.3f ns (%s) at %s, %s -> %s"
+                     % (kind, slack, state, corner, start, end))
+    text = "\n".join(lines) + "\n"
+    if args.out:
+        open(args.out, "w").write(text)
+    sys.stdout.write(text)
+
+
+if __name__ == "__main__":
+    main()
