@@ -150,6 +150,10 @@ signoff-level: finish netlists
 compact-%:
 	$(MAKE) --no-print-directory LEVEL=ssw_engine_compact $*
 
+# the spare base without its room set, a trial of the grid's reach: make spare-grid-eco-trial
+spare-grid-%:
+	$(MAKE) --no-print-directory LEVEL=ssw_engine_spare_grid $*
+
 # any target for the spare-cell base: make spare-place, spare-signoff-level, ...
 spare-%:
 	$(MAKE) --no-print-directory LEVEL=ssw_engine_spare $*

@@ -67,3 +67,4 @@ include tools/eco_equiv.mk
 eco-signoff: eco-src eco-synth eco-layout eco-equiv
 	signoff run signoff/$(ECO_LEVEL).toml -j 12 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(ECO_LEVEL)
 	$(MAKE) xstate xstate-bad scan-flush scan-flush-bad FINAL_DEF=$(ECO_DIR)/final.def TESTS_OUT=$(ECO_DIR)/tests
+	$(if $(ECO_CHECKS),$(MAKE) $(ECO_CHECKS))

@@ -89,3 +89,16 @@ $(ECO_DIR)/change_record.txt: $(ECO_DIR)/masks_changed.txt $(ECO_DIR)/spare_map.
     scripts/metal_change_record.py
 	python3 scripts/metal_change_record.py --masks $(ECO_DIR)/masks_changed.txt --map $(ECO_DIR)/spare_map.json \
 	    --setup $(ECO_DIR)/eco_new_setup.rpt --hold $(ECO_DIR)/eco_new_hold.rpt --out $@
+
+# the record must fail for a room set short of 1.3 times the mapping's needs:
+# the mapping's report with each room count cut to the kind's need
+.PHONY: eco-record-bad
+eco-record-bad: $(ECO_DIR)/masks_changed.txt $(ECO_DIR)/spare_map.json scripts/metal_change_record.py
+	mkdir -p $(NEGATIVE)
+	python3 -c "import json, sys; d = json.load(open(sys.argv[1])); \
+	    [d['slots'].setdefault(k, {}).update(room=n) for k, n in d['needed'].items()]; \
+	    json.dump(d, open(sys.argv[2], 'w'))" $(ECO_DIR)/spare_map.json $(NEGATIVE)/short_room_map.json
+	! python3 scripts/metal_change_record.py --masks $(ECO_DIR)/masks_changed.txt --map $(NEGATIVE)/short_room_map.json \
+	    --setup $(ECO_DIR)/eco_new_setup.rpt --hold $(ECO_DIR)/eco_new_hold.rpt > $(NEGATIVE)/short_room_record.log 2>&1
+	grep -q "FAIL (aoi21, flop, inv, nand2, nor2, oai21, xnor2)" $(NEGATIVE)/short_room_record.log
+	@echo "the change record refuses a room set without 30% more of each kind than the mapping needs"

@@ -23,3 +23,8 @@ ECO_METHOD := metal
 # the level's own checks: the spare report and its negative case, and the
 # mapper's refusal of a patch with too few spares in reach
 LEVEL_CHECKS := spare-report spare-report-bad eco-map-bad
+
+# the revision's own checks after its sign-off: the change record (masks,
+# nets, spares, chains, worst paths, room set against the mapping's needs)
+# and its negative case
+ECO_CHECKS := eco-record eco-record-bad

@@ -6,7 +6,9 @@ report and the timing reports through the new logic, and writes:
   - the mask layers that the change altered, and nets rerouted;
   - spares used of each kind, and spares left in the room set and on the grid;
   - the shift length of each scan chain after the change;
-  - the worst setup and hold paths through the new logic.
+  - the worst setup and hold paths through the new logic;
+  - the room set against the patch mapped onto the spare mix alone: at least
+    30% more of each kind than the mapping needs, else the record fails.
 
 A missing input, a report without its section or a line that does not parse
 is an error (exit 1), never an empty record.
@@ -57,7 +59,7 @@ def main():
 
     layers, signal, special, components = masks(args.masks)
     report = json.load(open(args.map))
-    for key in ("used", "left", "chain_lengths", "nets_changed"):
+    for key in ("needed", "slots", "used", "left", "chain_lengths", "nets_changed"):
         if key not in report:
             fail("%s has no %s" % (args.map, key))
     lines = []
@@ -80,10 +82,21 @@ def main():
         start, end, corner, slack, state = worst_path(path, kind)
         lines.append("worst %s through the new logic: %+.3f ns (%s) at %s, %s -> %s"
                      % (kind, slack, state, corner, start, end))
+    short = []
+    room_line = []
+    for kind, needed in sorted(report["needed"].items()):
+        room = report["slots"].get(kind, {}).get("room", 0)
+        room_line.append("%s %d/%d" % (kind, room, needed))
+        if room * 10 < needed * 13:
+            short.append(kind)
+    lines.append("room set against the spare-mix mapping's needs, at least 1.3 times (room/needed): %s: %s"
+                 % (", ".join(room_line), "FAIL (%s)" % ", ".join(short) if short else "PASS"))
     text = "\n".join(lines) + "\n"
     if args.out:
         open(args.out, "w").write(text)
     sys.stdout.write(text)
+    if short:
+        fail("the room set holds less than 1.3 times the mapping's needs of %s" % ", ".join(short))
 
 
 if __name__ == "__main__":
