@@ -211,25 +211,36 @@ proc place_group {px py keep_apart} {
     global row_ys rows pitch group_width clearance core site_width spare_group_rows row_height
     global room_boxes taken anchors group_places
     set best ""
+    # places tried in each row: centred on the point, and flush beside each
+    # room or group within reach of it, so that a place beside a room is
+    # found where the one centred on the point falls inside it
+    set starts [list [expr {$px - $group_width / 2}]]
+    foreach other [concat $room_boxes $taken] {
+        lassign $other bx0 by0 bx1 by1
+        if {$bx1 < $px - $pitch || $bx0 > $px + $pitch || $by1 < $py - 2 * $pitch || $by0 > $py + 2 * $pitch} continue
+        lappend starts [expr {$bx1 + $site_width}] [expr {$bx0 - $group_width}]
+    }
     foreach y $row_ys {
         set upper [expr {$y + ($spare_group_rows - 1) * $row_height}]
         if {abs($y - $py) > $pitch || ![dict exists $rows $upper]} continue
         if {$y < [$core yMin] + $clearance || $upper + $row_height > [$core yMax] - $clearance} continue
         foreach segment [dict get $rows $y] {
             lassign $segment x0 x1
-            set x [expr {min(max($px - $group_width / 2, $x0, [$core xMin] + $clearance),
-                             $x1 - $group_width, [$core xMax] - $clearance - $group_width)}]
-            set x [expr {$x - ($x - [$core xMin]) % $site_width}]
-            set whole 1
-            for {set row 1} {$row < $spare_group_rows} {incr row} {
-                if {[row_span [expr {$y + $row * $row_height}] $x $group_width] != $x} { set whole 0 }
-            }
-            if {$x < $x0 || !$whole} continue
-            set box [list $x $y [expr {$x + $group_width}] [expr {$upper + $row_height}]]
-            if {[overlaps {*}$box [concat $room_boxes $taken]]} continue
-            set gap [expr {abs($x + $group_width / 2 - $px) + abs($y + $spare_group_rows * $row_height / 2 - $py)}]
-            if {$gap <= $pitch && ($best eq "" || $gap < [lindex $best 0])} {
-                set best [list $gap $x $y]
+            foreach start $starts {
+                set x [expr {min(max($start, $x0, [$core xMin] + $clearance),
+                                 $x1 - $group_width, [$core xMax] - $clearance - $group_width)}]
+                set x [expr {$x - ($x - [$core xMin]) % $site_width}]
+                set whole 1
+                for {set row 1} {$row < $spare_group_rows} {incr row} {
+                    if {[row_span [expr {$y + $row * $row_height}] $x $group_width] != $x} { set whole 0 }
+                }
+                if {$x < $x0 || !$whole} continue
+                set box [list $x $y [expr {$x + $group_width}] [expr {$upper + $row_height}]]
+                if {[overlaps {*}$box [concat $room_boxes $taken]]} continue
+                set gap [expr {abs($x + $group_width / 2 - $px) + abs($y + $spare_group_rows * $row_height / 2 - $py)}]
+                if {$gap <= $pitch && ($best eq "" || $gap < [lindex $best 0])} {
+                    set best [list $gap $x $y]
+                }
             }
         }
     }
