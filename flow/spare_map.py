@@ -482,7 +482,7 @@ def map_layout(args, gates, flops, reconnected, needed):
                 slots[kind].append(inst)
                 slot_set[inst] = "reused"
 
-    # places the patch would take with no spares: each node at the mean of what it meets
+    # places the patch would take with no spares: each node at the median of what it meets
     nodes = {gate["output"]: gate for gate in gates}
     flop_nodes = {pins["Q"]: (name, pins) for name, _, pins in flops}
     loads = defaultdict(list)
@@ -520,6 +520,17 @@ def map_layout(args, gates, flops, reconnected, needed):
         return result
 
     every = list(nodes) + list(flop_nodes)
+
+    # the place of least total Manhattan wire to its neighbours: the median of
+    # their x and of their y (a mean would pull a gate out of a cluster of
+    # neighbours towards a single far one)
+    def middle(points):
+        xs = sorted(p[0] for p in points)
+        ys = sorted(p[1] for p in points)
+        half = len(points) // 2
+        if len(points) % 2:
+            return (xs[half], ys[half])
+        return ((xs[half - 1] + xs[half]) / 2, (ys[half - 1] + ys[half]) / 2)
     registers_mean = [p for name, _ in reconnected for p in [layout.place(layout_name(layout, name))]]
     centre = (sum(p[0] for p in registers_mean) / len(registers_mean),
               sum(p[1] for p in registers_mean) / len(registers_mean))
@@ -530,7 +541,7 @@ def map_layout(args, gates, flops, reconnected, needed):
                 continue
             around = neighbours(node, place)
             if around:
-                place[node] = (sum(p[0] for p in around) / len(around), sum(p[1] for p in around) / len(around))
+                place[node] = middle(around)
     ideal = dict(place)
 
     def kind_of_node(node):
@@ -603,7 +614,7 @@ def map_layout(args, gates, flops, reconnected, needed):
         for node in every:
             around = neighbours(node, slot_place)
             if around:
-                place[node] = (sum(p[0] for p in around) / len(around), sum(p[1] for p in around) / len(around))
+                place[node] = middle(around)
 
     # clock leaves of the new flops: one free sink each, the least total distance
     flop_slots = sorted(assigned[pins["Q"]] for _, _, pins in flops)
@@ -623,7 +634,15 @@ def map_layout(args, gates, flops, reconnected, needed):
     def attach(inst, pin, ref):
         here = layout.place(inst)
         if ref[0] == "new":
-            edits.connect(inst, pin, new_net(ref))
+            # a new signal keeps to the fanout limit too: past it, a spare
+            # buffer serves the further loads
+            net = new_net(ref)
+            copies = [net] + extra_copies[net]
+            options = sorted((distance(layout.net_place(n) or here, here), n) for n in copies
+                             if edits.loads(n) < MAX_LOADS)
+            if not options:
+                options = [(0, buffered_copy(net, copies, here))]
+            edits.connect(inst, pin, options[0][1])
         elif ref[0] == "old":
             copies = layout.copies(ref[1])
             copies = copies + extra_copies[ref[1]]
