@@ -100,5 +100,5 @@ eco-record-bad: $(ECO_DIR)/masks_changed.txt $(ECO_DIR)/spare_map.json scripts/m
 	    json.dump(d, open(sys.argv[2], 'w'))" $(ECO_DIR)/spare_map.json $(NEGATIVE)/short_room_map.json
 	! python3 scripts/metal_change_record.py --masks $(ECO_DIR)/masks_changed.txt --map $(NEGATIVE)/short_room_map.json \
 	    --setup $(ECO_DIR)/eco_new_setup.rpt --hold $(ECO_DIR)/eco_new_hold.rpt > $(NEGATIVE)/short_room_record.log 2>&1
-	grep -q "FAIL (aoi21, flop, inv, nand2, nor2, oai21, xnor2)" $(NEGATIVE)/short_room_record.log
+	grep -q "FAIL (aoi21, .*flop, inv, nand2, nor2, oai21, xnor2)" $(NEGATIVE)/short_room_record.log
 	@echo "the change record refuses a room set without 30% more of each kind than the mapping needs"

@@ -7,8 +7,9 @@ report and the timing reports through the new logic, and writes:
   - spares used of each kind, and spares left in the room set and on the grid;
   - the shift length of each scan chain after the change;
   - the worst setup and hold paths through the new logic;
-  - the room set against the patch mapped onto the spare mix alone: at least
-    30% more of each kind than the mapping needs, else the record fails.
+  - the room set against the patch mapped onto the spare mix alone, and
+    against the spares that the mapping took: at least 30% more of each kind,
+    else the record fails.
 
 A missing input, a report without its section or a line that does not parse
 is an error (exit 1), never an empty record.
@@ -84,7 +85,14 @@ def main():
                      % (kind, slack, state, corner, start, end))
     short = []
     room_line = []
-    for kind, needed in sorted(report["needed"].items()):
+    # a kind's need: the patch on the spare mix alone, or what the mapping
+    # took of it from the spares (the buffers), whichever is more
+    needs = dict(report["needed"])
+    for kind, used in report["used"].items():
+        needs[kind] = max(needs.get(kind, 0), used.get("room", 0) + used.get("grid", 0))
+    for kind, needed in sorted(needs.items()):
+        if needed == 0:
+            continue
         room = report["slots"].get(kind, {}).get("room", 0)
         room_line.append("%s %d/%d" % (kind, room, needed))
         if room * 10 < needed * 13:
