@@ -67,7 +67,7 @@ set spare_reach 140.0
 # as the synthesised cones differ a little with the base's repair) and at
 # least 30% more of each kind, which the change record checks against the
 # mapping's needs and the spares it takes, with delay cells for hold, buffers
-# for signals past the fanout limit (the mapping took five), and diodes.
+# for signals past the fanout limit (the mapping took five to seven), and diodes.
 # It is one block, placed after global placement at the middle of the
 # registers that the change rewires (the map address registers) and reads
 # (the spiral index). The placer puts those registers beside the scheduler,
@@ -80,7 +80,7 @@ set spare_room_anchors {
     head_skew {u_map_even.macro_addr* u_map_odd.macro_addr* u_scheduler.spiral*}
 }
 set spare_room_block_width 60.0
-set spare_room_set {inv 60 nand2 48 nor2 28 xnor2 20 aoi21 28 oai21 34 flop 12 mux2 2 buf4 8 delay 8 diode 16}
+set spare_room_set {inv 60 nand2 48 nor2 28 xnor2 20 aoi21 28 oai21 34 flop 12 mux2 2 buf4 12 delay 8 diode 16}
 
 # every spare input is tied: resets and the NAND2 inputs high, the rest and
 # the diodes low, at most seven pins a tie net, five ties a group
