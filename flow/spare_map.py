@@ -869,7 +869,9 @@ class Edits:
             if cell != master or not inst.startswith(prefix):
                 continue
             net = self.conn.get(inst, {}).get(MIX["tie" + value][2])
-            if net is None or self.loads(net) >= MAX_TIE_LOADS:
+            # every pin counts here, the spare diodes' too, as in the spare
+            # report's tie rule and sign-off's fanout
+            if net is None or len(self.loads_of(net)) >= MAX_TIE_LOADS:
                 continue
             options.append((distance(self.layout.place(inst), here), net))
         if not options:
