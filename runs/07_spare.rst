@@ -129,12 +129,131 @@ assignment exists, and it picks spare flops without regard to the clock-leaf
 rule, which it only checks afterwards. The revision
 has no final layout yet, so its sign-off was not run.
 
-Not run
--------
+Second round: repair, mapper and room set
+-----------------------------------------
 
-- Sign-off of ssw_engine_spare_eco, its equivalence with the changed RTL, its
-  four-state run and scan flush, and its views.
-- The trial of the metal-only stage on a base without the room sets. Since
-  the change takes no room spare on the base with them, such a trial would
-  map the same way, but it was not run.
-- The hand-off views of the spare base.
+The second round made one change at a time and judged each on a rebuilt
+base. All runs used 8 threads and seed 1. Builds E to G were made from the
+commits named in each row. Their build folders were not kept, so the figures
+below are those that the runs printed and that this record quotes.
+
+Routed repair. Build D's Metal2 fault was left by the detailed router
+(its last round ended with one violation) and kept by the routed repair of
+flow/10_eco.tcl. That stage now ends with a check over the whole design by
+the router's own checker (flow/route_clear.tcl). The nets at each marker, and
+the nets with a pin within 2 um of it, lose their wires and are routed again,
+for up to two rounds. A marker that stays stops the stage. On build D's
+routed database the check found the fault, and the fault was still there after
+the rounds, so the stage stopped. That is the check seen to fail. On every
+later base the check found no marker, and the stage left the database as it
+was. Release 1.0's and 1.1's four levels were rebuilt with it to their
+released DEFs, byte for byte (SHA-256 8078eec2..., 75e6a7e3..., a3c74240...,
+8adc6c9d..., in a clean clone at 67e557c).
+
+Mapper. Spares are now assigned by least total distance for each kind (a
+full assignment). This replaces closest pairs first, which had refused a patch
+that could be placed. A new flop may take only a spare flop that has a
+qualifying clock leaf within 150 um, and the leaves are given to the new
+flops by least total distance, one free sink each. The held-wiring route
+now also routes again the signal nets whose wires, not only their pins, pass
+within 1, 2 or 3 um of a remaining violation (flow/route_neighbours.py).
+Later fixes to the mapper:
+
+- Each new gate's ideal place is the median of the places of what it meets.
+  With the mean, one far load pulled a chain of inverters out to grid groups
+  halfway between.
+- A new signal over the fanout limit gets a spare buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Spares
+     - Result
+   * - E (commit 41278b9 and c326d36): room sets beside the map banks'
+       address pins; the map address registers left to the placer
+     - 62 groups, two room sets
+     - Base: routed clean. Sign-off passed every check but record, at
+       +0.953 ns setup and +0.032 ns hold. Metal-only revision: no gate took
+       a room spare. The held route closed after 3 rounds, and the flow's
+       check gave -7.111 ns setup. The worst path ran from spare_g016_flop_0
+       through 20 spare stages to u_map_even.macro_addr[8], with wires up to
+       573 um. The placer puts the map address registers at x = 573 to
+       685 um, y = 355 to 522 um, beside the spiral index (x = 710 to 740 um,
+       y = 465 to 507 um), about 600 um from the banks' pins.
+   * - F (commit 9046670): one room set of 337 cells, placed as a block at
+       the middle of the registers that the change rewires and reads (map
+       address registers and spiral index), at (652.80, 438.48) um; the
+       floorplan rooms keep their 40% density limit
+     - 62 groups, 1,577 spares
+     - Base: flow +0.984 ns setup and +0.063 ns hold, router check clean.
+       Sign-off gave ``SIGNOFF OPEN ssw_engine_spare (not signed off): 29
+       passed; open: record``, with the kit's extra DRC rules passing. The
+       spare report failed reach: 151.3 um at (270.72, 181.44) um, with 2 um
+       of row edge over 150 um inside the odd room, which the room set no
+       longer covered and from which the groups kept out. Metal-only
+       revision, mean mapper: 154 gates and 8 flops, 28 reused. The held
+       route was clean after 2 rounds (the second also routed 10 neighbouring
+       nets). Equivalence was proved. Flow check: +0.989 ns setup and
+       +0.064 ns hold, and +2.402 ns through the new logic. Its sign-off gave
+       ``SIGNOFF FAIL ssw_engine_spare_eco (not signed off): 29 passed;
+       failed: electrical, record``. The fault was a new signal
+       (eco_37894_Y) driving 11 pins, against a fanout limit of 8. The frozen
+       check passed, with the 8 spare flops as the only clock-tree changes.
+   * - G (commit a3cfc28): as F, with group places tried flush beside a
+       room or group
+     - 62 groups, 1,577 spares
+     - Base: flow +0.880 ns setup, +0.056 ns hold, router check clean. The
+       spare report passed (reach 142.2 um). Metal-only revision, mean
+       mapper: +0.161 ns through the new logic. The path ran from
+       u_cmd_rx.cfg_addr[5] to the room's flop through inverters at
+       x = 994 um and back. With the median mapper (commit 4b6d989):
+       +1.893 ns. 35 of 43 inverters came from the room, the change took 5
+       spare buffers, and the fanout was 8 at most.
+   * - G' (commit bd3d236): room set with 8 buffers
+     - 65 groups, 1,642 spares
+     - Spare report passed (4.92% of placed cells). Metal-only revision:
+       held route clean, +1.855 ns through the new logic. The mapping took 7
+       buffers, 5 from the room, so the change record failed its room check
+       (8 buffers against 1.3 x 7): ``FAIL (buf4)``. The room set now holds
+       12 (commit 4420f54).
+
+Trials of the grid's reach
+--------------------------
+
+These trials map the change on a spare base, edit it, and time it after
+global routing of the whole patched layout (flow/eco_metal_trial.tcl, ``make
+eco-trial``). Nothing was routed in detail or signed off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Mapping
+     - Worst slack after global route
+   * - build F, room mapping (``make spare-eco-trial``, commit 7c0ecc8, mean
+       mapper)
+     - 154 gates, 28 reused, room and grid
+     - +0.635 ns setup and +0.096 ns hold over the design; +2.750 ns
+       through the new logic
+   * - build F, room set barred (``make spare-eco-grid-trial``, same commit)
+     - 154 gates, 46 reused, grid only
+     - -4.994 ns setup (spare_g015_flop_0 to u_map_even.macro_addr[8]),
+       +0.096 ns hold
+   * - spare base without the room set, level ssw_engine_spare_grid
+       (flow/settings_spare_grid.tcl, ``make spare-grid-eco-trial``), commit
+       27face3, mean mapper
+     - 145 gates, 38 reused, grid only
+     - -2.191 ns setup (spare_g024_flop_0 to u_map_even.macro_addr[8]),
+       +0.098 ns hold
+   * - the same level, commit bd3d236, median mapper
+     - 145 gates, 38 reused, grid only
+     - -5.785 ns setup (spare_g023_flop_0 to u_map_even.macro_addr[8]),
+       -0.047 ns hold (spare_g029_flop_0 to g_channel[2].u_demod.late_sum[11])
+
+So the uniform grid alone does not carry the change. The patch's longest
+cones (the skewed spiral index into the map address) need 20 or more stages.
+On the grid, each stage takes the nearest group, 140 um or more away, and the
+path misses by 2 to 6 ns after global route. The room set at the change's
+registers carries it. The trial stage does not fix hold, so the hold figure
+of the last trial is before any fix.
