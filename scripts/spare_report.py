@@ -316,9 +316,16 @@ def main():
         print("  " + problem)
     share = 100.0 * spare_cells / max(placed_cells, 1)
     print("fill masters, counted in neither: %s; tap masters: %s" % (" ".join(sorted(fill)), " ".join(taps) or "none"))
-    item("count", not problems and share < SPARE_LIMIT,
-         "%d spares of %d placed cells (%.2f%%), %.0f of %.0f um2 (%.2f%%), limit under %.0f%% of cells"
-         % (spare_cells, placed_cells, share, spare_area, placed_area, 100.0 * spare_area / max(placed_area, 1), SPARE_LIMIT))
+    text = ("%d spares of %d placed cells (%.2f%%), %.0f of %.0f um2 (%.2f%%), limit under %.0f%% of cells"
+            % (spare_cells, placed_cells, share, spare_area, placed_area, 100.0 * spare_area / max(placed_area, 1),
+               SPARE_LIMIT))
+    if args.stage == "placed" and not problems:
+        # the limit is on the cells of the finished base; the clock tree and
+        # the timing repairs add over a thousand cells after this stage
+        print("count: %s; not judged at the placed stage, before the clock tree and repair: NOT RUN" % text)
+        results.append(("count", None))
+    else:
+        item("count", not problems and share < SPARE_LIMIT, text)
 
     # full groups
     full = {}
