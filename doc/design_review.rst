@@ -391,10 +391,12 @@ release and are fixed in its README and integration notes.
      - New flops join only ungated clk_core leaves that have a free sink and
        drive no macro clock pin. The tree of the spare base leaves such
        leaves within reach of the room.
-     - the spare mapper's leaf choice, which refuses a flop with no such leaf
-       within 150 um; the spare report's leaves items (8 and 13 such leaves
-       within 150 um of the two room sets, against 6 spare flops in each);
-       sign-off's hold at fast on the metal-only revision
+     - the spare mapper's leaf choice: a new flop may take only a spare flop
+       with such a leaf within 150 um, and the leaves are given one free sink
+       each; the spare report's leaves item (18 such leaves within 150 um of
+       the room set's 12 spare flops on the released base); sign-off's hold
+       at fast and its frozen clock tree on the metal-only revision, whose
+       only clock changes are the 8 spare flops named in its except list
    * - M2
      - With one tie-high and one tie-low, a group of 28 spare inputs puts 14
        or more pins on a tie net, over the fanout limit of 8, and the spares
@@ -402,14 +404,16 @@ release and are fixed in its README and integration notes.
      - high
      - Ties are added until no tie net carries more than seven pins. The
        diodes are tied low too, so a group holds 30 tied pins and five ties.
-     - the spare report's ties item (388 tie nets, largest fanout 7);
-       sign-off's electrical check on the spare base
+     - the spare report's ties item (403 tie nets, largest fanout 7); the
+       mapper, which ties a freed input only to a tie net with fewer than
+       seven pins, diodes counted; sign-off's electrical check on both new
+       levels
    * - M3
      - An antenna repair adds diodes, which fails the frozen base layers, and
        the router moves neighbouring wires and clock trunks when it routes a
        change.
      - high
-     - Every group holds two antenna diodes and each room set eight, all
+     - Every group holds two antenna diodes and the room set sixteen, all
        connected in metal only. The changed nets are routed in a session
        from the DEF in which every other net is special wiring, and their
        routes are spliced into the base's DEF.
@@ -424,7 +428,8 @@ release and are fixed in its README and integration notes.
        dont_touch. The run record states the shift length of each chain
        after the change.
      - make spare-check-floorplan and its negative cases; the scan flush of
-       the metal-only revision
+       the metal-only revision through all 8 chains; the change record's
+       chain lengths (597 to 606 flops)
    * - M5
      - The base computes spiral[9:1] + spiral[0] and spiral + 2 with shared
        carry terms, so rewiring a shared gate onto the skewed index also
@@ -455,10 +460,14 @@ release and are fixed in its README and integration notes.
      - reading of the routed DEF and the abstract of the release 1.1 release
        run
 
-The review's counts were estimates from the plan. On the first spare bases
-that were built, the patch mapped onto 145 to 152 gates of the spare mix and
-8 flops. The mapper reused 35 to 44 dead gates of the old cones, and took
-every other gate from the grid. No gate was taken from the room sets, because
-the change settles between the spiral index, the configuration bus and the
-map address registers, 300 to 500 um from the rooms. The run record of the
-spare base gives the figures.
+The review's counts were estimates from the plan. On the spare bases that
+were built, the patch mapped onto 145 to 154 gates of the spare mix and 8
+flops. On the first bases the room sets stood beside the map banks' pins and
+no gate took a room spare. The change settles 300 to 600 um from those pins,
+between the spiral index, the configuration bus and the map address
+registers. There, the patch on the grid alone missed setup by 2 to 7 ns
+(runs/07_spare.rst). The room set therefore stands as one block at the middle
+of the registers that the change rewires and reads. On the released base the
+mapping takes most of its gates from it (runs/08_release_1_2.rst). This
+departs from the plan, which put the room sets beside the pins. The
+floorplan's rooms keep their density limit as in release 1.0.

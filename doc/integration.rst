@@ -2,9 +2,10 @@
 ssw_engine integration notes
 ==============================
 
-These notes go with release 1.0 of the block, and with release 1.1, which
-adds the compact derivative described in its own section at the end (see the
-README for the commits and runs that made them). The ssw_engine is a flat hard block of the SoC, one for each actuator, on IHP
+These notes go with release 1.0 of the block, with release 1.1, which adds
+the compact derivative, and with release 1.2, which adds the spare-cell base
+and its metal-only head-skew revision; each has its own section at the end
+(see the README for the commits and runs that made them). The ssw_engine is a flat hard block of the SoC, one for each actuator, on IHP
 SG13G2. Its die is 1,922.88 x 1,281.42 um, it has one clock port and one
 supply pair, and it uses every layer up to TopMetal1. The SoC may route over
 the block on TopMetal2 only. Two revisions are delivered with the same
@@ -420,14 +421,16 @@ build/compact/eco/scan_chains.txt.
 Spare-cell base
 ===============
 
-Release 1.2 prepares ssw_engine_spare, release 1.0's block on release 1.0's
-outline with spare cells, so that the head-skew change can be made after the
-base's masks in metal only. Its ports, pins, supply grid and clock are those of
-release 1.0. It is not signed off at this release of the notes (README,
-section Release 1.2).
+Release 1.2 adds ssw_engine_spare. It is release 1.0's block, on release
+1.0's outline, with spare cells, so that the head-skew change can be made
+after the base's masks in metal only. Its ports, pins, supply grid, clock
+rules and scan chains are those of release 1.0, and so are its hand-off views
+(section Views; build/spare/views and build/spare/eco/views). The metal-only
+head-skew revision is ssw_engine_spare_eco.
 
-Every spare's name begins with spare\_. A group holds one fixed mix, and each
-room set holds more of the same kinds.
+Every spare's name begins with spare\_: spare_gNNN\_ for a grid group and
+spare_room_head_skew\_ for the room set. Each group holds one fixed mix, and
+the room set holds more of the same kinds.
 
 .. list-table::
    :header-rows: 1
@@ -435,75 +438,109 @@ room set holds more of the same kinds.
    * - Kind
      - Cell
      - In a group
-     - In each room set
+     - In the room set
    * - inverter
      - sg13g2_inv_1
      - 2
-     - 30
+     - 60
    * - NAND2
      - sg13g2_nand2_1
      - 2
-     - 24
+     - 48
    * - NOR2
      - sg13g2_nor2_1
      - 2
-     - 14
+     - 28
    * - XNOR2
      - sg13g2_xnor2_1
      - 1
-     - 10
+     - 20
    * - MUX2
      - sg13g2_mux2_1
      - 1
-     - 1
+     - 2
    * - AOI21
      - sg13g2_a21oi_1
      - 1
-     - 14
+     - 28
    * - OAI21
      - sg13g2_o21ai_1
      - 1
-     - 17
+     - 34
    * - buffer
      - sg13g2_buf_4
      - 1
-     - 2
+     - 12
    * - delay cell
      - sg13g2_dlygate4sd3_1
      - 1
-     - 4
+     - 8
    * - scan flop with reset
      - sg13g2_sdfrbpq_1
      - 1
-     - 6
+     - 12
    * - antenna diode
      - sg13g2_antennanp
      - 2
-     - 8
+     - 16
    * - ties
      - sg13g2_tiehi, sg13g2_tielo
      - 5
-     - 39
+     - 78
 
-Every spare input is tied, the flop's reset and the NAND2 inputs high and the
-rest low, and no tie net carries more than seven pins. A spare flop's clock is
-tied low, so it is on no clock tree and in no scan chain. Spare outputs are
-open. The spares are fixed in place and kept out of repair.
+Every spare input is tied: the flop's reset and the NAND2 inputs high, the
+rest low. No tie net carries more than seven pins, diodes included. A spare
+flop's clock is tied low, so it is on no clock tree and in no scan chain.
+Spare outputs are open. The spares are fixed in place and kept out of repair,
+and no spare flop is dont_touch.
 
-The groups stand on a lattice over the rows: one every 280 um along a row of
-groups, the rows of groups 140 um apart and offset by 140 um. A group is four
-cell rows of 16.8 um. Where macros leave a row point more than 140 um from a
-group, a group is added near it, so that no point of a row is more than
-150 um from a full group or a room set. The two room sets stand beside the
-address pins of the map banks, at x = 223.68 um, with the map address
-registers beside them. doc/layout_spare_cells.png shows the macros and the
-spares alone.
+Where the sets are. The 65 groups of the released base stand on a lattice
+over the rows. There is one group every 280 um along a row of groups, the
+rows of groups are 140 um apart, and each row of groups is offset by 140 um.
+Groups are added where macros leave a row more than 140 um from a group. No
+point of a row is more than 142.2 um from a full group (the spare report,
+``make spare-spare-report``). A group is four cell rows of 16.8 um. The room
+set is one block of 17 rows, 60 um wide, at (652.80, 434.70) um. That is the
+middle of the registers that the head-skew change rewires and reads (the map
+address registers and the spiral index), as the placer puts them. It is not
+beside the map banks' pins: the placer puts the map address registers about
+600 um from those pins, beside the scheduler. doc/layout_spare_cells.png
+shows the macros and the spares alone. The floorplan's two rooms beside the
+map banks' address pins keep release 1.0's 40% density limit and hold no
+spares.
 
-A later metal-only change is made by ``make spare-eco-layout`` from the
-patch in eco/. The patch's changed cones are mapped onto spares and onto dead
-gates whose every load lies in the old cones. Each new flop takes a spare flop,
-joins an ungated clock leaf with a free sink that drives no macro clock pin,
-and is put into the nearest scan chain. Freed inputs are tied. Only
-connections change, and the changed nets are routed while every other net is
-held. Which masks the head-skew change alters is not known yet, because its
-route has not closed.
+How a later metal-only change is made. Put the change in eco/ as a patch of
+the RTL, and list the registers whose fan-in it changes in eco/eco.mk
+(ECO_REGISTERS). ``make spare-eco-layout`` then runs these steps:
+
+1. It synthesises the patched RTL and takes the changed registers' cones.
+2. It maps each cone onto the spare mix (flow/spare_map.py). Each gate's
+   place is the median of what it meets. Spares are assigned by least total
+   distance within 600 um, and a dead gate of the old cones is reused only
+   when every load of its output lies in those cones.
+3. A new flop takes a spare flop. It joins an ungated clk_core leaf with a
+   free sink that drives no macro clock pin, within 150 um, and goes into
+   the nearest scan chain.
+4. Freed inputs are tied, and signals past the fanout limit get a spare
+   buffer.
+5. It changes connections only (flow/eco_metal_edit.tcl). This step checks
+   that every cell keeps its master, place and orientation.
+6. It routes the changed nets while every other net is held as special
+   wiring (flow/eco_route_held.tcl). Then it splices the routes into the
+   base's DEF (flow/splice_routes.py).
+
+The mapper refuses, with its counts, a change that needs more spares of a
+kind than are in reach, and then writes nothing. ``make spare-eco-record``
+writes the change's record: the masks that it altered (read from the two
+DEFs), nets rerouted, spares used and left, chain lengths and worst paths. It
+fails if the room set holds less than 1.3 times what the change needs of a
+kind. Sign-off of the revision freezes every cell, the pins, the outline, the
+base layers, TopMetal1 and TopVia1, and the clock tree except the spare flops
+that become sinks.
+
+Which masks the head-skew change altered. Read from the base's and the
+revision's final DEFs (``make spare-eco-record``), the change altered the
+Metal1 to Metal5 and Via1 to Via4 masks and nothing else: no component, no
+special net, and not TopMetal1, TopVia1 or TopMetal2. Its routes use every
+signal layer of the block, so a later change should count on the same nine
+masks. The counts of the release run are in runs/08_release_1_2.rst.

@@ -210,3 +210,74 @@ extraction; the others are sign-off's.
      - 2 (router)
      - unchanged (no cell added)
      - 52.88%
+   * - 07_spare E, room sets beside the pins
+     - 41278b9
+     - GDS, sign-off: all but record pass
+     - +0.953
+     - 0
+     - +0.032
+     - 0
+     - 0
+     - not recorded
+     - not recorded
+   * - 07_spare, metal-only revision on E
+     - c326d36
+     - held-wiring route clean after 3 rounds
+     - -7.111 (flow)
+     - not recorded
+     - not recorded
+     - 0
+     - 0 (router)
+     - unchanged (no cell added)
+     - as E
+   * - 07_spare F, one room set at the change's registers
+     - 9046670
+     - GDS, sign-off: all but record pass; spare report fails reach (151.3 um)
+     - +0.984 (flow)
+     - 0
+     - +0.063 (flow)
+     - 0
+     - 0 (router)
+     - 570,681 placed, spares included
+     - not recorded
+   * - 07_spare, metal-only revision on F
+     - 7c0ecc8
+     - GDS, sign-off: electrical fails (a new signal with fanout 11)
+     - +0.977
+     - 0
+     - +0.052
+     - 0
+     - 0
+     - unchanged (no cell added)
+     - as F
+   * - 07_spare G, groups placed beside the rooms
+     - a3cfc28
+     - GDS; spare report passes
+     - +0.880 (flow)
+     - 0
+     - +0.056 (flow)
+     - 0
+     - 0 (router)
+     - 571,590 placed, spares included
+     - not recorded
+   * - 07_spare, metal-only revision on G, median mapper
+     - 4b6d989
+     - GDS, not signed off; +1.893 through the new logic with the median
+       mapper (flow)
+     - +0.161 (flow, mean mapper); median mapper not recorded
+     - 0
+     - not recorded
+     - 0
+     - 0 (router)
+     - unchanged (no cell added)
+     - as G
+   * - 07_spare trials of the grid's reach (global route only)
+     - 7c0ecc8, 27face3, bd3d236
+     - global route
+     - -4.994, -2.191, -5.785 (flow)
+     - not recorded
+     - +0.096, +0.098, -0.047 (flow)
+     - not recorded
+     - not routed
+     - unchanged (no cell added)
+     - as the base
