@@ -13,10 +13,11 @@ start = "build/spare/flow/final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["TopMetal1", "TopVia1"]
 # the spare flops that the mapping makes the skew register (spare_map.json's
-# flop_joins): they become sinks of existing clock leaves
-except = ["spare_g009_flop_0", "spare_g015_flop_0", "spare_g023_flop_0", "spare_room_head_skew_flop_1",
-          "spare_room_head_skew_flop_11", "spare_room_head_skew_flop_2", "spare_room_head_skew_flop_5",
-          "spare_room_head_skew_flop_8"]
+# flop_joins): they become sinks of existing clock leaves. The list follows
+# the mapping; sign-off's frozen check fails where the two differ.
+except = ["spare_room_head_skew_flop_0", "spare_room_head_skew_flop_1", "spare_room_head_skew_flop_10",
+          "spare_room_head_skew_flop_2", "spare_room_head_skew_flop_3", "spare_room_head_skew_flop_4",
+          "spare_room_head_skew_flop_6", "spare_room_head_skew_flop_7"]
 reason = "A metal-only change on the spare base: every cell, master, place and fill stays, the supply grid's TopMetal1 and TopVia1 stay, and the pins, outline and clock tree stay. The spare flops that become the skew register are new sinks on existing clock leaves."
 
 # the change adds, removes, moves and resizes no cell
