@@ -38,6 +38,7 @@ $(ECO_DIR)/spliced.def: $(ECO_DIR)/route/routed.def flow/splice_routes.py
 $(ECO_DIR)/final.def $(ECO_DIR)/ssw_engine_eco.v &: $(ECO_DIR)/spliced.def flow/eco_metal_check.tcl
 	ECO_OUT=$(ECO_DIR) $(LAYOUT_TOOL) -threads $(THREADS) -exit -log $(ECO_DIR)/eco_metal_check.log \
 	    flow/eco_metal_check.tcl > /dev/null
+	cp $(ECO_DIR)/edits.tcl.chains $(ECO_DIR)/scan_chains.txt
 
 # the mapper must refuse a patch that needs more spares than are in reach,
 # and write no edits; on the placed base with a reach of 40 um

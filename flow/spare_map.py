@@ -797,6 +797,11 @@ def map_layout(args, gates, flops, reconnected, needed):
     })
     report["slots"] = {kind: dict(counter) for kind, counter in report["slots"].items()}
     edits.write(args.edits)
+    # the chains after the change, in the order of the base's chain file
+    with open(str(args.edits) + ".chains", "w") as out:
+        for chain, members in sorted(chains.items(), key=lambda item: int(item[0])):
+            for member in members:
+                out.write("%s %s\n" % (chain, member.replace("\\", "")))
     json.dump(report, open(args.report, "w"), indent=1)
     print("mapped: %d gates and %d flops onto spares, %d reused gates; %d nets changed"
           % (len(gates), len(flops), sum(c["reused"] for c in used.values()), len(edits.changed)))
