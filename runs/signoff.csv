@@ -91,3 +91,49 @@ ssw_engine_eco,synth_cells,26140
 ssw_engine_eco,timed_endpoints,37346
 ssw_engine_eco,wedge_latency_spread,0
 ssw_engine_eco,wire_length_um,1.87279e+06
+ssw_engine_spare,bench_crossing_latency_max,18
+ssw_engine_spare,bench_crossing_latency_min,18
+ssw_engine_spare,bench_crossings_in_flight,4
+ssw_engine_spare,bench_cycles,6983
+ssw_engine_spare,bench_samples_per_cycle,8
+ssw_engine_spare,bench_wedge_latency_max,4
+ssw_engine_spare,bench_wedge_latency_min,4
+ssw_engine_spare,cell_area_um2,570714
+ssw_engine_spare,core_area_um2,2.39503e+06
+ssw_engine_spare,crossing_latency_spread,0
+ssw_engine_spare,die_area_um2,2.46402e+06
+ssw_engine_spare,excepted_endpoints,9448
+ssw_engine_spare,exceptions,8
+ssw_engine_spare,hold_slack_ns,0.026364
+ssw_engine_spare,max_delays_ns,5
+ssw_engine_spare,outline_aspect,1.50059
+ssw_engine_spare,period_ns,8.51
+ssw_engine_spare,power_mw,28.3534
+ssw_engine_spare,setup_slack_ns,0.896573
+ssw_engine_spare,synth_cells,26136
+ssw_engine_spare,timed_endpoints,37274
+ssw_engine_spare,wedge_latency_spread,0
+ssw_engine_spare,wire_length_um,1.87684e+06
+ssw_engine_spare_eco,bench_crossing_latency_max,18
+ssw_engine_spare_eco,bench_crossing_latency_min,18
+ssw_engine_spare_eco,bench_crossings_in_flight,4
+ssw_engine_spare_eco,bench_cycles,6983
+ssw_engine_spare_eco,bench_samples_per_cycle,8
+ssw_engine_spare_eco,bench_wedge_latency_max,4
+ssw_engine_spare_eco,bench_wedge_latency_min,4
+ssw_engine_spare_eco,cell_area_um2,570714
+ssw_engine_spare_eco,core_area_um2,2.39503e+06
+ssw_engine_spare_eco,crossing_latency_spread,0
+ssw_engine_spare_eco,die_area_um2,2.46402e+06
+ssw_engine_spare_eco,excepted_endpoints,9480
+ssw_engine_spare_eco,exceptions,8
+ssw_engine_spare_eco,hold_slack_ns,0.026364
+ssw_engine_spare_eco,max_delays_ns,5
+ssw_engine_spare_eco,outline_aspect,1.50059
+ssw_engine_spare_eco,period_ns,8.51
+ssw_engine_spare_eco,power_mw,28.4214
+ssw_engine_spare_eco,setup_slack_ns,0.896568
+ssw_engine_spare_eco,synth_cells,26140
+ssw_engine_spare_eco,timed_endpoints,37346
+ssw_engine_spare_eco,wedge_latency_spread,0
+ssw_engine_spare_eco,wire_length_um,1.88952e+06
