@@ -417,8 +417,11 @@ release and are fixed in its README and integration notes.
        connected in metal only. The changed nets are routed in a session
        from the DEF in which every other net is special wiring, and their
        routes are spliced into the base's DEF.
-     - the held-wiring route stage, which fails on an unrouted listed net;
-       sign-off's antenna, frozen and hold checks on the metal-only revision
+     - the held-wiring route stage, which fails on an unrouted listed net
+       or a changed cell count; sign-off's antenna (0 nets), frozen and hold
+       checks on the metal-only revision. Not covered: no step connects a
+       spare diode to a faulty net, and the head-skew change needed none
+       (README, Status)
    * - M4
      - Stitching and the scan check select every flop of the scan master, so
        a spare flop either breaks the flush or fails the check's coverage.
