@@ -9,7 +9,9 @@ write-clock phase code. A wedge generator writes the NRZ pattern from double-buf
 flat, on IHP SG13G2, clocked at 117.5 MHz (8.51 ns), with seven single-port SRAM macros. The base
 revision is `ssw_engine`; the head-skew revision `ssw_engine_eco` is an ECO on its routed database.
 Release 1.1 adds a compact derivative of both revisions, `ssw_engine_compact` and
-`ssw_engine_compact_eco`: the same RTL, constraints and layout scripts on a die 23% smaller.
+`ssw_engine_compact_eco`: the same RTL, constraints and layout scripts on a die 23% smaller. Release
+1.2 adds a spare-cell base, `ssw_engine_spare`, and the head-skew change made on it in metal only,
+`ssw_engine_spare_eco`.
 
 <img src="doc/layout.png" width="560" alt="routed ssw_engine block">
 
@@ -18,45 +20,57 @@ layout of the run that recorded its figures (commit 3ce989c; every later release
 byte for byte). The compact base is drawn the same way by `make compact-picture` in
 [doc/layout_compact.png](doc/layout_compact.png), from a layout whose DEF is that of release 1.1's
 release run byte for byte.
+The spare base is drawn by `make spare-picture` in [doc/layout_spare.png](doc/layout_spare.png), and its
+macros and spares alone in [doc/layout_spare_cells.png](doc/layout_spare_cells.png). Both come from the
+layout of commit 4420f54, whose final DEF is that of release 1.2's record run byte for byte
+(SHA-256 4caf423ea630...).
 
-## Release 1.2 (in progress, not signed off)
+## Release 1.2 (release run in progress)
 
-Release 1.2 adds a spare-cell base, `ssw_engine_spare`, and the head-skew change done on it in metal
-only, `ssw_engine_spare_eco`. The base is release 1.0's RTL, constraints, outline, macros, pins, grid,
-clock-tree rules and scan chains, with 1,578 spare cells (4.7% of the placed cells): 62 groups of one
-mix on a grid over the rows, and a room set beside each map bank's address pins
-(doc/design_review.rst, section Spare-cell base and metal-only revision). `make LEVEL=ssw_engine_spare
-...` or a target with the prefix `spare-` builds it, from flow/settings_spare.tcl and the same stage
-scripts; the spares are put in by flow/spares.tcl after the scan chains are stitched. The metal-only
-revision maps the eco/ patch onto the spares and onto dead gates of the old cones (flow/spare_map.py),
-changes connections only, and routes the changed nets while every other net is held as special wiring
-(flow/eco_metal_edit.tcl, flow/eco_route_held.tcl, flow/splice_routes.py, eco/metal.mk).
+Release 1.2 adds two levels so that the head-skew change can come after the base's masks:
 
-Status at this commit (runs/07_spare.rst):
+- `ssw_engine_spare` is a spare-cell base. It keeps release 1.0's RTL, constraints, outline, macros,
+  pins, grid, clock-tree rules and scan chains, and adds 1,646 spare cells (4.93% of the 33,393 placed
+  cells). 65 groups of one mix stand on a grid over the rows, and one room set of 346 cells stands at
+  the registers that the head-skew change rewires.
+- `ssw_engine_spare_eco` is the head-skew change made on that base in metal only. Every cell, master,
+  place and fill stays as in the base. The change alters the Metal1 to Metal5 and Via1 to Via4 masks.
 
-- The spare base routes with +1.151 ns setup and +0.052 ns hold in the flow. Its sign-off run gives
-  `SIGNOFF FAIL ssw_engine_spare (not signed off): 27 passed; failed: routing, drc, record`. Routing and
-  DRC find the same fault: Metal2 spacing between macro_tie_213_net and net1358 at u_map_even's pin edge
-  (202.08, 1038.47 um), which the router's own checker does not report. No fix has been tried yet. The
-  record check fails because no figures are recorded for the level.
-- The spare report (`make spare-report`) passes: no row point is more than 142.2 um from a full group
-  or room set, no tie net carries more than seven pins, and 8 and 13 qualifying clock leaves lie within
-  150 um of the two room sets. Its negative case, a grid of every second group, fails as it must.
-- The metal-only revision is not built to the end. The mapping holds (145 gates of the spare mix and 8
-  flops, 35 of the gates on dead gates of the old cones, 0 cells added, removed, moved or resized), but
-  the router is left with 9 spacing faults beside the rewired spares when every other net is held, and
-  with 2 (a new wire against a neighbouring flop's Metal1) once the nets beside them are routed again.
-  The room sets were not used: the change settles 300 to 500 um from the rooms, between the spiral
-  index, the configuration bus and the map address registers.
-- The mapper assigns spares closest pairs first, which can refuse where a full assignment exists, and
-  it picks spare flops before it checks their clock leaves; a third route attempt that barred the two
-  inverters ran into both (runs/07_spare.rst).
-- CI runs the spare base through placement, its equivalence, early sign-off, floorplan check, spare
-  report and the mapper's refusal: `.ci/run` in a fresh clone at 31bd20f gave `ci: 20 of 20 steps passed,
-  0 failed` in 3 min 33 s; the only later commit changes this line.
-- Neither new level has been signed off, and release 1.2 is not released. Releases 1.0 and 1.1 still
-  build from this commit to their released DEFs byte for byte (8078eec26710... and a3c742408da9...
-  checked here; the head-skew revisions were not rebuilt).
+`make LEVEL=ssw_engine_spare ...`, or any target with the prefix `spare-`, builds them. The settings are
+flow/settings_spare.tcl, run by the same stage scripts. flow/spares.tcl puts the spares in after the scan
+chains are stitched.
+
+The metal-only revision is built in these steps:
+1. The eco/ patch is mapped onto the spares, and onto dead gates of the old cones (flow/spare_map.py).
+2. Only connections change (flow/eco_metal_edit.tcl).
+3. The changed nets are routed while every other net is held as special wiring
+   (flow/eco_route_held.tcl, flow/splice_routes.py, eco/metal.mk).
+
+The design review's section "Spare-cell base and metal-only revision" and the integration notes'
+section "Spare-cell base" describe both levels. The runs that led here are in runs/07_spare.rst. The
+record and the release run are in runs/08_release_1_2.rst.
+
+Record runs, in a clean clone with an empty build folder and the kit's extra DRC rules
+(runs/08_release_1_2.rst):
+
+    SIGNOFF PASS ssw_engine_spare: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS ssw_engine_spare_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+    own checks: SPARES PASS (and its negative case refused); XSTATE PASS and SCAN PASS on the revision
+
+Release run: `make release` at commit d038a88, from a clean checkout with an empty build folder, over
+all six levels. It was still running when this README was written, so release 1.2 is not declared
+yet.
+
+| Target | Specification | ssw_engine_spare | ssw_engine_spare_eco |
+|---|---|---|---|
+| setup at slow, func | 8.51 ns, 0.26 ns uncertainty, 5% OCV | +0.897 ns | +0.897 ns (the base's worst path); +2.399 ns through the new logic (flow) |
+| hold at fast | 0.05 ns uncertainty | +0.026 ns | +0.026 ns; +0.176 ns through the new logic (flow) |
+| bench | 8 samples per cycle, 4 in flight, at most 28 and 7 cycles | 8 / 4 / 18 / 4 | 8 / 4 / 18 / 4 |
+| utilisation, spares counted as cells | 52%, within 51% to 53% | 52.87% | 52.87% (cells unchanged) |
+| static IR drop per rail | at most 3% | 0.015% (0.18 mV) at 28.4 mW | 0.016% (0.19 mV) at 28.4 mW |
+| spares | under 5% of placed cells; no row point over 150 um from a full group; tie nets at most 7 pins | 1,646 of 33,393 (4.93%); 142.2 um worst; 7 | 145 gates and 8 flops: 135 gates on spares (118 of them in the room set) and 10 on dead gates; 6 spare buffers; 8 spare flops on existing clock leaves |
+| metal-only change | cells added, removed, moved, resized all zero; proved equal to the changed RTL, x kept as x | - | 0 / 0 / 0 / 0; Metal1 to Metal5 and Via1 to Via4 altered; 321 nets rerouted; equivalence proved with x kept as x |
+| DRC (with the kit's extra rules), LVS, antennas | clean | clean | clean |
 
 ## Release 1.1
 
@@ -143,10 +157,35 @@ from its release run at commit 232693c (runs/06_release_1_1.rst), base revisions
 
 ## Status
 
-The four levels of releases 1.0 and 1.1 are signed off, release 1.0's two with the same final DEFs as
-at release 1.0. The two levels of release 1.2 are not: signoff/pending lists the spare base's routing
-faults and the metal-only revision's unfinished route (section Release 1.2). The compact derivative's
-own weak points:
+Releases 1.0 and 1.1 are signed off by their release runs, and their four levels still build to their
+released final DEFs byte for byte. Release 1.2's two levels passed sign-off in their record runs; its
+release run is described in section Release 1.2. The spare levels' own weak points:
+
+- The uniform grid alone does not carry the head-skew change. Mapped on grid spares and dead gates
+  only, the change missed setup by 2.2 to 5.8 ns after global route (runs/07_spare.rst, trials). The
+  change closes because the room set stands at the registers that it rewires, which departs from the
+  plan's room sets beside the map banks' pins. A later change far from that room would meet the
+  same limit.
+- The spare flops that the change makes clock sinks are named one by one in the revision's frozen
+  check (signoff/ssw_engine_spare_eco.toml). A different mapping needs that list renewed; sign-off's
+  frozen check fails until it is, as it did once in the record run.
+- At placement the spares are 5.14% of the cells placed so far. The clock tree and the timing repairs
+  then add 1,373 cells, and the finished base has 4.93%. The spare report judges the share on the
+  routed base only; at the placed stage, as in CI, it prints the share as not judged.
+- The spare base's hold slack at fast is +0.026 ns, against +0.034 ns at release 1.0, on an SRAM
+  data input (u_state A_DIN[7]).
+- The revision's chains are 597 to 606 flops long: each new flop joins the nearest chain, and since
+  all eight sit in the room set, chain 2 takes all of them. The floorplan check's balance item is not run on head-skew revisions, as before.
+- The metal-only stage has no step that connects a spare antenna diode to a net with an antenna
+  fault. The head-skew change needed none: the global route's estimate named 3 such nets, the detailed
+  route left none, and sign-off's antenna check found 0. So the use of the spare diodes (review finding
+  M3) is provided for but has not been exercised, and a later change with an antenna fault would stop
+  at sign-off.
+- The record run of the spare base ended `SIGNOFF FAIL` on its record check alone, because
+  signoff/pending still held that check's row. The row was removed, and the release run compared
+  against those figures (runs/08_release_1_2.rst).
+
+The compact derivative's own weak points:
 
 - The status FIFO is placed in the pattern channel, near the four units that push into it, so its 34
   port nets run north to the sts_* pins round the east end of the macro stack, in the 10 um between
@@ -168,7 +207,7 @@ whole block and a different layout: the worst setup slack fell from +0.943 to +0
 phase accumulator's carry into the wedge timer) and the worst hold slack from +0.050 to +0.034 ns, both
 still met. runs/signoff.csv holds the new figures.
 
-Known limits of what was checked, in both releases:
+Known limits of what was checked, in every release:
 
 - The SRAMs are the kit's black boxes in DRC and LVS, and their abstract views hold no supply grid, so
   power and drop are estimates for the macros.
@@ -204,15 +243,18 @@ The test command, which CI runs, is
 It runs sign-off's lock, design, bench, mutant and coverage checks, then for each outline the flow
 through placement, the equivalence of the placed netlist with the RTL, sign-off's early check on the
 placed DEF, and the floorplan and scan target check with its negative cases (a turned u_gain, a pin
-beside a macro), and prints how many of these 13 steps passed. `make signoff` rebuilds all four levels
+beside a macro); for the spare base also the spare report with its negative case and the mapper's
+refusal; and prints how many of these 20 steps passed. `make signoff` rebuilds all six levels
 from the sources to GDS, runs the whole sign-off of each, the project's own checks with their negative
 cases and the hand-off views (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv); `make signoff-level`
 does one level's two revisions. `make release` is the same run with sign-off's release bars, which
 compare the figures with runs/signoff.csv. `make finish` builds the base layout alone, `make eco-layout`
 the head-skew revision on it, and `make views` and `make eco-views` the hand-off views after a sign-off
 run; `make check-views-standalone` reads a revision's views in the static timer alone. Each of these
-targets builds release 1.0's level, and with the prefix `compact-` (or `LEVEL=ssw_engine_compact`) the
-compact derivative's, whose results go to `build/compact/`. `make congestion` sums the global router's
+targets builds release 1.0's level, with the prefix `compact-` (or `LEVEL=ssw_engine_compact`) the
+compact derivative's, whose results go to `build/compact/`, and with the prefix `spare-` the spare base's
+(`build/spare/`). `make spare-spare-report` writes the spare report, `make spare-eco-record` the
+metal-only change's record, and `make spare-grid-eco-trial` the trial of the grid's reach. `make congestion` sums the global router's
 report over the level's judged areas.
 
 CI (.ci/run, which calls `make ci`) passed in a fresh clone at commit 7e1eb21 with an empty HOME:
@@ -232,7 +274,7 @@ the testbench as sign-off does. Results go to `build/`, which may be a link to a
 | flow/ | layout stages from floorplan to GDS, the head-skew ECO, and the settings of each outline |
 | levels/ | each level's make settings and floorplan targets |
 | tools/ | synthesis script, make includes and tool notes |
-| signoff/ | sign-off configuration of the four levels, locked limits, supply feed points |
+| signoff/ | sign-off configuration of the six levels, locked limits, supply feed points |
 | eco/ | the head-skew revision: RTL and test patch, design description, make rules |
 | scripts/, tests/ | the project's own checks: floorplan and scan targets, four-state run, scan flush |
 | doc/ | specification, interface, integration notes, design review |
