@@ -281,3 +281,23 @@ extraction; the others are sign-off's.
      - not routed
      - unchanged (no cell added)
      - as the base
+   * - 08_release_1_2, ssw_engine_spare (record run)
+     - 4420f54, a4c9633
+     - GDS, SIGNOFF PASS with the kit's extra DRC rules
+     - +0.897
+     - 0
+     - +0.026
+     - 0
+     - 0
+     - 570,714 (33,393 placed cells, 1,646 spares)
+     - 52.87%
+   * - 08_release_1_2, ssw_engine_spare_eco (record run)
+     - a4c9633
+     - GDS, SIGNOFF PASS with the kit's extra DRC rules
+     - +0.897
+     - 0
+     - +0.026
+     - 0
+     - 0
+     - 570,714 (no cell added)
+     - 52.87%
