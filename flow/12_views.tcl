@@ -109,7 +109,9 @@ if {$kind eq "model"} {
     }
 
     # insertion delay at the registers alone: report_clock_skew above also
-    # counts the clock gates' enable checks
+    # counts the clock gates' enable checks. Only the registers of this
+    # mode's clock count: a spare flop's clock pin is tied low and has no
+    # arrival.
     proc mean_arrival {pin} {
         set late [get_property $pin arrival_max_rise]
         set early [get_property $pin arrival_min_rise]
@@ -123,7 +125,7 @@ if {$kind eq "model"} {
     set macro_names [lmap pin $macro_pins { get_full_name $pin }]
     set macro_arrivals [lmap pin $macro_pins { mean_arrival $pin }]
     set arrivals {}
-    foreach pin [all_registers -clock_pins] {
+    foreach pin [all_registers -clock_pins -clock [get_clocks $clock]] {
         if {[get_full_name $pin] in $macro_names} continue
         lappend arrivals [mean_arrival $pin]
     }
