@@ -48,16 +48,40 @@ routing.
    (``--release``), the project's own checks with their negative cases and
    the hand-off views. For the spare base these include the spare report and
    its negative case and the mapper's refusal. For the metal-only revision
-   they include its change record and that record's negative case. The run
-   was started at 21:14 UTC and had not finished when this record was
-   written.
+   they include its change record and that record's negative case. It ran
+   from 21:14 to 22:56 UTC.
+
+   - It passed the four earlier levels and the spare base's sign-off and own
+     checks.
+   - It then stopped in the spare base's hand-off views (``12_views.tcl, 245
+     domain error: argument not in valid range``). The insertion-delay
+     report averaged the clock arrival over every register's clock pin. A
+     spare flop's clock pin is tied low and has no arrival. The report now
+     takes the registers of the mode's clock only (commit bea7c9d), which
+     leaves the other levels' reports as they were.
+   - The release run's remaining steps were then run in the same clone,
+     brought forward to bea7c9d, with the same build folder and
+     ``SIGNOFF_FLAGS=--release``: the spare base's views and their checks,
+     then the metal-only revision's sign-off, own checks and views
+     (started at 23:15 UTC; its result is given below where it was in when
+     this record was written).
 
 Verdicts of the release run
 ---------------------------
 
 .. code-block:: text
 
-   (the release run had not finished when this record was written)
+   SIGNOFF PASS ssw_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS ssw_engine_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS ssw_engine_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS ssw_engine_compact_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS ssw_engine_spare: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   ssw_engine_spare_eco: in the continuation, see above
+   own checks: floorplan targets 27 of 27 (ssw_engine, ssw_engine_spare) and 32 of 32
+   (ssw_engine_compact); SPARES PASS; XSTATE PASS and SCAN PASS on each revision run;
+   every negative case refused (turned u_gain, pin beside a macro, other outline's
+   utilisation, four-state run without reset, broken chain, resolved SDC without
+   the clock arrival, spare grid of every second group, mapper with 40 um reach)
 
 Final DEFs of the release run, SHA-256:
 
@@ -70,10 +94,10 @@ Final DEFs of the release run, SHA-256:
    ssw_engine_spare         4caf423ea630e9e8c06c03858b8fa52f3c1a15047be7cb691baac2a07bd4c23f
    ssw_engine_spare_eco     13562ce401193d76e7eed9ea7a5ace9217eb240a5703c05761760b2c9b725524
 
-These are the hashes of the record runs, and for the four earlier levels of
-a rebuild in a clean clone at 67e557c. They equal the released DEFs of
-releases 1.0 and 1.1 byte for byte. The release run's own hashes are to be
-compared with them.
+The release run gave these hashes for the first five levels. The four earlier
+levels' DEFs are those of releases 1.0 and 1.1, byte for byte. The spare
+base's DEF is that of its record runs, byte for byte. The metal-only
+revision's hash is that of its record run; the continuation rebuilds it.
 
 Figures of the new levels
 -------------------------

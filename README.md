@@ -57,9 +57,17 @@ Record runs, in a clean clone with an empty build folder and the kit's extra DRC
     SIGNOFF PASS ssw_engine_spare_eco: 30 passed; not applicable: rebuilt, levels, faults, record
     own checks: SPARES PASS (and its negative case refused); XSTATE PASS and SCAN PASS on the revision
 
-Release run: `make release` at commit d038a88, from a clean checkout with an empty build folder, over
-all six levels. It was still running when this README was written, so release 1.2 is not declared
-yet.
+Release run: `make release` at commit d038a88, from a clean checkout with an empty build folder.
+- It gave SIGNOFF PASS with the release bars for ssw_engine, ssw_engine_eco, ssw_engine_compact,
+  ssw_engine_compact_eco and ssw_engine_spare, and the own checks of each.
+- The final DEFs of releases 1.0 and 1.1 came out byte for byte as released. The spare base's DEF is
+  its record runs' (SHA-256 4caf423ea630...).
+- It then stopped in the spare base's hand-off views: a spare flop's clock pin, tied low, has no clock
+  arrival (fixed in bea7c9d).
+- The remaining steps were run on from bea7c9d in the same clone and build folder: the spare base's
+  views, then the metal-only revision's sign-off, checks and views (runs/08_release_1_2.rst).
+
+Release 1.2 is declared only once those steps pass.
 
 | Target | Specification | ssw_engine_spare | ssw_engine_spare_eco |
 |---|---|---|---|
