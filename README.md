@@ -265,8 +265,9 @@ compact derivative's, whose results go to `build/compact/`, and with the prefix 
 metal-only change's record, and `make spare-grid-eco-trial` the trial of the grid's reach. `make congestion` sums the global router's
 report over the level's judged areas.
 
-CI (.ci/run, which calls `make ci`) passed in a fresh clone at commit 7e1eb21 with an empty HOME:
-`ci: 13 of 13 steps passed, 0 failed`, in 2 min 9 s.
+CI (.ci/run, which calls `make ci`) passed in a fresh clone at commit d038a88 with an empty HOME:
+`ci: 20 of 20 steps passed, 0 failed`, in 9 min 21 s beside another run. The later commits change the
+views script, which CI does not run, and the README, doc/ and runs/.
 
 The project needs the installed sign-off command `signoff`, which is the project's sign-off: only its
 SIGNOFF PASS counts as signed off. Synthesis, the router, the simulator and the equivalence checker are
