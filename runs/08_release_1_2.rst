@@ -63,8 +63,10 @@ routing.
      brought forward to bea7c9d, with the same build folder and
      ``SIGNOFF_FLAGS=--release``: the spare base's views and their checks,
      then the metal-only revision's sign-off, own checks and views
-     (started at 23:15 UTC; its result is given below where it was in when
-     this record was written).
+     (23:15 to 23:52 UTC). They passed: the spare base's views with the
+     resolved-SDC check, its negative case and the standalone read; the
+     metal-only revision's sign-off with the release bars; its equivalence with the changed RTL (proved, x kept as x), XSTATE PASS, SCAN PASS and the change record (room set PASS), each with its negative case refused; and its
+     views with the same checks.
 
 Verdicts of the release run
 ---------------------------
@@ -76,7 +78,7 @@ Verdicts of the release run
    SIGNOFF PASS ssw_engine_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
    SIGNOFF PASS ssw_engine_compact_eco: 31 passed; not applicable: rebuilt, levels, faults
    SIGNOFF PASS ssw_engine_spare: 30 passed; not applicable: frozen, rebuilt, levels, faults
-   ssw_engine_spare_eco: in the continuation, see above
+   SIGNOFF PASS ssw_engine_spare_eco: 31 passed; not applicable: rebuilt, levels, faults (continuation)
    own checks: floorplan targets 27 of 27 (ssw_engine, ssw_engine_spare) and 32 of 32
    (ssw_engine_compact); SPARES PASS; XSTATE PASS and SCAN PASS on each revision run;
    every negative case refused (turned u_gain, pin beside a macro, other outline's
@@ -97,7 +99,7 @@ Final DEFs of the release run, SHA-256:
 The release run gave these hashes for the first five levels. The four earlier
 levels' DEFs are those of releases 1.0 and 1.1, byte for byte. The spare
 base's DEF is that of its record runs, byte for byte. The metal-only
-revision's hash is that of its record run; the continuation rebuilds it.
+revision's hash is that of its record run; the continuation rebuilt it to the same DEF, byte for byte.
 
 Figures of the new levels
 -------------------------

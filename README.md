@@ -25,7 +25,7 @@ macros and spares alone in [doc/layout_spare_cells.png](doc/layout_spare_cells.p
 layout of commit 4420f54, whose final DEF is that of release 1.2's record run byte for byte
 (SHA-256 4caf423ea630...).
 
-## Release 1.2 (release run in progress)
+## Release 1.2
 
 Release 1.2 adds two levels so that the head-skew change can come after the base's masks:
 
@@ -65,9 +65,14 @@ Release run: `make release` at commit d038a88, from a clean checkout with an emp
 - It then stopped in the spare base's hand-off views: a spare flop's clock pin, tied low, has no clock
   arrival (fixed in bea7c9d).
 - The remaining steps were run on from bea7c9d in the same clone and build folder: the spare base's
-  views, then the metal-only revision's sign-off, checks and views (runs/08_release_1_2.rst).
+  views, then the metal-only revision's sign-off, checks and views (runs/08_release_1_2.rst). They
+  passed, with the revision's DEF byte for byte as in its record run:
+  `SIGNOFF PASS ssw_engine_spare_eco: 31 passed; not applicable: rebuilt, levels, faults`.
 
-Release 1.2 is declared only once those steps pass.
+Release 1.2 is declared at commit bea7c9d: the release run from d038a88, completed from bea7c9d. The only
+change to the build between them is the views' insertion-delay report; the other commits between them
+touch only the README, doc/, runs/ and tools/README.rst. Releases 1.0 and 1.1 stay declared at 5fb5dbd
+and 232693c.
 
 | Target | Specification | ssw_engine_spare | ssw_engine_spare_eco |
 |---|---|---|---|
@@ -165,9 +170,8 @@ from its release run at commit 232693c (runs/06_release_1_1.rst), base revisions
 
 ## Status
 
-Releases 1.0 and 1.1 are signed off by their release runs, and their four levels still build to their
-released final DEFs byte for byte. Release 1.2's two levels passed sign-off in their record runs; its
-release run is described in section Release 1.2. The spare levels' own weak points:
+All six levels are signed off. Release 1.2's release run (section Release 1.2) rebuilt the four levels of
+releases 1.0 and 1.1 to their released final DEFs, byte for byte. The spare levels' own weak points:
 
 - The uniform grid alone does not carry the head-skew change. Mapped on grid spares and dead gates
   only, the change missed setup by 2.2 to 5.8 ns after global route (runs/07_spare.rst, trials). The
