@@ -425,6 +425,200 @@ verdict [expr {$side_fail == 0 && !$bad_span && $pin_count > 0}] pin_sides \
 verdict [expr {$opening_fail == 0 && $pin_count > 0}] pin_openings \
   [format "%d of %d signal pins beside or under a macro (%g um strip, %g um halo)" $opening_fail $pin_count $depth $halo]
 
+# pin places against a reference floorplan (PIN_REFERENCE, or pin_reference
+# in the targets)
+# both DEFs are read as text, so that boxes compare in DEF units whatever the
+# technology's database units. Supply pins come with the grid stage and stand
+# in no floorplan DEF, so only signal pins are compared.
+proc transform {orient x y} {
+  switch -- $orient {
+    N {return [list $x $y]}
+    W {return [list [expr {-$y}] $x]}
+    S {return [list [expr {-$x}] [expr {-$y}]]}
+    E {return [list $y [expr {-$x}]]}
+    FN {return [list [expr {-$x}] $y]}
+    FW {return [list [expr {-$y}] [expr {-$x}]]}
+    FS {return [list $x [expr {-$y}]]}
+    FE {return [list $y $x]}
+  }
+  error "unknown orientation $orient"
+}
+
+proc placed_shapes {shapes place} {
+  if {[llength $place] == 0} {
+    return [lmap shape $shapes {list {*}$shape unplaced}]
+  }
+  lassign $place px py orient
+  set placed {}
+  foreach shape $shapes {
+    lassign $shape layer x0 y0 x1 y1
+    lassign [transform $orient $x0 $y0] ax ay
+    lassign [transform $orient $x1 $y1] bx by
+    lappend placed [list $layer [expr {min($ax, $bx) + $px}] [expr {min($ay, $by) + $py}] \
+      [expr {max($ax, $bx) + $px}] [expr {max($ay, $by) + $py}]]
+  }
+  return $placed
+}
+
+# a dict of units and of each signal pin's sorted shapes {layer x0 y0 x1 y1}
+proc def_pin_table {path} {
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  if {![regexp {UNITS\s+DISTANCE\s+MICRONS\s+(\d+)} $text -> units]} {
+    error "no UNITS DISTANCE MICRONS"
+  }
+  set begin [string first "\nPINS " $text]
+  set end [string first "\nEND PINS" $text]
+  if {$begin < 0 || $end < $begin} {
+    error "no PINS section"
+  }
+  set section [string map {( " ( " ) " ) "} [string range $text $begin $end]]
+  set statements [lassign [split $section ";"] header]
+  if {![regexp {^\s*PINS\s+(\d+)\s*$} $header -> declared]} {
+    error "PINS header unreadable"
+  }
+  set pins [dict create]
+  set count 0
+  foreach statement $statements {
+    set words [regexp -all -inline {\S+} $statement]
+    if {[llength $words] == 0} {
+      continue
+    }
+    if {[lindex $words 0] ne "-" || [llength $words] < 2} {
+      error "unreadable pin statement: [string range [join $words] 0 80]"
+    }
+    incr count
+    set name [string map {\\ ""} [lindex $words 1]]
+    set use SIGNAL
+    set shapes {}
+    set place {}
+    set ports {}
+    foreach group [lrange [split [join [lrange $words 2 end]] "+"] 1 end] {
+      set fields [regexp -all -inline {\S+} $group]
+      switch -- [lindex $fields 0] {
+        USE {
+          set use [lindex $fields 1]
+        }
+        PORT {
+          if {[llength $shapes] > 0 || [llength $place] > 0} {
+            lappend ports [list $shapes $place]
+          }
+          set shapes {}
+          set place {}
+        }
+        LAYER {
+          # MASK, SPACING or DESIGNRULEWIDTH may stand before the points
+          set numbers [regexp -all -inline {\(\s*-?\d+\s+-?\d+\s*\)} $group]
+          if {[llength $numbers] != 2} {
+            error "$name: LAYER [lindex $fields 1] without a rectangle"
+          }
+          lappend shapes [list [lindex $fields 1] {*}[regexp -all -inline {\-?\d+} [join $numbers]]]
+        }
+        POLYGON - VIA {
+          error "$name: [lindex $fields 0] shapes are not compared"
+        }
+        PLACED - FIXED - COVER {
+          if {![regexp {\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)} $group -> x y orient]} {
+            error "$name: [lindex $fields 0] without a point and orientation"
+          }
+          set place [list $x $y $orient]
+        }
+      }
+    }
+    lappend ports [list $shapes $place]
+    if {$use in {POWER GROUND}} {
+      continue
+    }
+    if {[dict exists $pins $name]} {
+      error "$name stands twice"
+    }
+    set placed {}
+    foreach port $ports {
+      lappend placed {*}[placed_shapes {*}$port]
+    }
+    dict set pins $name [lsort $placed]
+  }
+  if {$count != $declared} {
+    error "PINS $declared declared, $count found"
+  }
+  return [dict create units $units pins $pins]
+}
+
+proc shape_layers {shapes} {
+  return [join [lsort -unique [lmap shape $shapes {lindex $shape 0}]] /]
+}
+
+proc shape_boxes {shapes} {
+  return [join [lmap shape $shapes {lrange $shape 1 end}] "; "]
+}
+
+set pin_reference ""
+if {[info exists targets::pin_reference]} {
+  set pin_reference $targets::pin_reference
+  set pin_asked "pin_reference in the targets"
+} elseif {[info exists ::env(PIN_REFERENCE)]} {
+  set pin_reference $::env(PIN_REFERENCE)
+  set pin_asked PIN_REFERENCE
+}
+if {[info exists pin_asked]} {
+  set reasons {}
+  set differ 0
+  set total 0
+  if {$pin_reference eq ""} {
+    lappend reasons "$pin_asked names no reference floorplan"
+  } elseif {![file readable $pin_reference]} {
+    lappend reasons "reference $pin_reference cannot be read"
+  } elseif {[catch {def_pin_table $pin_reference} reference]} {
+    lappend reasons "reference $pin_reference: $reference"
+  } elseif {[catch {def_pin_table $::env(DEF)} layout]} {
+    lappend reasons "layout $::env(DEF): $layout"
+  } elseif {[dict get $layout units] != [dict get $reference units]} {
+    lappend reasons "DEF units [dict get $layout units], reference [dict get $reference units]"
+  } elseif {[dict size [dict get $layout pins]] != $pin_count} {
+    lappend reasons "[dict size [dict get $layout pins]] signal pins read as text, $pin_count by the DEF reader"
+  } else {
+    set ours [dict get $layout pins]
+    set theirs [dict get $reference pins]
+    set names [lsort -dictionary -unique [concat [dict keys $ours] [dict keys $theirs]]]
+    set total [llength $names]
+    foreach name $names {
+      set why ""
+      if {![dict exists $theirs $name]} {
+        set why "not in the reference"
+      } elseif {![dict exists $ours $name]} {
+        set why "not in the layout"
+      } else {
+        set mine [dict get $ours $name]
+        set other [dict get $theirs $name]
+        if {[shape_layers $mine] ne [shape_layers $other]} {
+          set why "[shape_layers $mine], reference [shape_layers $other]"
+        } elseif {$mine ne $other} {
+          set why "box [shape_boxes $mine], reference [shape_boxes $other]"
+        }
+      }
+      if {$why ne ""} {
+        incr differ
+        if {$differ <= 5} {
+          lappend reasons "$name ($why)"
+        }
+      }
+    }
+  }
+  if {$total == 0 && [llength $reasons] == 0} {
+    lappend reasons "no signal pins to compare"
+  }
+  if {[llength $reasons] == 0} {
+    verdict 1 pin_places "$total of $total signal pins on the layer and box of $pin_reference"
+  } elseif {$differ > 0} {
+    verdict 0 pin_places "$differ of $total signal pins differ from $pin_reference: [join $reasons {, }]"
+  } else {
+    verdict 0 pin_places [join $reasons ", "]
+  }
+} else {
+  puts "skip pin_places: no reference floorplan (PIN_REFERENCE)"
+}
+
 # utilisation over the core, cells and macros
 set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 set cell_area 0.0
