@@ -20,6 +20,7 @@ include tools/equiv.mk
 include tests/tests.mk
 include eco/eco.mk
 include levels/spare_report.mk
+include levels/pin_check.mk
 
 .DEFAULT_GOAL := finish
 
