@@ -11,12 +11,18 @@ if {$mode ni {layout func shift capture}} {
 }
 
 # clock
+# the functional period is release 1.0's 8.51 ns unless the level's
+# constraints set clk_core_period first (the speed grade: 7.5 ns); the port
+# budgets below stay in nanoseconds in every grade
+if {![info exists ::clk_core_period]} {
+    set ::clk_core_period 8.51
+}
 if {$mode in {shift capture}} {
     set clock_name clk_test
     create_clock -name clk_test -period 20.0 [get_ports clk_core]
 } else {
     set clock_name clk_core
-    create_clock -name clk_core -period 8.51 [get_ports clk_core]
+    create_clock -name clk_core -period $::clk_core_period [get_ports clk_core]
 }
 set_clock_uncertainty -setup 0.26 [get_clocks $clock_name]
 set_clock_uncertainty -hold 0.05 [get_clocks $clock_name]

@@ -1,11 +1,12 @@
 # the revision's layout folder is the level's; the patched sources and their
-# synthesis are the same for both levels and stand in release 1.0's folder
+# synthesis stand in release 1.0's folder for the levels of its sources, and
+# in the level's own folder for a grade with sources of its own
 ECO_DIR ?= $(BUILD)/eco
-ECO_SRC := $(BUILD)/eco/src
-ECO_SYNTH_DIR := $(BUILD)/eco/synth
+ECO_SRC ?= $(BUILD)/eco/src
+ECO_SYNTH_DIR ?= $(BUILD)/eco/synth
 ECO_NETLIST := $(ECO_SYNTH_DIR)/ssw_engine.v
 ECO_PATCH := eco/head_skew.patch
-ECO_COPIED := rtl tb model doc constraints
+ECO_COPIED ?= rtl tb model doc constraints
 
 # base revision's routed and filled database
 ECO_START ?= $(FLOW_OUT)/11_finish.odb

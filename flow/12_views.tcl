@@ -35,7 +35,9 @@ proc read_mode {mode {drivers 1}} {
     set ::env(SIGNOFF_MODE) $mode
     set ::clock_tree_built 1
     set ::sdc_no_port_drivers [expr {!$drivers}]
-    read_sdc constraints/ssw_engine.sdc
+    foreach sdc [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "constraints/ssw_engine.sdc"}] {
+        read_sdc $sdc
+    }
     set_propagated_clock [all_clocks]
 }
 
