@@ -24,7 +24,7 @@ $(ECO_DIR)/equiv/passed: $(ECO_DIR)/ssw_engine_eco.v $(ECO_SRC)/.patched tools/e
 	mkdir -p $(ECO_DIR)/equiv
 	cd $(ECO_SRC) && $(SYNTH_TOOL) ref --top ssw_engine $(foreach lib,$(ECO_LIBERTY),--lib $(lib)) \
 	    --remove-port scan_out -o $(ECO_EQUIV_RUN)/equiv/ref.v --findings $(ECO_EQUIV_RUN)/equiv/findings.txt \
-	    $(abspath $(sort $(wildcard $(ECO_SRC)/rtl/*.v))) > $(ECO_EQUIV_RUN)/equiv/ref.log 2>&1
+	    $(abspath $(sort $(addprefix $(ECO_SRC)/,$(RTL_FILES)))) > $(ECO_EQUIV_RUN)/equiv/ref.log 2>&1
 	sed -e '/^module ssw_engine (/,/);/{/^ *scan_out,$$/d}' -e 's/^ output \[7:0\] scan_out;/ wire [7:0] scan_out;/' \
 	    $(ECO_DIR)/ssw_engine_eco.v > $(ECO_DIR)/equiv/net.v
 	sed -e "s|@LIBERTY@|$(ECO_LIBERTY_LIST)|" tools/eco_equiv.yaml \

@@ -14,9 +14,19 @@ SYNTH_NETLIST ?= $(SYNTH_DIR)/ssw_engine.v
 FLOW_OUT ?= build/flow
 FLOW_SETTINGS ?= flow/settings.tcl
 
-export PLATFORM_DIR SRAM_DIR SRAM_MACROS THREADS SYNTH_DIR SYNTH_NETLIST FLOW_OUT FLOW_SETTINGS
+# the level's sources and defines from its design description, and its
+# constraints in the order read
+DESIGN ?= design.json
+LEVEL_SDC ?= constraints/ssw_engine.sdc
+RTL_FILES := $(shell python3 scripts/design_files.py $(DESIGN) files)
+RTL_DEFINES := $(shell python3 scripts/design_files.py $(DESIGN) defines)
+SYNTH_FILES := $(RTL_FILES)
+SYNTH_DEFINES := $(RTL_DEFINES)
+FLOW_SDC := $(LEVEL_SDC)
 
-RTL_FILES := $(wildcard rtl/*.v)
+export PLATFORM_DIR SRAM_DIR SRAM_MACROS THREADS SYNTH_DIR SYNTH_NETLIST FLOW_OUT FLOW_SETTINGS \
+    SYNTH_FILES SYNTH_DEFINES FLOW_SDC
+
 SDC_FILES := $(wildcard constraints/*.sdc)
 FLOW_SETUP := $(FLOW_SETTINGS) flow/libraries.tcl flow/constraints.tcl tools/routed_repair.tcl $(SDC_FILES)
 
@@ -25,14 +35,14 @@ FLOW_SETUP := $(FLOW_SETTINGS) flow/libraries.tcl flow/constraints.tcl tools/rou
 # synthesis
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): tools/synth.tcl $(RTL_FILES) $(SDC_FILES)
+$(SYNTH_NETLIST): tools/synth.tcl $(RTL_FILES) $(SDC_FILES) $(DESIGN)
 	@mkdir -p $(SYNTH_DIR)
 	$(SYNTH_TOOL) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1
 
 synth_by_module:
-	@mkdir -p build/synth_by_module
-	SYNTH_BY_MODULE=1 SYNTH_DIR=build/synth_by_module $(SYNTH_TOOL) tools/synth.tcl \
-	    > build/synth_by_module/synth.log 2>&1
+	@mkdir -p $(LEVEL_DIR)/synth_by_module
+	SYNTH_BY_MODULE=1 SYNTH_DIR=$(LEVEL_DIR)/synth_by_module $(SYNTH_TOOL) tools/synth.tcl \
+	    > $(LEVEL_DIR)/synth_by_module/synth.log 2>&1
 
 # layout stages, each from the database of the one before
 define layout_stage

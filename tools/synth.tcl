@@ -37,9 +37,19 @@ if {[info exists ::env(SYNTH_BY_MODULE)] && $::env(SYNTH_BY_MODULE)} {
     set_keep_hierarchy -all
 }
 
-read_rtl -top ssw_engine [lsort [glob rtl/*.v]]
+# the level's sources, defines and constraints, from the make include
+foreach define $::env(SYNTH_DEFINES) {
+    read_rtl -define $define
+}
+read_rtl -top ssw_engine [lsort $::env(SYNTH_FILES)]
 
-read_sdc -read_dir /opt/signoff constraints/ssw_engine.sdc
+# a grade's own constraint files only set variables that the last file reads,
+# and the reader sees only the script's variables, so they are sourced here
+set sdc_files $::env(FLOW_SDC)
+foreach sdc [lrange $sdc_files 0 end-1] {
+    source $sdc
+}
+read_sdc -read_dir /opt/signoff [lindex $sdc_files end]
 
 # instantiated clock gates stay, also those that are always enabled
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
