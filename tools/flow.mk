@@ -10,7 +10,7 @@ SRAM_MACROS ?= RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist \
                RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 
 SYNTH_DIR ?= build/synth
-SYNTH_NETLIST ?= $(SYNTH_DIR)/ssw_engine.v
+SYNTH_NETLIST := $(SYNTH_DIR)/ssw_engine.v
 FLOW_OUT ?= build/flow
 FLOW_SETTINGS ?= flow/settings.tcl
 
