@@ -21,6 +21,8 @@ include tests/tests.mk
 include eco/eco.mk
 include levels/spare_report.mk
 include levels/pin_check.mk
+include tools/fast_rtl_equiv.mk
+include tests/fast_phase_acc.mk
 
 .DEFAULT_GOAL := finish
 
@@ -36,13 +38,13 @@ $(LEVEL_DIR)/netlist/%.v: $(FLOW_OUT)/%.def scripts/write_netlist.tcl
 
 # sign-off groups while working, each in a folder of its own
 bench:
-	signoff run signoff/ssw_engine.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+	signoff run $(LEVEL_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench_$(LEVEL)
 
 mutants:
-	signoff run signoff/ssw_engine.toml --only mutants -j $(THREADS) --out $(SIGNOFF_OUT)/mutants
+	signoff run $(LEVEL_CONFIG) --only mutants -j $(THREADS) --out $(SIGNOFF_OUT)/mutants_$(LEVEL)
 
 coverage:
-	signoff run signoff/ssw_engine.toml --only coverage --out $(SIGNOFF_OUT)/coverage
+	signoff run $(LEVEL_CONFIG) --only coverage --out $(SIGNOFF_OUT)/coverage_$(LEVEL)
 
 early: $(FLOW_OUT)/6_detail_place.def
 	signoff run $(LEVEL_CONFIG) --early $< --out $(SIGNOFF_OUT)/early_$(LEVEL)
@@ -105,12 +107,16 @@ power-sources: $(FLOW_OUT)/final.def
 # continuous integration: sources, bench and mutants, then for each outline
 # the flow through placement with its equivalence, early sign-off and the
 # floorplan check with its negative cases; for the spare base also the spare
-# report and the mapper's refusal. Every step runs; the count printed
-# at the end is of the steps that ran.
+# report and the mapper's refusal; for the speed grade its own sources,
+# bench, mutants and coverage, its phase accumulator against release 1.0's,
+# and the pin places against release 1.0's floorplan. Every step runs; the
+# count printed at the end is of the steps that ran.
 CI_STEPS := ci-sources place equivalence ci-early check-floorplan check-floorplan-bad check-floorplan-pin-bad \
     compact-place compact-equivalence compact-ci-early compact-check-floorplan compact-check-floorplan-bad \
     compact-check-floorplan-pin-bad spare-place spare-equivalence spare-ci-early spare-check-floorplan \
-    spare-report-placed spare-report-bad spare-eco-map-bad
+    spare-report-placed spare-report-bad spare-eco-map-bad \
+    fast-ci-sources fast-rtl-equiv fast-rtl-equiv-bad fast-phase-acc-compare fast-phase-acc-compare-bad \
+    fast-place fast-equivalence fast-ci-early fast-check-floorplan fast-check-floorplan-pin-place-bad
 
 ci:
 	@passed=0; failed=0; missed=""; \
@@ -123,19 +129,20 @@ ci:
 	test $$failed -eq 0
 
 ci-sources:
-	signoff run signoff/ssw_engine.toml --only lock,design,bench,mutants,coverage -j $(THREADS) \
-	    --out $(SIGNOFF_OUT)/ci
+	signoff run $(LEVEL_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) \
+	    --out $(SIGNOFF_OUT)/ci_$(LEVEL)
 
 ci-early: early
 
 # every level from the sources to GDS, the sign-off command and the own
-# checks: release 1.0's two revisions, the compact derivative's two, then the
-# spare-cell base and its metal-only revision
+# checks: release 1.0's two revisions, the compact derivative's two, the
+# spare-cell base and its metal-only revision, then the speed grade's two
 SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) LEVEL=ssw_engine signoff-level
 	$(MAKE) LEVEL=ssw_engine_compact signoff-level
 	$(MAKE) LEVEL=ssw_engine_spare signoff-level
+	$(MAKE) LEVEL=ssw_engine_fast signoff-level
 
 # one level's base and head-skew revisions
 signoff-level: finish netlists
@@ -159,6 +166,10 @@ spare-grid-%:
 spare-%:
 	$(MAKE) --no-print-directory LEVEL=ssw_engine_spare $*
 
+# any target for the 133 MHz speed grade: make fast-place, fast-signoff-level, ...
+fast-%:
+	$(MAKE) --no-print-directory LEVEL=ssw_engine_fast $*
+
 # the release run: both revisions with sign-off's release bars, which compare
 # the figures with runs/signoff.csv; sign-off refuses to record in a release
 # run, so the figures are recorded first by make signoff SIGNOFF_FLAGS=--record
@@ -167,7 +178,8 @@ release:
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/netlist $(BUILD)/signoff $(BUILD)/negative \
-	    $(BUILD)/equiv_run $(BUILD)/tests $(BUILD)/eco $(BUILD)/views $(BUILD)/compact $(BUILD)/spare
+	    $(BUILD)/equiv_run $(BUILD)/tests $(BUILD)/eco $(BUILD)/views $(BUILD)/compact $(BUILD)/spare \
+	    $(BUILD)/fast
 
 # picture of the routed block for the README and the integration notes
 picture: $(LAYOUT_PICTURE) $(SPARE_PICTURE)

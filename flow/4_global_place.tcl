@@ -44,6 +44,30 @@ foreach inst [$block getInsts] {
 puts "tie cells given to macro pins: $macro_ties"
 global_connect
 
+# placement regions
+# where the level's settings name regions, the cells that match a region's
+# patterns are placed inside its box
+if {[info exists place_regions]} {
+    set dbu [$block getDefUnits]
+    foreach {name box patterns} $place_regions {
+        set region [odb::dbRegion_create $block $name]
+        lassign [lmap coordinate $box {expr {round($coordinate * $dbu)}}] x0 y0 x1 y1
+        odb::dbBox_create $region $x0 $y0 $x1 $y1
+        set group [odb::dbGroup_create $region $name]
+        set members 0
+        foreach inst [$block getInsts] {
+            foreach pattern $patterns {
+                if {[string match $pattern [$inst getName]]} {
+                    $group addInst $inst
+                    incr members
+                    break
+                }
+            }
+        }
+        puts "region $name: $members cells"
+    }
+}
+
 # placement
 global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
 

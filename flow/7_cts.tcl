@@ -21,6 +21,16 @@ clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_
 set ::clock_tree_built 1
 source flow/constraints.tcl
 
+# clock advance at the SRAMs
+# where the level's settings ask for it, each SRAM is clocked ahead of the
+# registers at its pins, which gives the read path the time that its input
+# paths have to spare
+if {[info exists macro_clock_advance]} {
+    source flow/macro_clock.tcl
+    estimate_parasitics -placement
+    advance_macro_clocks $macro_clock_advance
+}
+
 # timing repair
 # repair meets each endpoint's hold requirement from the Liberty, the SRAM
 # inputs' 1 ns at slow included; hold_margin only adds to that requirement

@@ -1,0 +1,163 @@
+include = ["signoff/ssw_engine_fast.limits.toml", "signoff/ssw_engine.power.toml"]
+design = "fast/design.json"
+patience = 3
+
+[files]
+synth = "build/fast/synth/ssw_engine.v"
+def = "build/fast/flow/final.def"
+gds = "build/fast/flow/ssw_engine.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ssw_engine_fast.sdc", "constraints/ssw_engine.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ssw_engine_fast.sdc", "constraints/ssw_engine.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/ssw_engine_fast.sdc", "constraints/ssw_engine.sdc"]
+
+# budgets of the ports that the specification's limits leave out: scan and
+# memory-test pins, and every port in the two test modes
+# At 7.5 ns they stay in nanoseconds, as the specification's own do, because
+# the SoC's side of each path does not get faster. The memory-test pins then
+# keep 3.84 ns inside, and scan_in and scan_out 2.94 ns in mode func, each with
+# only a register at the pin. scan_en and test_mode are held by case analysis
+# in all three modes; the flow times them at 7.5 ns, where 3.84 ns remain for
+# the scan-enable and reset bypass trees. The test modes keep clk_test at 20 ns.
+[[timing.port]]
+name = "bist_*"
+modes = ["func", "shift", "capture"]
+input_ns = [0.0, 3.4]
+output_ns = [0.0, 3.4]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "shift", "capture"]
+input_ns = [0.0, 4.3]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "shift", "capture"]
+input_ns = [0.0, 3.4]
+output_ns = [0.0, 4.3]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func", "shift", "capture"]
+input_ns = [0.0, 3.4]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "smp_*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 3.8]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "act_*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 3.4]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "cmd_*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 3.4]
+output_ns = [0.0, 3.4]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "wr_*"
+modes = ["shift", "capture"]
+output_ns = [0.0, 4.3]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "pes_*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 3.4]
+output_ns = [0.0, 3.4]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "sts_*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 3.4]
+output_ns = [0.0, 3.4]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "rst_core_n"
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "clk_core"
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.macro_pin]]
+name = ["u_*.g_macro.u_macro/A_DOUT*"]
+reason = "the SRAM views state the read-data load limit as 6.4e-14 pF, the datasheet's 64 fF written in farads; the SDC holds these pins to 64 fF"
+
+# release 1.0's outline; the faster grade's repair may fill it to 55%
+[[goal]]
+figure = "utilisation_pct"
+min = 51.0
+max = 55.0
+
+[[goal]]
+figure = "die_width_um"
+min = 1880.0
+
+[[goal]]
+figure = "outline_aspect"
+value = "die_width_um / die_height_um"
+min = 1.4
+max = 1.6
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+modes = ["func"]
+reason = "outside reset pin, asserted asynchronously and released through the two-stage synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n"]
+modes = ["shift", "capture"]
+reason = "test_mode bypasses the reset synchronizer so that the tester drives the flops' resets directly"
