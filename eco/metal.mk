@@ -1,6 +1,7 @@
 # metal-only change on a spare base: the patch mapped onto spares, the
 # connections changed, the changed nets routed with every other wire held,
-# and their routes spliced into the base
+# their routes spliced into the base, and antenna faults mended with spare
+# diodes
 SPARE_REACH ?= 600
 # spares the mapping may not take, as --ignore PATTERN
 SPARE_MAP_ARGS ?=
@@ -31,9 +32,42 @@ $(ECO_DIR)/route/routed.def: $(ECO_DIR)/patched.def flow/eco_route_held.tcl flow
 	done
 	! grep -q "violation type" $(ECO_DIR)/route/route_drc.rpt
 
-$(ECO_DIR)/spliced.def: $(ECO_DIR)/route/routed.def flow/splice_routes.py
+$(ECO_DIR)/route/spliced.def: $(ECO_DIR)/route/routed.def flow/splice_routes.py
 	python3 flow/splice_routes.py --patched $(ECO_DIR)/patched.def --routed $< \
 	    --nets $(ECO_DIR)/route_nets.txt --out $@
+
+# antenna faults that the held route leaves on the changed nets: each failing
+# net takes the free spare diode nearest its worst pin, by wiring only, and is
+# routed again with every other wire held. The stage stops on a net without a
+# free diode within ANTENNA_REACH um or still failing after its diode. With no
+# fault the spliced DEF passes unchanged.
+# arguments: spliced DEF, changed nets, work folder, result, reach
+ANTENNA_REACH ?= 150
+ANTENNA_CHECK = mkdir -p $(3) && ANTENNA_DEF=$(1) ANTENNA_NETS=$(2) ANTENNA_SHOW=$(4) ANTENNA_OUT=$(3) \
+    $(LAYOUT_TOOL) -threads $(THREADS) -exit -log $(3)/check.log flow/eco_antenna_check.tcl > /dev/null
+ANTENNA_DIODES = python3 flow/eco_antenna_diodes.py $(1) > $(2); status=$$?; cat $(2); test $$status -eq 0
+ANTENNA_STEP = \
+	rm -rf $(3) $(4) && mkdir -p $(3) && \
+	$(call ANTENNA_CHECK,$(1),$(2),$(3)/before,/dev/null) && \
+	{ $(call ANTENNA_DIODES,--report $(3)/before/antennas.rpt --def $(1) $(foreach lef,$(ECO_LEFS),--lef $(lef)) \
+	    --nets $(2) --reach $(5) --edits $(3)/edits.tcl,$(3)/diodes.log); } && \
+	if test ! -e $(3)/edits.tcl; then cp $(1) $(4); else \
+	    ECO_START_DEF=$(1) ECO_EDITS=$(3)/edits.tcl ECO_OUT=$(3) \
+	        $(LAYOUT_TOOL) -threads $(THREADS) -exit -log $(3)/eco_metal_edit.log flow/eco_metal_edit.tcl > /dev/null && \
+	    cp $(3)/edits.tcl.nets $(3)/route_nets.txt && \
+	    ROUTE_DEF=$(3)/patched.def ROUTE_NETS=$(3)/route_nets.txt ROUTE_OUT=$(3)/route \
+	        $(LAYOUT_TOOL) -threads $(THREADS) -exit -log $(3)/eco_route_held.log flow/eco_route_held.tcl > /dev/null && \
+	    ! grep -q "violation type" $(3)/route/route_drc.rpt && \
+	    python3 flow/splice_routes.py --patched $(3)/patched.def --routed $(3)/route/routed.def \
+	        --nets $(3)/route_nets.txt --out $(3)/spliced.def && \
+	    cat $(2) $(3)/route_nets.txt > $(3)/after_nets.txt && \
+	    $(call ANTENNA_CHECK,$(3)/spliced.def,$(3)/after_nets.txt,$(3)/after,$(3)/route_nets.txt) && \
+	    { $(call ANTENNA_DIODES,--report $(3)/after/antennas.rpt --before $(3)/before/antennas.rpt,$(3)/after.log); } && \
+	    cp $(3)/spliced.def $(4); fi
+
+$(ECO_DIR)/spliced.def: $(ECO_DIR)/route/spliced.def flow/eco_antenna_check.tcl flow/eco_antenna_diodes.py \
+    flow/eco_metal_edit.tcl flow/eco_route_held.tcl
+	$(call ANTENNA_STEP,$<,$(ECO_DIR)/route_nets.txt,$(ECO_DIR)/antenna,$@,$(ANTENNA_REACH))
 
 $(ECO_DIR)/final.def $(ECO_DIR)/ssw_engine_eco.v &: $(ECO_DIR)/spliced.def flow/eco_metal_check.tcl
 	ECO_OUT=$(ECO_DIR) $(LAYOUT_TOOL) -threads $(THREADS) -exit -log $(ECO_DIR)/eco_metal_check.log \
@@ -54,6 +88,57 @@ eco-map-bad: $(ECO_NETLIST) $(FLOW_OUT)/6_detail_place.def flow/spare_map.py
 	grep -q "^refused: .* needs .* spares, .* within 40 um" $(NEGATIVE)/spare_map.log
 	test ! -e $(NEGATIVE)/edits.tcl
 	@echo "the spare mapper refuses a patch with too few spares in reach: $$(grep -c '^refused' $(NEGATIVE)/spare_map.log) kinds short"
+
+# the diode step on a fault of its own (a trial, not signed off): a new net on
+# the routed base from a spare inverter in the south row of groups to a spare
+# NAND input about 800 um north of it. It is routed once with the router's own
+# antenna cure left out, as OpenROAD's detailed router has none, so that the
+# fault stands, and then taken through the step.
+ANTENNA_TRIAL := $(ECO_DIR)/antenna_trial
+ANTENNA_TRIAL_DRIVER := spare_g001_inv_0
+ANTENNA_TRIAL_LOAD := spare_g042_nand2_0
+.PHONY: eco-antenna-trial eco-antenna-bad
+
+eco-antenna-trial: $(ANTENNA_TRIAL)/trial.log
+$(ANTENNA_TRIAL)/edits.tcl: $(ECO_START_DEF)
+	mkdir -p $(ANTENNA_TRIAL)
+	printf '%s\n' 'eco_net_create {antenna_trial}' 'eco_connect {$(ANTENNA_TRIAL_DRIVER)} Y {antenna_trial}' \
+	    'eco_disconnect {$(ANTENNA_TRIAL_LOAD)} A' 'eco_connect {$(ANTENNA_TRIAL_LOAD)} A {antenna_trial}' > $@
+	python3 -c "import sys; sys.path.insert(0, 'flow'); from eco_cones import read_def; \
+	    nets = read_def(sys.argv[1])[1]; print('antenna_trial'); \
+	    [print(net) for net, pins in nets.items() if (sys.argv[2], 'A') in pins]" \
+	    $(ECO_START_DEF) $(ANTENNA_TRIAL_LOAD) > $@.nets
+	test $$(wc -l < $@.nets) -eq 2
+$(ANTENNA_TRIAL)/patched.def: $(ANTENNA_TRIAL)/edits.tcl flow/eco_metal_edit.tcl $(ECO_START_DEF) $(FLOW_SETUP)
+	ECO_START_DEF=$(ECO_START_DEF) ECO_EDITS=$< ECO_OUT=$(ANTENNA_TRIAL) \
+	    $(LAYOUT_TOOL) -threads $(THREADS) -exit -log $(ANTENNA_TRIAL)/eco_metal_edit.log flow/eco_metal_edit.tcl > /dev/null
+$(ANTENNA_TRIAL)/route/spliced.def: $(ANTENNA_TRIAL)/patched.def tools/route_held_uncured.tcl flow/eco_route_held.tcl \
+    flow/splice_routes.py
+	cp $(ANTENNA_TRIAL)/edits.tcl.nets $(ANTENNA_TRIAL)/route_nets.txt
+	ROUTE_DEF=$< ROUTE_NETS=$(ANTENNA_TRIAL)/route_nets.txt ROUTE_OUT=$(ANTENNA_TRIAL)/route \
+	    $(LAYOUT_TOOL) -threads $(THREADS) -exit -log $(ANTENNA_TRIAL)/eco_route_held.log tools/route_held_uncured.tcl > /dev/null
+	! grep -q "violation type" $(ANTENNA_TRIAL)/route/route_drc.rpt
+	python3 flow/splice_routes.py --patched $< --routed $(ANTENNA_TRIAL)/route/routed.def \
+	    --nets $(ANTENNA_TRIAL)/route_nets.txt --out $@
+$(ANTENNA_TRIAL)/trial.log: $(ANTENNA_TRIAL)/route/spliced.def flow/eco_antenna_check.tcl flow/eco_antenna_diodes.py
+	$(call ANTENNA_STEP,$<,$(ANTENNA_TRIAL)/route_nets.txt,$(ANTENNA_TRIAL)/antenna,$(ANTENNA_TRIAL)/spliced.def,$(ANTENNA_REACH))
+	grep -q "^antenna: [1-9][0-9]* nets failing, [1-9][0-9]* diodes connected" $(ANTENNA_TRIAL)/antenna/diodes.log
+	grep -q "^antenna: 0 faults after" $(ANTENNA_TRIAL)/antenna/after.log
+	cat $(ANTENNA_TRIAL)/antenna/diodes.log $(ANTENNA_TRIAL)/antenna/after.log > $@
+
+# the diode step must stop the stage on the trial's fault with a reach of
+# 5 um, and write no edits; and its second check must refuse a net that
+# still fails
+eco-antenna-bad: $(ANTENNA_TRIAL)/route/spliced.def flow/eco_antenna_check.tcl flow/eco_antenna_diodes.py
+	mkdir -p $(NEGATIVE)
+	! ( $(call ANTENNA_STEP,$<,$(ANTENNA_TRIAL)/route_nets.txt,$(NEGATIVE)/antenna,$(NEGATIVE)/antenna_spliced.def,5) ) \
+	    > $(NEGATIVE)/antenna.log 2>&1
+	grep -q "^antenna: [1-9][0-9]* nets failing, [1-9][0-9]* without a free diode within 5 um" $(NEGATIVE)/antenna/diodes.log
+	test ! -e $(NEGATIVE)/antenna/edits.tcl -a ! -e $(NEGATIVE)/antenna_spliced.def
+	! python3 flow/eco_antenna_diodes.py --report $(NEGATIVE)/antenna/before/antennas.rpt \
+	    --before $(NEGATIVE)/antenna/before/antennas.rpt > $(NEGATIVE)/antenna_after.log 2>&1
+	grep -q "^antenna: [1-9][0-9]* nets still failing after their diodes" $(NEGATIVE)/antenna_after.log
+	@echo "the diode step refuses a fault without a free diode within 5 um ($$(grep -c '^refused' $(NEGATIVE)/antenna/diodes.log) nets), and a net still failing after its diode"
 
 # the change timed after global route (a trial, not signed off): on the room
 # mapping, and on a mapping that bars the room set, which shows whether the
