@@ -20,9 +20,10 @@ CONGESTION_PICTURE := $(LEVEL_DIR)/pictures/placed_congestion_map.png
 $(LEVEL_DIR)/flow/5_scan_stitch.odb $(LEVEL_DIR)/flow/5_scan_stitch.def: flow/spares.tcl
 ECO_METHOD := metal
 
-# the level's own checks: the spare report and its negative case, and the
-# mapper's refusal of a patch with too few spares in reach
-LEVEL_CHECKS := spare-report spare-report-bad eco-map-bad
+# the level's own checks: the spare report and its negative case, the
+# mapper's refusal of a patch with too few spares in reach, and the antenna
+# diode step on a trial fault and its refusal without a diode in reach
+LEVEL_CHECKS := spare-report spare-report-bad eco-map-bad eco-antenna-trial eco-antenna-bad
 
 # the revision's own checks after its sign-off: the change record (masks,
 # nets, spares, chains, worst paths, room set against the mapping's needs)
