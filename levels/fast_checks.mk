@@ -9,7 +9,7 @@ MACRO_CLOCK = MACRO_CLOCK_DB=$(1) MACRO_CLOCK_CORNER=$(2) MACRO_CLOCK_TARGET=$(M
 
 .PHONY: macro-clock macro-clock-bad census census-release-1-0
 
-macro-clock: $(FLOW_OUT)/11_finish.odb scripts/macro_clock_report.tcl flow/macro_clock.tcl
+macro-clock: $(LEVEL_DIR)/flow/11_finish.odb scripts/macro_clock_report.tcl flow/macro_clock.tcl
 	mkdir -p $(LEVEL_DIR)/reports
 	$(call MACRO_CLOCK,$<,fast,$(LEVEL_DIR)/reports/macro_clock_fast)
 	$(call MACRO_CLOCK,$<,slow,$(LEVEL_DIR)/reports/macro_clock_slow) || { grep FAIL $(LEVEL_DIR)/reports/macro_clock_slow.log; exit 1; }
@@ -39,7 +39,7 @@ $(LEVEL_DIR)/census/release_1_0/census.txt: $(BUILD)/flow/11_finish.odb scripts/
 	tail -1 $@
 
 census: $(LEVEL_DIR)/census/level/census.txt
-$(LEVEL_DIR)/census/level/census.txt: $(FLOW_OUT)/11_finish.odb scripts/path_census.tcl scripts/path_census.py
+$(LEVEL_DIR)/census/level/census.txt: $(LEVEL_DIR)/flow/11_finish.odb scripts/path_census.tcl scripts/path_census.py
 	mkdir -p $(dir $@)
 	$(call CENSUS,$<,$(dir $@))
 	tail -1 $@

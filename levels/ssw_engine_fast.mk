@@ -25,9 +25,9 @@ CONGESTION_REGIONS :=
 CONGESTION_PICTURE := $(LEVEL_DIR)/pictures/placed_congestion_map.png
 
 # the stages read release 1.0's settings through the grade's
-$(FLOW_OUT)/1_floorplan.odb $(FLOW_OUT)/1_floorplan.def: flow/settings.tcl
-$(FLOW_OUT)/4_global_place.odb $(FLOW_OUT)/4_global_place.def: flow/settings.tcl
-$(FLOW_OUT)/7_cts.odb $(FLOW_OUT)/7_cts.def: flow/macro_clock.tcl
+$(LEVEL_DIR)/flow/1_floorplan.odb $(LEVEL_DIR)/flow/1_floorplan.def: flow/settings.tcl
+$(LEVEL_DIR)/flow/4_global_place.odb $(LEVEL_DIR)/flow/4_global_place.def: flow/settings.tcl
+$(LEVEL_DIR)/flow/7_cts.odb $(LEVEL_DIR)/flow/7_cts.def: flow/macro_clock.tcl
 
 # the level's own checks: the SRAM clock advance and its negative case, the
 # pin places against release 1.0's floorplan with a pin one track off, and
