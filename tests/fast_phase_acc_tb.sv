@@ -67,6 +67,7 @@ module fast_phase_acc_tb;
   int wedge_starts = 0;
   int marks = 0;
   int resets = 0;
+  int top_timer = 0;
   int steps [0:3] = '{0, 0, 0, 0};
   logic [22:0] last_freq = 23'd0;
 
@@ -171,6 +172,7 @@ module fast_phase_acc_tb;
       if (cfg_run && u_release.run_q) steps[u_release.step] = steps[u_release.step] + 1;
       if (release_wedge_start) wedge_starts = wedge_starts + 1;
       if (release_mark) marks = marks + 1;
+      if (u_release.timer[15]) top_timer = top_timer + 1;
     end
     last_freq <= cfg_freq;
   end
@@ -199,19 +201,39 @@ module fast_phase_acc_tb;
       else drive_random();
     end
 
+    // one long wedge from a run rise, with no configuration change, so that
+    // the timer's top bits are reached
+    rst_n = 1'b1;
+    cfg_run = 1'b0;
+    corner_left = 0;
+    @(negedge clk);
+    compare();
+    cfg_wedge_len = 16'hffff;
+    cfg_num_wedges = 10'd3;
+    cfg_run = 1'b1;
+    for (int cycle = 0; cycle < 70000; cycle = cycle + 1) begin
+      @(negedge clk);
+      compare();
+      corr_valid = $urandom_range(0, 99) < 30;
+      corr = random_correction();
+      tf_valid = $urandom_range(0, 99) < 20;
+      tf = random_timing();
+    end
+
     @(negedge clk);
     compare();
 
     $display("cycles %0d, seed %0d: together %0d, run rises %0d, falls %0d, wedge starts %0d, marks %0d, resets %0d",
              cycles, seed, together, run_rises, run_falls, wedge_starts, marks, resets);
-    $display("timer steps 0/1/2/3: %0d %0d %0d %0d", steps[0], steps[1], steps[2], steps[3]);
+    $display("timer steps 0/1/2/3: %0d %0d %0d %0d, cycles with timer[15] set %0d", steps[0], steps[1], steps[2],
+             steps[3], top_timer);
 
     if (mismatches != 0) begin
       $display("FAST PHASE ACC FAIL: %0d cycles differ", mismatches);
       $fatal(1);
     end
     if (together < 100 || run_rises < 10 || run_falls < 10 || wedge_starts < 100 || marks < 100
-        || steps[0] < 10 || steps[1] < 10 || steps[2] < 10 || steps[3] < 10) begin
+        || steps[0] < 10 || steps[1] < 10 || steps[2] < 10 || steps[3] < 10 || top_timer < 1000) begin
       $display("FAST PHASE ACC FAIL: the stimuli missed a counted event");
       $fatal(1);
     end
