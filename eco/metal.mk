@@ -89,26 +89,28 @@ eco-map-bad: $(ECO_NETLIST) $(FLOW_OUT)/6_detail_place.def flow/spare_map.py
 	test ! -e $(NEGATIVE)/edits.tcl
 	@echo "the spare mapper refuses a patch with too few spares in reach: $$(grep -c '^refused' $(NEGATIVE)/spare_map.log) kinds short"
 
-# the diode step on a fault of its own (a trial, not signed off): a new net on
-# the routed base from a spare inverter in the south row of groups to a spare
-# NAND input about 800 um north of it. It is routed once with the router's own
+# the diode step on faults of its own (a trial, not signed off), two long
+# nets on the routed base: a new net from a spare inverter in the south row of
+# groups to a spare NAND input about 800 um north of it, and the net of the
+# input smp_data[0] given a spare NAND input about 850 um from its pin, where
+# the port brings no diffusion. They are routed once with the router's own
 # antenna cure left out, as OpenROAD's detailed router has none, so that the
-# fault stands, and then taken through the step.
+# faults stand, and then taken through the step.
 ANTENNA_TRIAL := $(ECO_DIR)/antenna_trial
-ANTENNA_TRIAL_DRIVER := spare_g001_inv_0
-ANTENNA_TRIAL_LOAD := spare_g042_nand2_0
+ANTENNA_TRIAL_EDITS := 'eco_net_create {antenna_trial}' 'eco_connect {spare_g001_inv_0} Y {antenna_trial}' \
+    'eco_disconnect {spare_g042_nand2_0} A' 'eco_connect {spare_g042_nand2_0} A {antenna_trial}' \
+    'eco_disconnect {spare_g023_nand2_0} A' 'eco_connect {spare_g023_nand2_0} A {smp_data[0]}'
 .PHONY: eco-antenna-trial eco-antenna-bad
 
 eco-antenna-trial: $(ANTENNA_TRIAL)/trial.log
 $(ANTENNA_TRIAL)/edits.tcl: $(ECO_START_DEF)
 	mkdir -p $(ANTENNA_TRIAL)
-	printf '%s\n' 'eco_net_create {antenna_trial}' 'eco_connect {$(ANTENNA_TRIAL_DRIVER)} Y {antenna_trial}' \
-	    'eco_disconnect {$(ANTENNA_TRIAL_LOAD)} A' 'eco_connect {$(ANTENNA_TRIAL_LOAD)} A {antenna_trial}' > $@
+	printf '%s\n' $(ANTENNA_TRIAL_EDITS) > $@
 	python3 -c "import sys; sys.path.insert(0, 'flow'); from eco_cones import read_def; \
-	    nets = read_def(sys.argv[1])[1]; print('antenna_trial'); \
-	    [print(net) for net, pins in nets.items() if (sys.argv[2], 'A') in pins]" \
-	    $(ECO_START_DEF) $(ANTENNA_TRIAL_LOAD) > $@.nets
-	test $$(wc -l < $@.nets) -eq 2
+	    nets = read_def(sys.argv[1])[1]; print('antenna_trial'); print('smp_data[0]'); \
+	    [print(net) for net, pins in nets.items() if {(load, 'A') for load in sys.argv[2:]} & set(pins)]" \
+	    $(ECO_START_DEF) spare_g042_nand2_0 spare_g023_nand2_0 > $@.nets
+	test $$(wc -l < $@.nets) -eq 4
 $(ANTENNA_TRIAL)/patched.def: $(ANTENNA_TRIAL)/edits.tcl flow/eco_metal_edit.tcl $(ECO_START_DEF) $(FLOW_SETUP)
 	ECO_START_DEF=$(ECO_START_DEF) ECO_EDITS=$< ECO_OUT=$(ANTENNA_TRIAL) \
 	    $(LAYOUT_TOOL) -threads $(THREADS) -exit -log $(ANTENNA_TRIAL)/eco_metal_edit.log flow/eco_metal_edit.tcl > /dev/null
@@ -126,7 +128,7 @@ $(ANTENNA_TRIAL)/trial.log: $(ANTENNA_TRIAL)/route/spliced.def flow/eco_antenna_
 	grep -q "^antenna: 0 faults after" $(ANTENNA_TRIAL)/antenna/after.log
 	cat $(ANTENNA_TRIAL)/antenna/diodes.log $(ANTENNA_TRIAL)/antenna/after.log > $@
 
-# the diode step must stop the stage on the trial's fault with a reach of
+# the diode step must stop the stage on the trial's faults with a reach of
 # 5 um, and write no edits; and its second check must refuse a net that
 # still fails
 eco-antenna-bad: $(ANTENNA_TRIAL)/route/spliced.def flow/eco_antenna_check.tcl flow/eco_antenna_diodes.py
