@@ -257,3 +257,97 @@ On the grid, each stage takes the nearest group, 140 um or more away, and the
 path misses by 2 to 6 ns after global route. The room set at the change's
 registers carries it. The trial stage does not fix hold, so the hold figure
 of the last trial is before any fix.
+
+Antenna diodes in the metal-only stage
+--------------------------------------
+
+The plan mends antenna faults of the metal-only change with the spare diodes,
+two in every group and sixteen in the room set, but no step connected one. The
+router used here cures a fault on a rerouted net inside the held route, with a
+metal bridge where it can and otherwise with a new diode cell, on which the
+held route stops (its check of the cell count). A fault left after the held
+route went on to sign-off's antenna check with no remedy.
+
+The metal-only stage now runs a diode step between the splice of the held
+routes and the final check (flow/eco_antenna_check.tcl,
+flow/eco_antenna_diodes.py, eco/metal.mk). Each changed net is checked alone.
+A failing net takes the free spare diode nearest its worst pin, within
+``ANTENNA_REACH`` (150 um, the grid's reach). A free diode is a spare whose pin
+sits on a spare tie net that the change left alone. The diode's pin moves from
+that tie net to the failing net in the edit step (flow/eco_metal_edit.tcl,
+which checks that every cell keeps its master, place and orientation). The
+failing net and the diode's old tie net are routed again with every other wire
+held (flow/eco_route_held.tcl), spliced, and checked again. A net without a
+free diode in reach, or still failing after its diode, stops the stage with a
+count. With no fault the spliced DEF passes through unchanged.
+
+The spare level was rebuilt with the step from an empty build folder at commit
+188f878, with 4 threads, in 15 min 21 s. The base's final DEF and the
+revision's came out byte for byte as released (SHA-256 4caf423ea630... and
+13562ce40119...). The step found no fault on the revision's 311 rerouted
+nets::
+
+   antenna check: 0 of 311 changed nets failing
+   antenna: 0 faults
+
+Trial
+~~~~~
+
+``make spare-eco-antenna-trial`` (commit d654413) builds two faulty nets on the
+routed base. antenna_trial is a new net from spare_g001_inv_0 to an input of
+spare_g042_nand2_0, about 800 um north. The input smp_data[0] takes an input of
+spare_g023_nand2_0, about 850 um from its pin, and the port brings no diffusion
+into the block. The trial routes both once with the router's own cure left
+out (tools/route_held_uncured.tcl), since a cured route leaves no fault. In a
+separate run on the same base DEF, the router's cure gave the inverter net
+alone one bridge and left no fault. The step then runs as in the stage::
+
+   antenna_trial: spare_g042_nand2_0/A, Metal4 cumulative area ratio 252.96 against 200.00; diode spare_g042_diode_1 at 10.3 um, was on spare_g042_tielo_288_net
+   smp_data[0]: input77/A, Metal4 cumulative area ratio 269.27 against 200.00; diode spare_g027_diode_1 at 72.7 um, was on spare_g027_tielo_213_net
+   antenna: 2 nets failing, 2 diodes connected within 150 um
+   ...
+   antenna: 0 faults after 2 diodes
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Worst pin
+     - Metal4 cumulative area ratio before (allowed)
+     - Diode and distance
+     - Ratio after (allowed)
+   * - antenna_trial
+     - spare_g042_nand2_0/A
+     - 252.96 (200)
+     - spare_g042_diode_1, 10.3 um
+     - 668.23 (52,956)
+   * - smp_data[0]
+     - input77/A, the input buffer at the pin
+     - 269.27 (200)
+     - spare_g027_diode_1, 72.7 um
+     - 378.23 (40,308)
+
+The allowed ratio follows the diffusion that reaches the gate on each layer.
+40,308 is the diode's alone, so smp_data[0] passes on its diode. On
+antenna_trial the second route also reaches the inverter's output on Metal4,
+which alone would allow about 12,650, so that net's pass does not rest on the
+diode. In the second route the router found no fault and added no bridge. The
+check after the diodes covered 6 nets, the 4 of the trial and the diodes' two
+old tie nets. OpenROAD's own check_antennas over the whole design found 2
+faults in the trial's layout before the step and none after it.
+
+The negative case (``make spare-eco-antenna-bad``) runs the step on the same
+faults with a reach of 5 um. It stops with no edits and no result::
+
+   refused: antenna_trial has no free diode within 5 um, nearest spare_g042_diode_1 at 10.3 um
+   refused: smp_data[0] has no free diode within 5 um, nearest spare_g027_diode_1 at 72.7 um
+   antenna: 2 nets failing, 2 without a free diode within 5 um
+
+Its second part gives the check after the diodes the first report, and that
+check refuses with ``antenna: 2 nets still failing after their diodes``. Both
+targets take 42 s together and run among the spare base's own checks.
+
+Not covered: a fault that the router cures with a new cell still stops the held
+route before the diode step, because the held route leaves the router's own cure
+as it is. The trial's layouts are not signed off, and the change record does
+not count the diodes that the step takes.
