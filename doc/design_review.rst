@@ -369,9 +369,10 @@ Spare-cell base and metal-only revision
 The plan of the spare-cell base ssw_engine_spare and of the head-skew change
 done on it in metal only (ssw_engine_spare_eco) was reviewed against the
 requirements, release 1.0's settings, the head-skew patch and the rules of a
-frozen layout. Five faults were shown, and each is fixed in the plan. Two
-faults in the documents of release 1.1 were found by a reading of that
-release and are fixed in its README and integration notes.
+frozen layout. Five faults were shown, and each is fixed in the plan. A later
+review of the metal-only stage showed one more (R1), which is fixed in the
+stage. Two faults in the documents of release 1.1 were found by a reading of
+that release and are fixed in its README and integration notes.
 
 .. list-table::
    :header-rows: 1
@@ -462,6 +463,24 @@ release and are fixed in its README and integration notes.
        them.
      - reading of the routed DEF and the abstract of the release 1.1 release
        run
+   * - R1
+     - The plan mends antenna faults of the metal-only change with the spare
+       diodes, but no step connects one. A changed net that the held route
+       leaves with a fault fails sign-off's antenna check with no remedy in
+       metal only.
+     - high
+     - After the held route each changed net is checked alone. A failing
+       net takes the free spare diode nearest its worst pin within 150 um,
+       whose pin moves from its tie net, and is routed again with every
+       other wire held. The stage stops with a count on a net without a
+       diode in reach or still failing, and with no fault the DEF passes
+       unchanged. This is the step that M3's cover names as missing.
+     - make spare-eco-antenna-trial (two nets at ratios 252.96 and 269.27
+       against 200, mended by diodes 10.3 and 72.7 um away); make
+       spare-eco-antenna-bad (a reach of 5 um refused with its count, and a
+       net still failing refused); the spare level rebuilt with the step to
+       both released DEFs byte for byte. Not covered: a fault that the
+       router cures with a new cell still stops the held route
 
 The review's counts were estimates from the plan. On the spare bases that
 were built, the patch mapped onto 145 to 154 gates of the spare mix and 8
