@@ -188,11 +188,14 @@ releases 1.0 and 1.1 to their released final DEFs, byte for byte. The spare leve
   data input (u_state A_DIN[7]).
 - The revision's chains are 597 to 606 flops long: each new flop joins the nearest chain, and since
   all eight sit in the room set, chain 2 takes all of them. The floorplan check's balance item is not run on head-skew revisions, as before.
-- The metal-only stage has no step that connects a spare antenna diode to a net with an antenna
-  fault. The head-skew change needed none: the global route's estimate named 3 such nets, the detailed
-  route left none, and sign-off's antenna check found 0. So the use of the spare diodes (review finding
-  M3) is provided for but has not been exercised, and a later change with an antenna fault would stop
-  at sign-off.
+- A changed net that the held route leaves with an antenna fault takes the free spare diode nearest
+  its worst pin, by wiring only, and is routed again with every other wire held (review finding R1).
+  The head-skew change has no such fault on its 311 rerouted nets, so its DEF stays as released. The
+  step has run on trial faults only (`make spare-eco-antenna-trial`): two nets at antenna ratios of
+  252.96 and 269.27 against 200, mended by spare diodes 10.3 and 72.7 um away (runs/07_spare.rst). The
+  router used here cures a fault inside the held route, with a metal bridge where it can and otherwise
+  with a new diode cell, and the held route then stops on the changed cell count before the diode
+  step. Such a fault still has no metal-only remedy.
 - The record run of the spare base ended `SIGNOFF FAIL` on its record check alone, because
   signoff/pending still held that check's row. The row was removed, and the release run compared
   against those figures (runs/08_release_1_2.rst).
