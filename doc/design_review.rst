@@ -493,3 +493,91 @@ of the registers that the change rewires and reads. On the released base the
 mapping takes most of its gates from it (runs/08_release_1_2.rst). This
 departs from the plan, which put the room sets beside the pins. The
 floorplan's rooms keep their density limit as in release 1.0.
+
+Speed grade
+===========
+
+The plan of the 133 MHz grade, ssw_engine_fast and its head-skew revision,
+was reviewed against the requirements, release 1.0's synthesis, ECO and make
+scripts, its constraints and release records, and the SRAM timing views. Five
+faults were shown, and each is fixed in the plan. The review's figures were
+hand estimates; the path census of release 1.0's layout at 7.5 ns then
+measured them (runs/09_fast.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Every level's floorplan reads the one synthesis of all of rtl/,
+       constrained at 8.51 ns, and the ECO keeps one patched copy for every
+       level, so a settings file alone gives release 1.0's netlist repaired
+       for 8.51 ns, and a second phase accumulator in rtl/ stops the released
+       levels.
+     - high
+     - Each level names its design description, and synthesis, the
+       equivalence reference, the patched copy and its synthesis read that
+       description's file list and defines into the level's own folder. The
+       SDC takes clk_core's period from a variable whose default is 8.51 ns,
+       and constraints/ssw_engine_fast.sdc sets 7.5 ns ahead of it. The
+       grade's phase accumulator stands in fast/rtl/.
+     - release 1.0's synthesized netlist and final DEF rebuilt byte for byte
+       with the new scripts (SHA-256 8078eec2...), and every released level
+       in release 1.3's release run; sign-off's sdc item on both fast
+       levels at 7.5 ns
+   * - S2
+     - CI runs the source checks on release 1.0's design only, and nothing
+       proves logic moved across registers, so a carry one cycle early in
+       the fast phase accumulator passes CI.
+     - high
+     - CI runs sign-off's design, bench, mutant and coverage checks on the
+       fast level's own sources. The fast phase accumulator keeps every
+       register of release 1.0's module with its name and reset value, so
+       no logic crosses a register and its equivalence with release 1.0's
+       module is a complete proof, with an x kept as x. No other module of
+       the grade differs.
+     - make fast-ci-sources; make fast-rtl-equiv and its negative case, a
+       copy with the carry into bit 24 taken from bit 22; make
+       fast-phase-acc-compare (3 seeds of 200,000 cycles against release
+       1.0's module) and its negative case on the same copy; all in CI
+   * - S3
+     - The budgets of the scan, test and memory-test pins, and those of
+       every port in the test modes, were derived at 8.51 ns, and at 7.5 ns
+       the test_mode path into the reset bypass tree keeps 3.84 ns.
+     - medium
+     - The budgets are derived again at 7.5 ns and stay in nanoseconds
+       (signoff/ssw_engine_fast.toml gives the time left inside). scan_en
+       and test_mode are held by case analysis in all three of sign-off's
+       modes, so the flow's own mode, which leaves them free, is the one
+       that times them, and the path census times it too.
+     - sign-off's sdc, slack and constrained items in func, shift and
+       capture; the census of the fast base in the flow's mode: scan_en and
+       test_mode paths at +0.937 ns at slow
+   * - S4
+     - The pin check's negative case moves pes_valid beside u_gain, which
+       the span items refuse whatever a new item does, and a check of pin
+       centres alone passes a pin on the wrong layer.
+     - medium
+     - The floorplan check's item pin_places compares every signal pin's
+       layer and placed box with release 1.0's floorplan DEF. Its negative
+       case moves pes_valid one Metal3 track (0.42 um) along the edge,
+       inside its span.
+     - make fast-check-floorplan (212 of 212 pins on their layer and box);
+       make fast-check-floorplan-pin-place-bad, which passes only when
+       pin_places is the one item that fails; both in CI
+   * - S5
+     - Port budgets scaled with the period cut the SoC's side of each path,
+       whose logic and wire do not change, so a sample-bus path of 3.6 ns
+       would fail at the SoC level.
+     - medium
+     - The budgets stay in nanoseconds as in release 1.0. The ready paths,
+       the only ports that drive logic beyond a register, were timed first
+       in the path census.
+     - sign-off's sdc and slack items; the census: pes_ready and sts_ready
+       at +0.715 ns in release 1.0's layout at 7.5 ns and +0.718 ns in the
+       fast base

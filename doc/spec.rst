@@ -745,6 +745,41 @@ map banks. The SoC's TopMetal2 straps keep the same 100 um pitch and offsets
 cross its TopMetal1 straps of the same net. Scan keeps 8 chains, and every
 clock leaf keeps one sink free for the head-skew flops.
 
+Speed grade
+===========
+
+Release 1.3 adds the level ssw_engine_fast, the same block closed at
+clk_core 7.5 ns (133.3 MHz) for drives with a higher servo data rate, and
+its head-skew revision ssw_engine_fast_eco. The function is release 1.0's
+cycle for cycle, and the die, pin places, layers and order, macros and their
+places, supply grid, scan chains and every limit but the period are release
+1.0's. Uncertainty and port budgets stay in nanoseconds, because the SoC's
+side of each port path and the PLL's jitter do not scale with the period.
+The test modes keep clk_test at 20 ns. Utilization may reach 55%.
+
+Only the phase accumulator differs, and its source stands in fast/rtl/. The
+phase sum takes acc, FREQ, sext(tf_reg) and the shifted correction as four
+operands in two carry-save rows. A Kogge-Stone carry over the low 24 bits
+then gives acc's next value and the carry into bit 24. The timer's step is
+prepared for both values of that carry from the top two operand bits, and
+the carry picks one at the end. The frequency term stays unregistered, and
+every register keeps its name and reset value, so the module is equal to
+release 1.0's at every register.
+
+At 7.5 ns a 512-word macro's read leaves 7.5 - 0.26 - 1.05 x 6.45 - 0.28 =
+0.19 ns for the wire to the read register when the macro and that register
+are clocked together. Each SRAM's clock is therefore taken from higher in the
+tree, so that at slow it arrives at least 0.35 ns before every register at
+the macro's pins (read, address, data and enable registers). The macro
+inputs give that time up from setup, where they have several nanoseconds to
+spare, and gain it at hold.
+
+The phase accumulator, the configuration registers that feed it (cfg_freq,
+cfg_run, cfg_wedge_len and cfg_num_wedges) and the wedge timer are held in a
+placement region from x = 1,690 to 1,900 um and y = 180 to 410 um, between
+the pattern row and u_gain, beside the wr_* pins. The rest of the floorplan
+is release 1.0's.
+
 Test
 ====
 

@@ -259,7 +259,10 @@ It runs sign-off's lock, design, bench, mutant and coverage checks, then for eac
 through placement, the equivalence of the placed netlist with the RTL, sign-off's early check on the
 placed DEF, and the floorplan and scan target check with its negative cases (a turned u_gain, a pin
 beside a macro); for the spare base also the spare report with its negative case and the mapper's
-refusal; and prints how many of these 20 steps passed. `make signoff` rebuilds all six levels
+refusal; for the speed grade also sign-off's design, bench, mutant and coverage checks on its own
+sources, the proof and the cycle-by-cycle comparison of its phase accumulator against release 1.0's with
+their negative cases, and the pin places against release 1.0's floorplan with a pin one track off; and
+prints how many of these 30 steps passed. `make signoff` rebuilds all eight levels
 from the sources to GDS, runs the whole sign-off of each, the project's own checks with their negative
 cases and the hand-off views (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv); `make signoff-level`
 does one level's two revisions. `make release` is the same run with sign-off's release bars, which
@@ -267,9 +270,12 @@ compare the figures with runs/signoff.csv. `make finish` builds the base layout 
 the head-skew revision on it, and `make views` and `make eco-views` the hand-off views after a sign-off
 run; `make check-views-standalone` reads a revision's views in the static timer alone. Each of these
 targets builds release 1.0's level, with the prefix `compact-` (or `LEVEL=ssw_engine_compact`) the
-compact derivative's, whose results go to `build/compact/`, and with the prefix `spare-` the spare base's
-(`build/spare/`). `make spare-spare-report` writes the spare report, `make spare-eco-record` the
-metal-only change's record, and `make spare-grid-eco-trial` the trial of the grid's reach. `make congestion` sums the global router's
+compact derivative's, whose results go to `build/compact/`, with the prefix `spare-` the spare base's
+(`build/spare/`), and with the prefix `fast-` the speed grade's (`build/fast/`). `make spare-spare-report` writes the spare report, `make spare-eco-record` the
+metal-only change's record, and `make spare-grid-eco-trial` the trial of the grid's reach. `make fast-census` times the speed grade's
+routed layout at 7.5 ns and sorts every endpoint by class, `make fast-census-release-1-0` does the same
+for release 1.0's layout, and `make fast-macro-clock` reports each SRAM's clock against the registers at
+its pins. `make congestion` sums the global router's
 report over the level's judged areas.
 
 CI (.ci/run, which calls `make ci`) passed in a fresh clone at commit d038a88 with an empty HOME:
@@ -285,12 +291,13 @@ the testbench as sign-off does. Results go to `build/`, which may be a link to a
 | Folder | Contents |
 |---|---|
 | rtl/ | the RTL, one module per file |
+| fast/ | the speed grade's phase accumulator and its design descriptions |
 | model/, tb/ | reference model and self-checking testbench |
 | constraints/ | the project's SDC of the func, shift and capture modes (the hand-off gets resolved copies) |
 | flow/ | layout stages from floorplan to GDS, the head-skew ECO, and the settings of each outline |
 | levels/ | each level's make settings and floorplan targets |
 | tools/ | synthesis script, make includes and tool notes |
-| signoff/ | sign-off configuration of the six levels, locked limits, supply feed points |
+| signoff/ | sign-off configuration of the eight levels, locked limits, supply feed points |
 | eco/ | the head-skew revision: RTL and test patch, design description, make rules |
 | scripts/, tests/ | the project's own checks: floorplan and scan targets, four-state run, scan flush |
 | doc/ | specification, interface, integration notes, design review |
