@@ -19,7 +19,8 @@ $(ECO_DIR)/patched.def: flow/eco_metal_edit.tcl $(ECO_DIR)/edits.tcl $(ECO_START
 # where the router is left with violations, the nets that they name and the
 # signal nets whose wires pass within 1, 2 and 3 um of them are routed again
 # with the change, up to three rounds; the clock nets stay held
-$(ECO_DIR)/route/routed.def: $(ECO_DIR)/patched.def flow/eco_route_held.tcl flow/route_neighbours.py
+$(ECO_DIR)/route/routed.def: $(ECO_DIR)/patched.def flow/eco_route_held.tcl tools/route_held_detail.tcl \
+    flow/route_neighbours.py
 	cp $(ECO_DIR)/edits.tcl.nets $(ECO_DIR)/route_nets.txt
 	rm -f $(ECO_DIR)/eco_route_held_*.log
 	for round in 1 2 3 4; do \
@@ -66,7 +67,7 @@ ANTENNA_STEP = \
 	    cp $(3)/spliced.def $(4); fi
 
 $(ECO_DIR)/spliced.def: $(ECO_DIR)/route/spliced.def flow/eco_antenna_check.tcl flow/eco_antenna_diodes.py \
-    flow/eco_metal_edit.tcl flow/eco_route_held.tcl
+    flow/eco_metal_edit.tcl flow/eco_route_held.tcl tools/route_held_detail.tcl
 	$(call ANTENNA_STEP,$<,$(ECO_DIR)/route_nets.txt,$(ECO_DIR)/antenna,$@,$(ANTENNA_REACH))
 
 $(ECO_DIR)/final.def $(ECO_DIR)/ssw_engine_eco.v &: $(ECO_DIR)/spliced.def flow/eco_metal_check.tcl
@@ -95,8 +96,11 @@ eco-map-bad: $(ECO_NETLIST) $(FLOW_OUT)/6_detail_place.def flow/spare_map.py
 # input smp_data[0] given a spare NAND input about 850 um from its pin, where
 # the port brings no diffusion. They are routed once with the router's own
 # antenna cure left out, as OpenROAD's detailed router has none, so that the
-# faults stand, and then taken through the step.
+# faults stand, and then taken through the step. The stage's own held route
+# (ANTENNA_TRIAL_ROUTE=flow/eco_route_held.tcl) mends both with metal bridges,
+# and the trial then stops on finding no fault.
 ANTENNA_TRIAL := $(ECO_DIR)/antenna_trial
+ANTENNA_TRIAL_ROUTE ?= tools/route_held_uncured.tcl
 ANTENNA_TRIAL_EDITS := 'eco_net_create {antenna_trial}' 'eco_connect {spare_g001_inv_0} Y {antenna_trial}' \
     'eco_disconnect {spare_g042_nand2_0} A' 'eco_connect {spare_g042_nand2_0} A {antenna_trial}' \
     'eco_disconnect {spare_g023_nand2_0} A' 'eco_connect {spare_g023_nand2_0} A {smp_data[0]}'
@@ -114,15 +118,16 @@ $(ANTENNA_TRIAL)/edits.tcl: $(ECO_START_DEF)
 $(ANTENNA_TRIAL)/patched.def: $(ANTENNA_TRIAL)/edits.tcl flow/eco_metal_edit.tcl $(ECO_START_DEF) $(FLOW_SETUP)
 	ECO_START_DEF=$(ECO_START_DEF) ECO_EDITS=$< ECO_OUT=$(ANTENNA_TRIAL) \
 	    $(LAYOUT_TOOL) -threads $(THREADS) -exit -log $(ANTENNA_TRIAL)/eco_metal_edit.log flow/eco_metal_edit.tcl > /dev/null
-$(ANTENNA_TRIAL)/route/spliced.def: $(ANTENNA_TRIAL)/patched.def tools/route_held_uncured.tcl flow/eco_route_held.tcl \
-    flow/splice_routes.py
+$(ANTENNA_TRIAL)/route/spliced.def: $(ANTENNA_TRIAL)/patched.def $(ANTENNA_TRIAL_ROUTE) flow/eco_route_held.tcl \
+    tools/route_held_detail.tcl flow/splice_routes.py
 	cp $(ANTENNA_TRIAL)/edits.tcl.nets $(ANTENNA_TRIAL)/route_nets.txt
 	ROUTE_DEF=$< ROUTE_NETS=$(ANTENNA_TRIAL)/route_nets.txt ROUTE_OUT=$(ANTENNA_TRIAL)/route \
-	    $(LAYOUT_TOOL) -threads $(THREADS) -exit -log $(ANTENNA_TRIAL)/eco_route_held.log tools/route_held_uncured.tcl > /dev/null
+	    $(LAYOUT_TOOL) -threads $(THREADS) -exit -log $(ANTENNA_TRIAL)/eco_route_held.log $(ANTENNA_TRIAL_ROUTE) > /dev/null
 	! grep -q "violation type" $(ANTENNA_TRIAL)/route/route_drc.rpt
 	python3 flow/splice_routes.py --patched $< --routed $(ANTENNA_TRIAL)/route/routed.def \
 	    --nets $(ANTENNA_TRIAL)/route_nets.txt --out $@
-$(ANTENNA_TRIAL)/trial.log: $(ANTENNA_TRIAL)/route/spliced.def flow/eco_antenna_check.tcl flow/eco_antenna_diodes.py
+$(ANTENNA_TRIAL)/trial.log: $(ANTENNA_TRIAL)/route/spliced.def flow/eco_antenna_check.tcl flow/eco_antenna_diodes.py \
+    flow/eco_metal_edit.tcl flow/eco_route_held.tcl tools/route_held_detail.tcl
 	$(call ANTENNA_STEP,$<,$(ANTENNA_TRIAL)/route_nets.txt,$(ANTENNA_TRIAL)/antenna,$(ANTENNA_TRIAL)/spliced.def,$(ANTENNA_REACH))
 	grep -q "^antenna: [1-9][0-9]* nets failing, [1-9][0-9]* diodes connected" $(ANTENNA_TRIAL)/antenna/diodes.log
 	grep -q "^antenna: 0 faults after" $(ANTENNA_TRIAL)/antenna/after.log

@@ -115,13 +115,13 @@ foreach {layer adjustment} $layer_adjustments {
 }
 global_route -congestion_report_file $out/congestion.rpt
 # the layer range comes from set_routing_layers alone, because the router
-# refuses its own layer options here
-detailed_route -output_drc $out/route_drc.rpt -or_seed $route_seed -verbose 1
+# refuses its own layer options here. The router's antenna cure is kept to
+# changes of metal, so that a fault it cannot mend is left to the diode step.
+source tools/route_held_detail.tcl
 puts "router violations: [detailed_route_num_drvs]"
 
 # checks
-# the router's own antenna repair can add diodes, which a metal-only change
-# must not take
+# a cell added by the router would break the metal-only change
 if {[llength [$block getInsts]] != $cell_count} {
     error "the router changed the cell count from $cell_count to [llength [$block getInsts]]"
 }
