@@ -290,6 +290,26 @@ nets::
    antenna check: 0 of 311 changed nets failing
    antenna: 0 faults
 
+Held route with bridges only
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The held route left the router's own cure as it was, so a fault that needed a
+new diode cell still stopped it before the diode step. The held route now
+keeps that cure to metal bridges (tools/route_held_detail.tcl, sourced by
+flow/eco_route_held.tcl), in the stage and in the diode step's second route.
+A fault that no bridge mends stays in the route without a new cell and goes
+to the diode step.
+
+The spare level was rebuilt with the scripts of commit c3507f7 from an empty
+build folder, with 8 threads, in 9 min 5 s. Both final DEFs came out byte for
+byte as released (SHA-256 4caf423ea630... and 13562ce40119...). In the held
+route's second round the router found 3 antenna faults and mended each with a
+bridge, as in the released run, so the routed DEF of that round is the same
+file. The diode step found no fault::
+
+   antenna check: 0 of 311 changed nets failing
+   antenna: 0 faults
+
 Trial
 ~~~~~
 
@@ -298,9 +318,8 @@ routed base. antenna_trial is a new net from spare_g001_inv_0 to an input of
 spare_g042_nand2_0, about 800 um north. The input smp_data[0] takes an input of
 spare_g023_nand2_0, about 850 um from its pin, and the port brings no diffusion
 into the block. The trial routes both once with the router's own cure left
-out (tools/route_held_uncured.tcl), since a cured route leaves no fault. In a
-separate run on the same base DEF, the router's cure gave the inverter net
-alone one bridge and left no fault. The step then runs as in the stage::
+out (tools/route_held_uncured.tcl), since a cured route leaves no fault. The
+step then runs as in the stage::
 
    antenna_trial: spare_g042_nand2_0/A, Metal4 cumulative area ratio 252.96 against 200.00; diode spare_g042_diode_1 at 10.3 um, was on spare_g042_tielo_288_net
    smp_data[0]: input77/A, Metal4 cumulative area ratio 269.27 against 200.00; diode spare_g027_diode_1 at 72.7 um, was on spare_g027_tielo_213_net
@@ -336,6 +355,18 @@ check after the diodes covered 6 nets, the 4 of the trial and the diodes' two
 old tie nets. OpenROAD's own check_antennas over the whole design found 2
 faults in the trial's layout before the step and none after it.
 
+Routed through the stage's own held route instead
+(``ANTENNA_TRIAL_ROUTE=flow/eco_route_held.tcl``), both nets were mended by
+bridges, one each, and the step found no fault. The trial then stops on its
+first check, so it keeps the uncured route to build its faults::
+
+   antenna check: 0 of 4 changed nets failing
+   antenna: 0 faults
+
+Two longer nets tried by hand on the same base, each about 1,660 um east to
+west (spare_g020_inv_0 to spare_g026_nand2_0, spare_g034_inv_0 to
+spare_g040_nand2_0), gave one fault, which one bridge mended.
+
 The negative case (``make spare-eco-antenna-bad``) runs the step on the same
 faults with a reach of 5 um. It stops with no edits and no result::
 
@@ -347,7 +378,7 @@ Its second part gives the check after the diodes the first report, and that
 check refuses with ``antenna: 2 nets still failing after their diodes``. Both
 targets take 42 s together and run among the spare base's own checks.
 
-Not covered: a fault that the router cures with a new cell still stops the held
-route before the diode step, because the held route leaves the router's own cure
-as it is. The trial's layouts are not signed off, and the change record does
-not count the diodes that the step takes.
+Not covered: no fault that the bridges leave has been seen, so the diode step
+has run only on faults of the uncured route. The trial's layouts are not
+signed off, and the change record does not count the diodes that the step
+takes.
