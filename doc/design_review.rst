@@ -419,10 +419,11 @@ that release and are fixed in its README and integration notes.
        from the DEF in which every other net is special wiring, and their
        routes are spliced into the base's DEF.
      - the held-wiring route stage, which fails on an unrouted listed net
-       or a changed cell count; sign-off's antenna (0 nets), frozen and hold
-       checks on the metal-only revision. Not covered: no step connects a
-       spare diode to a faulty net, and the head-skew change needed none
-       (README, Status)
+       or a changed cell count; the diode step of the metal-only stage
+       (finding R1), shown by make spare-eco-antenna-trial and make
+       spare-eco-antenna-bad, which the head-skew change did not need;
+       sign-off's antenna (0 nets), frozen and hold checks on the
+       metal-only revision
    * - M4
      - Stitching and the scan check select every flop of the scan master, so
        a spare flop either breaks the flush or fails the check's coverage.
@@ -474,13 +475,17 @@ that release and are fixed in its README and integration notes.
        whose pin moves from its tie net, and is routed again with every
        other wire held. The stage stops with a count on a net without a
        diode in reach or still failing, and with no fault the DEF passes
-       unchanged. This is the step that M3's cover names as missing.
+       unchanged. The held route and this second route keep the router's
+       own antenna cure to metal bridges, so a fault that no bridge mends
+       reaches the step without a new cell.
      - make spare-eco-antenna-trial (two nets at ratios 252.96 and 269.27
        against 200, mended by diodes 10.3 and 72.7 um away); make
        spare-eco-antenna-bad (a reach of 5 um refused with its count, and a
-       net still failing refused); the spare level rebuilt with the step to
-       both released DEFs byte for byte. Not covered: a fault that the
-       router cures with a new cell still stops the held route
+       net still failing refused); the spare level rebuilt with the step and
+       the bridges to both released DEFs byte for byte. Not covered: the
+       trial's faults are built with the router's cure left out, because
+       its bridges mend both, and no fault that the bridges leave has been
+       seen
 
 The review's counts were estimates from the plan. On the spare bases that
 were built, the patch mapped onto 145 to 154 gates of the spare mix and 8
