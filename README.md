@@ -193,9 +193,9 @@ releases 1.0 and 1.1 to their released final DEFs, byte for byte. The spare leve
   The head-skew change has no such fault on its 311 rerouted nets, so its DEF stays as released. The
   step has run on trial faults only (`make spare-eco-antenna-trial`): two nets at antenna ratios of
   252.96 and 269.27 against 200, mended by spare diodes 10.3 and 72.7 um away (runs/07_spare.rst). The
-  router used here cures a fault inside the held route, with a metal bridge where it can and otherwise
-  with a new diode cell, and the held route then stops on the changed cell count before the diode
-  step. Such a fault still has no metal-only remedy.
+  held route keeps the router's own antenna cure to metal bridges, so a fault that no bridge mends
+  reaches the diode step without a new cell. No such fault has been seen: the trial builds its faults
+  with the cure left out, because the bridges mend both nets.
 - The record run of the spare base ended `SIGNOFF FAIL` on its record check alone, because
   signoff/pending still held that check's row. The row was removed, and the release run compared
   against those figures (runs/08_release_1_2.rst).
@@ -272,7 +272,9 @@ run; `make check-views-standalone` reads a revision's views in the static timer 
 targets builds release 1.0's level, with the prefix `compact-` (or `LEVEL=ssw_engine_compact`) the
 compact derivative's, whose results go to `build/compact/`, with the prefix `spare-` the spare base's
 (`build/spare/`), and with the prefix `fast-` the speed grade's (`build/fast/`). `make spare-spare-report` writes the spare report, `make spare-eco-record` the
-metal-only change's record, and `make spare-grid-eco-trial` the trial of the grid's reach. `make fast-census` times the speed grade's
+metal-only change's record, and `make spare-grid-eco-trial` the trial of the grid's reach.
+`make spare-eco-antenna-trial` mends two antenna faults built on the routed spare base with spare diodes,
+and `make spare-eco-antenna-bad` checks that the diode step refuses them with a reach of 5 um. `make fast-census` times the speed grade's
 routed layout at 7.5 ns and sorts every endpoint by class, `make fast-census-release-1-0` does the same
 for release 1.0's layout, and `make fast-macro-clock` reports each SRAM's clock against the registers at
 its pins. `make congestion` sums the global router's
