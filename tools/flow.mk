@@ -9,7 +9,10 @@ SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_MACROS ?= RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist \
                RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 
-SYNTH_DIR ?= build/synth
+# a level with sources of its own names its synthesis folder; the others share
+# release 1.0's, whatever a calling make exported
+LEVEL_SYNTH_DIR ?= build/synth
+SYNTH_DIR := $(LEVEL_SYNTH_DIR)
 SYNTH_NETLIST := $(SYNTH_DIR)/ssw_engine.v
 FLOW_OUT ?= build/flow
 FLOW_SETTINGS ?= flow/settings.tcl
