@@ -71,12 +71,18 @@ foreach unit $skew_room_units {
 }
 
 # pins
-# each group keeps its edge, inside the span that the level's settings give it
-foreach {ports edge begin end} $pin_groups {
-    set_io_pin_constraint -pin_names [get_ports $ports] -region $edge:$begin-$end
+# each group keeps its edge, inside the span that the level's settings give
+# it; a level that keeps another level's pin places takes each pin's layer and
+# box from that level's floorplan instead
+if {[info exists pin_places]} {
+    source $pin_places
+} else {
+    foreach {ports edge begin end} $pin_groups {
+        set_io_pin_constraint -pin_names [get_ports $ports] -region $edge:$begin-$end
+    }
+    lassign $pin_layers horizontal vertical
+    place_pins -hor_layers $horizontal -ver_layers $vertical
 }
-lassign $pin_layers horizontal vertical
-place_pins -hor_layers $horizontal -ver_layers $vertical
 
 # routing layers
 # signals stay on Metal1 to Metal5; TopMetal1 carries the supply straps and

@@ -2,6 +2,9 @@
 # tree settings, and adds its own below
 source flow/settings.tcl
 
+# pins at release 1.0's places, layers and order, from its floorplan
+set pin_places $::env(FLOW_OUT)/reference_pins.tcl
+
 # phase accumulator at the east edge
 # the accumulator with its wedge timer, and the configuration registers that
 # feed it, sit between the pattern row and u_gain, beside the wr_* pins

@@ -3,7 +3,7 @@
 LEVEL_DIR := $(BUILD)/fast
 DESIGN := fast/design.json
 LEVEL_SDC := constraints/ssw_engine_fast.sdc constraints/ssw_engine.sdc
-SYNTH_DIR := $(LEVEL_DIR)/synth
+LEVEL_SYNTH_DIR := $(LEVEL_DIR)/synth
 FLOW_SETTINGS := flow/settings_fast.tcl
 FLOORPLAN_TARGETS := levels/ssw_engine_fast_targets.tcl
 ECO_LEVEL := ssw_engine_fast_eco
@@ -23,6 +23,15 @@ FLOORPLAN_PIN_REFERENCE := $(BUILD)/flow/1_floorplan.def
 # areas where global routing is judged: the whole die only
 CONGESTION_REGIONS :=
 CONGESTION_PICTURE := $(LEVEL_DIR)/pictures/placed_congestion_map.png
+
+# every pin at its place in release 1.0's floorplan, which release 1.0's
+# level builds
+$(FLOORPLAN_PIN_REFERENCE):
+	$(MAKE) --no-print-directory LEVEL=ssw_engine $@
+$(LEVEL_DIR)/flow/reference_pins.tcl: $(FLOORPLAN_PIN_REFERENCE) scripts/reference_pins.py
+	@mkdir -p $(dir $@)
+	python3 scripts/reference_pins.py $< $@
+$(LEVEL_DIR)/flow/1_floorplan.odb $(LEVEL_DIR)/flow/1_floorplan.def: $(LEVEL_DIR)/flow/reference_pins.tcl
 
 # the stages read release 1.0's settings through the grade's
 $(LEVEL_DIR)/flow/1_floorplan.odb $(LEVEL_DIR)/flow/1_floorplan.def: flow/settings.tcl

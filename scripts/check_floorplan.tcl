@@ -750,13 +750,23 @@ verdict [expr {[dict size $chained] == $scan_flops && $scan_flops > 0}] scan_cov
   "[dict size $chained] of $scan_flops scan flops on a chain"
 
 # routing layers in the flow settings
-set signal_layers ""
-if {[info exists ::env(SETTINGS)] && [file exists $::env(SETTINGS)]} {
-  set settings [open $::env(SETTINGS)]
+# a settings file that sources another level's is read with it, in order
+proc settings_signal_layers {path} {
+  set found ""
+  set settings [open $path]
   foreach line [split [read $settings] "\n"] {
-    regexp {^\s*set\s+signal_layers\s+(\S+)} $line -> signal_layers
+    if {[regexp {^\s*source\s+(\S+)} $line -> sourced] && [file exists $sourced]} {
+      set layers [settings_signal_layers $sourced]
+      if {$layers ne ""} { set found $layers }
+    }
+    regexp {^\s*set\s+signal_layers\s+(\S+)} $line -> found
   }
   close $settings
+  return $found
+}
+set signal_layers ""
+if {[info exists ::env(SETTINGS)] && [file exists $::env(SETTINGS)]} {
+  set signal_layers [settings_signal_layers $::env(SETTINGS)]
   verdict [expr {$signal_layers eq $targets::signal_layers}] routing_layers \
     "signal layers $signal_layers, $targets::signal_layers required"
 } else {
