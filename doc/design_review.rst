@@ -562,7 +562,7 @@ measured them (runs/09_fast.rst).
        that times them, and the path census times it too.
      - sign-off's sdc, slack and constrained items in func, shift and
        capture; the census of the fast base in the flow's mode: scan_en and
-       test_mode paths at +0.937 ns at slow
+       test_mode paths at +0.921 ns at slow
    * - S4
      - The pin check's negative case moves pes_valid beside u_gain, which
        the span items refuse whatever a new item does, and a check of pin
@@ -584,5 +584,5 @@ measured them (runs/09_fast.rst).
        the only ports that drive logic beyond a register, were timed first
        in the path census.
      - sign-off's sdc and slack items; the census: pes_ready and sts_ready
-       at +0.715 ns in release 1.0's layout at 7.5 ns and +0.718 ns in the
+       at +0.715 ns in release 1.0's layout at 7.5 ns and +0.765 ns in the
        fast base

@@ -3,9 +3,10 @@ ssw_engine integration notes
 ==============================
 
 These notes go with release 1.0 of the block, with release 1.1, which adds
-the compact derivative, and with release 1.2, which adds the spare-cell base
-and its metal-only head-skew revision; each has its own section at the end
-(see the README for the commits and runs that made them). The ssw_engine is a flat hard block of the SoC, one for each actuator, on IHP
+the compact derivative, with release 1.2, which adds the spare-cell base
+and its metal-only head-skew revision, and with release 1.3, which adds the
+133 MHz speed grade; each has its own section at the end (see the README for
+the commits and runs that made them). The ssw_engine is a flat hard block of the SoC, one for each actuator, on IHP
 SG13G2. Its die is 1,922.88 x 1,281.42 um, it has one clock port and one
 supply pair, and it uses every layer up to TopMetal1. The SoC may route over
 the block on TopMetal2 only. Two revisions are delivered with the same
@@ -544,3 +545,57 @@ Metal1 to Metal5 and Via1 to Via4 masks and nothing else: no component, no
 special net, and not TopMetal1, TopVia1 or TopMetal2. Its routes use every
 signal layer of the block, so a later change should count on the same nine
 masks. The counts of the release run are in runs/08_release_1_2.rst.
+
+Speed grade
+===========
+
+Release 1.3 adds ssw_engine_fast, release 1.0's block closed at clk_core
+7.5 ns (133.3 MHz), and its head-skew revision ssw_engine_fast_eco. The SoC
+floorplan takes either grade in the same slot: the die (1,922.88 x
+1,281.42 um), every pin's place, layer and order, the supply pins and straps,
+the macros' places and the 8 scan chains are release 1.0's. The floorplan
+check compares every signal pin's layer and box with release 1.0's
+floorplan, and all 212 match. The function is release 1.0's cycle for cycle,
+so the firmware and the SoC's logic are the same for both grades.
+
+What differs from release 1.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0
+     - Speed grade
+   * - clk_core period, mode func
+     - 8.51 ns
+     - 7.5 ns; clk_test stays at 20 ns, and uncertainty and port budgets
+       stay in nanoseconds
+   * - RTL
+     - rtl/
+     - rtl/ with fast/rtl/ssw_phase_acc.v in place of the phase accumulator:
+       the same registers, a carry-save and parallel-prefix phase sum,
+       proved equal to release 1.0's module
+   * - SRAM clocks
+     - with the registers at the macro pins (0.13 to 0.25 ns ahead at slow)
+     - 0.41 to 0.77 ns ahead of those registers at slow, 0.17 to 0.33 ns at
+       fast
+   * - clock arrival at the flip-flops (sign-off, mean)
+     - 1.373 ns at slow, 0.588 ns at fast
+     - 1.426 ns at slow, 0.620 ns at fast
+   * - hold buffers
+     - 655 (361 on an SRAM input)
+     - 405 (249 on an SRAM input)
+   * - power on the workload run (typical corner)
+     - 28.1 mW at 117.5 MHz
+     - 32.2 mW at 133.3 MHz
+   * - placement
+     - placer's choice
+     - the phase accumulator, its configuration registers and the wedge
+       timer at the east edge beside the wr_* pins
+
+``make fast-views`` and ``make fast-eco-views`` write the same set of views
+as the Views section lists, with the same file names, into build/fast/views/
+and build/fast/eco/views/. Their resolved constraints state 7.5 ns, and each
+timing view is written in a session of its own corner. A chip that holds
+both grades, or a grade and another release, must rename one top module,
+since all are named ssw_engine.

@@ -98,22 +98,22 @@ ssw_engine_fast,bench_cycles,6983
 ssw_engine_fast,bench_samples_per_cycle,8
 ssw_engine_fast,bench_wedge_latency_max,4
 ssw_engine_fast,bench_wedge_latency_min,4
-ssw_engine_fast,cell_area_um2,550817
+ssw_engine_fast,cell_area_um2,551754
 ssw_engine_fast,core_area_um2,2.39503e+06
 ssw_engine_fast,crossing_latency_spread,0
 ssw_engine_fast,die_area_um2,2.46402e+06
 ssw_engine_fast,excepted_endpoints,9448
 ssw_engine_fast,exceptions,8
-ssw_engine_fast,hold_slack_ns,0.044358
+ssw_engine_fast,hold_slack_ns,0.058911
 ssw_engine_fast,max_delays_ns,5
 ssw_engine_fast,outline_aspect,1.50059
 ssw_engine_fast,period_ns,7.5
-ssw_engine_fast,power_mw,32.2117
-ssw_engine_fast,setup_slack_ns,0.251335
+ssw_engine_fast,power_mw,32.1856
+ssw_engine_fast,setup_slack_ns,0.310621
 ssw_engine_fast,synth_cells,26175
 ssw_engine_fast,timed_endpoints,37274
 ssw_engine_fast,wedge_latency_spread,0
-ssw_engine_fast,wire_length_um,1.90462e+06
+ssw_engine_fast,wire_length_um,1.90991e+06
 ssw_engine_fast_eco,bench_crossing_latency_max,18
 ssw_engine_fast_eco,bench_crossing_latency_min,18
 ssw_engine_fast_eco,bench_crossings_in_flight,4
@@ -121,22 +121,22 @@ ssw_engine_fast_eco,bench_cycles,6983
 ssw_engine_fast_eco,bench_samples_per_cycle,8
 ssw_engine_fast_eco,bench_wedge_latency_max,4
 ssw_engine_fast_eco,bench_wedge_latency_min,4
-ssw_engine_fast_eco,cell_area_um2,552035
+ssw_engine_fast_eco,cell_area_um2,552971
 ssw_engine_fast_eco,core_area_um2,2.39503e+06
 ssw_engine_fast_eco,crossing_latency_spread,0
 ssw_engine_fast_eco,die_area_um2,2.46402e+06
 ssw_engine_fast_eco,excepted_endpoints,9480
 ssw_engine_fast_eco,exceptions,8
-ssw_engine_fast_eco,hold_slack_ns,0.044358
+ssw_engine_fast_eco,hold_slack_ns,0.058918
 ssw_engine_fast_eco,max_delays_ns,5
 ssw_engine_fast_eco,outline_aspect,1.50059
 ssw_engine_fast_eco,period_ns,7.5
-ssw_engine_fast_eco,power_mw,32.2662
-ssw_engine_fast_eco,setup_slack_ns,0.251337
+ssw_engine_fast_eco,power_mw,32.2448
+ssw_engine_fast_eco,setup_slack_ns,0.31055
 ssw_engine_fast_eco,synth_cells,26206
 ssw_engine_fast_eco,timed_endpoints,37346
 ssw_engine_fast_eco,wedge_latency_spread,0
-ssw_engine_fast_eco,wire_length_um,1.91264e+06
+ssw_engine_fast_eco,wire_length_um,1.92075e+06
 ssw_engine_spare,bench_crossing_latency_max,18
 ssw_engine_spare,bench_crossing_latency_min,18
 ssw_engine_spare,bench_crossings_in_flight,4
