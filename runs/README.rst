@@ -301,3 +301,53 @@ extraction; the others are sign-off's.
      - 0
      - 570,714 (no cell added)
      - 52.87%
+   * - 09_fast census of release 1.0's layout at 7.5 ns
+     - 47ec12d
+     - timing only
+     - -0.291 (flow)
+     - 20 endpoints
+     - +0.050 (flow)
+     - 0
+     - 0
+     - 551,102 (release 1.0)
+     - 52.05%
+   * - 09_fast build A, release 1.0's phase accumulator (scratch)
+     - d82591a
+     - GDS
+     - +0.400 (flow)
+     - 0
+     - +0.063 (flow)
+     - 0
+     - 0 (router)
+     - not recorded
+     - 52%
+   * - 09_fast build B, pins by the pin placer
+     - d82591a, ebd0088
+     - GDS, SIGNOFF PASS (floorplan check failed on pin places)
+     - +0.251
+     - 0
+     - +0.044
+     - 0
+     - 0
+     - 550,817
+     - 52.04%
+   * - 09_fast build C, ssw_engine_fast (record run)
+     - 231b207
+     - GDS, SIGNOFF PASS with the kit's extra DRC rules
+     - +0.311
+     - 0
+     - +0.059
+     - 0
+     - 0
+     - 551,754
+     - 52.08%
+   * - 09_fast build C, ssw_engine_fast_eco (record run)
+     - 231b207
+     - GDS, SIGNOFF PASS with the kit's extra DRC rules
+     - +0.311
+     - 0
+     - +0.059
+     - 0
+     - 0
+     - 552,971
+     - 52.13%

@@ -11,7 +11,8 @@ revision is `ssw_engine`; the head-skew revision `ssw_engine_eco` is an ECO on i
 Release 1.1 adds a compact derivative of both revisions, `ssw_engine_compact` and
 `ssw_engine_compact_eco`: the same RTL, constraints and layout scripts on a die 23% smaller. Release
 1.2 adds a spare-cell base, `ssw_engine_spare`, and the head-skew change made on it in metal only,
-`ssw_engine_spare_eco`.
+`ssw_engine_spare_eco`. Release 1.3 adds the 133 MHz speed grade, `ssw_engine_fast` and its head-skew
+revision `ssw_engine_fast_eco`: release 1.0's function, outline and pins closed at 7.5 ns.
 
 <img src="doc/layout.png" width="560" alt="routed ssw_engine block">
 
@@ -24,6 +25,8 @@ The spare base is drawn by `make spare-picture` in [doc/layout_spare.png](doc/la
 macros and spares alone in [doc/layout_spare_cells.png](doc/layout_spare_cells.png). Both come from the
 layout of commit 4420f54, whose final DEF is that of release 1.2's record run byte for byte
 (SHA-256 4caf423ea630...).
+The speed grade's base is drawn by `make fast-picture` in [doc/layout_fast.png](doc/layout_fast.png),
+from the layout of its record run (build C, final DEF SHA-256 3fff519b4941...).
 
 ## Release 1.2
 
@@ -170,8 +173,23 @@ from its release run at commit 232693c (runs/06_release_1_1.rst), base revisions
 
 ## Status
 
-All six levels are signed off. Release 1.2's release run (section Release 1.2) rebuilt the four levels of
-releases 1.0 and 1.1 to their released final DEFs, byte for byte. The spare levels' own weak points:
+All eight levels are signed off. The speed grade's own weak points:
+
+- Sign-off's mutant draw on the grade's sources leaves one survivor of 30 (the bar is 26):
+  u_phase_acc.timer_next[12] stuck at 0. The locked testbench sets wedges of 170 to 300 cycles and one
+  of 1,000, so the wedge timer never reaches 4,096, and no run of it can catch the mutant. It stays a
+  miss of that testbench. The phase accumulator's proof against release 1.0's module covers it, and the
+  project's own comparison of the two modules (`make fast-phase-acc-compare`) runs one long wedge and
+  refuses it.
+- The path census uses the flow's nominal extraction and keeps only endpoints under 1 ns of slack.
+- scan_en and test_mode are held by case analysis in all three of sign-off's modes, so their paths into
+  the scan-enable and reset bypass trees are timed only in the flow's own mode (+0.921 ns at 7.5 ns).
+- u_state's clock leads its registers by 0.77 ns at slow, more than the 0.35 ns needed, because the
+  tree net above its buffer was full under the fanout limit; its inputs keep setup to spare.
+- The grade's base needs release 1.0's floorplan DEF, from which it takes every pin, so `make` builds
+  release 1.0's floorplan first.
+
+The spare levels' own weak points:
 
 - The uniform grid alone does not carry the head-skew change. Mapped on grid spares and dead gates
   only, the change missed setup by 2.2 to 5.8 ns after global route (runs/07_spare.rst, trials). The
