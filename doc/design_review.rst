@@ -370,8 +370,9 @@ The plan of the spare-cell base ssw_engine_spare and of the head-skew change
 done on it in metal only (ssw_engine_spare_eco) was reviewed against the
 requirements, release 1.0's settings, the head-skew patch and the rules of a
 frozen layout. Five faults were shown, and each is fixed in the plan. A later
-review of the metal-only stage showed one more (R1), which is fixed in the
-stage. Two faults in the documents of release 1.1 were found by a reading of
+reading of release 1.2 showed two more, R1 and R2 (numbered apart from the
+plan's findings of the same names), which are fixed in the metal-only stage
+and in release 1.3's release run. Two faults in the documents of release 1.1 were found by a reading of
 that release and are fixed in its README and integration notes.
 
 .. list-table::
@@ -486,6 +487,17 @@ that release and are fixed in its README and integration notes.
        trial's faults are built with the router's cure left out, because
        its bridges mend both, and no fault that the bridges leave has been
        seen
+   * - R2
+     - Release 1.2's release run stopped in the spare base's views and was
+       completed from a later commit in the same build folder, so no single
+       run at one commit produced all six levels.
+     - medium
+     - The views time only the registers of the mode's clock, and release
+       1.3's release run is one uninterrupted ``make release`` from a clean
+       checkout, which rebuilds every earlier level with the two new ones.
+     - release 1.3's release run at commit e9c446c: exit 0, all eight levels
+       SIGNOFF PASS with the release bars, every earlier DEF byte for byte as
+       released (runs/10_release_1_3.rst)
 
 The review's counts were estimates from the plan. On the spare bases that
 were built, the patch mapped onto 145 to 154 gates of the spare mix and 8

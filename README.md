@@ -28,6 +28,61 @@ layout of commit 4420f54, whose final DEF is that of release 1.2's record run by
 The speed grade's base is drawn by `make fast-picture` in [doc/layout_fast.png](doc/layout_fast.png),
 from the layout of its record run (build C, final DEF SHA-256 3fff519b4941...).
 
+## Release 1.3
+
+Release 1.3 adds the 133 MHz speed grade of the block, for drives with a higher servo data rate:
+
+- `ssw_engine_fast` is release 1.0's block closed at clk_core 7.5 ns. Its function is release 1.0's cycle
+  for cycle, and its die, pins (every layer and box), macros, supply grid and scan chains are release
+  1.0's. Port budgets and uncertainty stay in nanoseconds.
+- `ssw_engine_fast_eco` is the eco/ head-skew patch on its routed database, by the same ECO script.
+
+`make LEVEL=ssw_engine_fast ...`, or any target with the prefix `fast-`, builds them from their own design
+description (fast/design.json), constraints (constraints/ssw_engine_fast.sdc ahead of the main SDC) and
+settings (flow/settings_fast.tcl), into build/fast/. Three things differ from release 1.0:
+
+1. The phase accumulator (fast/rtl/ssw_phase_acc.v) computes its sum with two carry-save rows and a
+   Kogge-Stone carry. It keeps every register of release 1.0's module, and is proved equal to it with an
+   x kept as x (`make fast-rtl-equiv`).
+2. The phase accumulator, the configuration registers that feed it and the wedge timer sit in a placement
+   region at the east edge, beside the wr_* pins.
+3. Each SRAM's clock is taken from higher in the tree, so that it leads the registers at its pins by at
+   least 0.35 ns at slow (0.41 to 0.77 ns in the released base; `make fast-macro-clock`).
+
+A path census of release 1.0's layout at 7.5 ns found 20 failing endpoints: 19 on the phase
+accumulator's carry into the wedge timer (-0.291 ns) and one SRAM read (-0.004 ns). The grade has none.
+The specification's section "Speed grade", the design review's section "Speed grade" (S1 to S5), the
+integration notes' section "Speed grade" and runs/09_fast.rst describe the grade; the release record is
+runs/10_release_1_3.rst.
+
+Record runs, with the kit's extra DRC rules (runs/09_fast.rst):
+
+    SIGNOFF PASS ssw_engine_fast: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS ssw_engine_fast_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Release run: `make release` at commit e9c446c, once and uninterrupted, from a clean checkout with an
+empty build folder (02:37 to 05:19 UTC, exit 0; runs/10_release_1_3.rst). It rebuilt all eight levels to
+GDS and gave SIGNOFF PASS with the release bars for every one, with every own check passed and every
+negative case refused. The six earlier levels' final DEFs came out byte for byte as released, and the
+grade's as in their record runs (ssw_engine_fast 3fff519b4941..., ssw_engine_fast_eco 2e4cc35b7853...).
+
+Release 1.3 is declared at commit e9c446c. The commits after it touch only the README, doc/ and runs/.
+Releases 1.0, 1.1 and 1.2 stay declared at 5fb5dbd, 232693c and bea7c9d, and the release run re-confirmed
+their levels in one piece.
+
+| Target | Specification | ssw_engine (1.0) | ssw_engine_fast | ssw_engine_fast_eco |
+|---|---|---|---|---|
+| setup at slow, func | 8.51 ns (1.0), 7.5 ns (1.3); 0.26 ns uncertainty, 5% OCV | +0.722 ns | +0.311 ns | +0.311 ns |
+| hold at slow and fast | 0.05 ns uncertainty | +0.034 ns | +0.059 ns | +0.059 ns |
+| shift and capture at 20 ns | setup and hold met | +1.473 ns | +2.078 ns | +1.743 ns |
+| bench | 8 samples per cycle, 4 in flight, 18 and 4 cycles | 8 / 4 / 18 / 4 | 8 / 4 / 18 / 4 | 8 / 4 / 18 / 4 |
+| utilisation in release 1.0's outline | at most 55% (1.3) | 52.05% | 52.08% | 52.13% |
+| static IR drop per rail | at most 3% | 0.016% | 0.027% (0.33 mV) | 0.027% |
+| power on the workload | - | 28.1 mW at 117.5 MHz | 32.2 mW at 133.3 MHz | 32.2 mW |
+| hold buffers | - | 655 | 405 | - |
+| head-skew change | at most 300 moved, proved equal with x kept as x | 130 / 46 / 0 | - | 135 added / 53 removed / 0 moved, 0 resized; proved |
+| DRC (with the kit's extra rules in the record runs), LVS, antennas | clean | clean | clean | clean |
+
 ## Release 1.2
 
 Release 1.2 adds two levels so that the head-skew change can come after the base's masks:
@@ -298,9 +353,9 @@ for release 1.0's layout, and `make fast-macro-clock` reports each SRAM's clock 
 its pins. `make congestion` sums the global router's
 report over the level's judged areas.
 
-CI (.ci/run, which calls `make ci`) passed in a fresh clone at commit d038a88 with an empty HOME:
-`ci: 20 of 20 steps passed, 0 failed`, in 9 min 21 s beside another run. The later commits change the
-views script, which CI does not run, and the README, doc/ and runs/.
+CI (.ci/run, which calls `make ci`) passed in a fresh clone at commit e9c446c, the release commit, with
+an empty HOME: `ci: 30 of 30 steps passed, 0 failed`, in 13 min 47 s beside the release run. The later
+commits change only the README, doc/ and runs/.
 
 The project needs the installed sign-off command `signoff`, which is the project's sign-off: only its
 SIGNOFF PASS counts as signed off. Synthesis, the router, the simulator and the equivalence checker are
