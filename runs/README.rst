@@ -351,3 +351,23 @@ extraction; the others are sign-off's.
      - 0
      - 552,971
      - 52.13%
+   * - 10_release_1_3, ssw_engine_fast (release run)
+     - e9c446c
+     - GDS, SIGNOFF PASS with the release bars
+     - +0.311
+     - 0
+     - +0.059
+     - 0
+     - 0
+     - 551,754
+     - 52.08%
+   * - 10_release_1_3, ssw_engine_fast_eco (release run)
+     - e9c446c
+     - GDS, SIGNOFF PASS with the release bars
+     - +0.311
+     - 0
+     - +0.059
+     - 0
+     - 0
+     - 552,971
+     - 52.13%
