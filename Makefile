@@ -170,6 +170,10 @@ spare-%:
 fast-%:
 	$(MAKE) --no-print-directory LEVEL=ssw_engine_fast $*
 
+# any target for the high-capacity derivative: make hc-place, hc-signoff-level, ...
+hc-%:
+	$(MAKE) --no-print-directory LEVEL=ssw_engine_hc $*
+
 # the release run: both revisions with sign-off's release bars, which compare
 # the figures with runs/signoff.csv; sign-off refuses to record in a release
 # run, so the figures are recorded first by make signoff SIGNOFF_FLAGS=--record
@@ -179,7 +183,7 @@ release:
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/netlist $(BUILD)/signoff $(BUILD)/negative \
 	    $(BUILD)/equiv_run $(BUILD)/tests $(BUILD)/eco $(BUILD)/views $(BUILD)/compact $(BUILD)/spare \
-	    $(BUILD)/fast
+	    $(BUILD)/fast $(BUILD)/hc
 
 # picture of the routed block for the README and the integration notes
 picture: $(LAYOUT_PICTURE) $(SPARE_PICTURE)
