@@ -806,3 +806,130 @@ Where requests meet
        traffic during memory test has an undefined result and is not tested.
    * - reset and traffic
      - As given in section Reset. The memories keep their contents.
+
+High-capacity derivative
+========================
+
+The level ssw_engine_hc has the ports, timing, streams and commands of this
+interface with the differences below, which are all that the SoC's firmware
+sees. Its head-skew revision ssw_engine_hc_eco adds register 0x09 as given in
+section Configuration registers, with the skew added modulo 2,048. The
+derivative's outline, pins and views are given in the ssw_engine integration
+notes, section High-capacity derivative.
+
+.. list-table:: Port
+   :header-rows: 1
+   :widths: 14 8 8 50
+
+   * - Port
+     - Dir
+     - Width
+     - Use
+   * - bist_addr
+     - in
+     - 10
+     - word address of memory test; the 1,024-word macros use [9:0] and the
+       256-word macros [7:0]
+
+.. list-table:: Configuration registers
+   :header-rows: 1
+   :widths: 8 14 16 50
+
+   * - Addr
+     - Name
+     - Bits
+     - Use
+   * - 0x03
+     - NUM_WEDGES
+     - [10:0]
+     - wedges per revolution, 1 to 1,024
+   * - 0x04
+     - START_SPIRAL
+     - [10:0]
+     - first spiral index after run rises, 0 to 2,047
+   * - 0x07
+     - PITCH
+     - [11:0]
+     - position units per spiral, 1 to 4,095
+
+.. list-table:: Opcodes
+   :header-rows: 1
+   :widths: 6 12 22 22 38
+
+   * - Op
+     - Name
+     - addr
+     - count
+     - Action
+   * - 0x2
+     - MAP_LOAD
+     - first spiral, addr[11] = 0
+     - at least 1, addr + count at most 2,048
+     - word i is the map entry of spiral n = addr + i, written to bank n[0]
+       (0 even, 1 odd) at address n[10:1]
+   * - 0x4
+     - STATE_LOAD
+     - first wedge, addr[11:10] = 0
+     - even, at least 2, addr + count/2 at most 1,024
+     - words 2j and 2j+1 are the low and high halves of the state word of
+       wedge addr + j
+   * - 0x5
+     - RRO_LOAD
+     - as STATE_LOAD
+     - as STATE_LOAD
+     - as STATE_LOAD, into the runout memory
+
+A set bit in the reserved part of addr gives error code 2, and entries past
+the end of the memory give error code 3, in the order of section Command
+stream.
+
+.. list-table:: Memories
+   :header-rows: 1
+   :widths: 14 10 30 22
+
+   * - Instance
+     - Words x bits
+     - Address
+     - Loaded by
+   * - u_map_even
+     - 1,024 x 32
+     - spiral 2a at address a
+     - MAP_LOAD
+   * - u_map_odd
+     - 1,024 x 32
+     - spiral 2a+1 at address a
+     - MAP_LOAD
+   * - u_state
+     - 1,024 x 64
+     - wedge
+     - STATE_LOAD
+   * - u_rro
+     - 1,024 x 64
+     - wedge
+     - RRO_LOAD
+
+The word formats of the map, state, runout, gain and pattern memories are
+unchanged.
+
+.. list-table:: Status words
+   :header-rows: 1
+   :widths: 6 12 8 56
+
+   * - Kind
+     - Name
+     - Source
+     - Fields ([31:28] kind, other bits 0)
+   * - 0x1
+     - CROSSING
+     - 0
+     - [27] pos_valid, [26] time_valid, [25:15] spiral, [14:5] wedge,
+       [2:0] channel
+   * - 0x2
+     - SKIPPED
+     - 1
+     - [27] reason (0 no idle channel, 1 window-end spacing), [25:15] spiral,
+       [14:5] wedge
+
+SWAP_DONE, CMD_ERROR and FLAGS keep their layouts. Values of NUM_WEDGES and
+PITCH outside the stated ranges are not supported, and the rules for a legal
+map and pattern are unchanged.

@@ -780,6 +780,159 @@ placement region from x = 1,690 to 1,900 um and y = 180 to 410 um, between
 the pattern row and u_gain, beside the wr_* pins. The rest of the floorplan
 is release 1.0's.
 
+High-capacity derivative
+========================
+
+Release 1.4 adds the level ssw_engine_hc for drives with more servo wedges per
+revolution and a finer spiral pitch. It follows 2,048 spirals over 1,024
+wedges, on 1,024-word macros for the map, state and runout, in its own outline
+for its own SoC slot. Its head-skew revision is ssw_engine_hc_eco. The clock,
+margins, corners, modes, latency targets, NUM_CHANNELS, the supply grid, the
+routing layers and every port but bist_addr are release 1.0's, and so is the
+function outside the widths and formats given here. The derivative's changed
+modules stand in hc/rtl/ and keep their module, register and instance names,
+and the unchanged modules are read from rtl/.
+
+.. list-table:: Memories of the derivative
+   :header-rows: 1
+   :widths: 18 36 16 30
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Contents
+   * - u_map_even, u_map_odd
+     - RM_IHPSG13_1P_1024x32_c2_bm_bist
+     - 416.64 x 336.46
+     - spiral map, 2,048 spirals split by parity
+   * - u_state, u_rro
+     - RM_IHPSG13_1P_1024x64_c2_bm_bist
+     - 784.48 x 336.46
+     - state and runout of 1,024 wedges
+   * - u_gain
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 416.64 x 118.78
+     - as in release 1.0
+   * - u_pat0, u_pat1
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 784.48 x 118.78
+     - as in release 1.0
+
+The macros cover 2 x 140,183 + 2 x 263,946 + 49,488 + 2 x 93,181 =
+1,044,107 um2. The deep macros' inputs have the setup and hold tables of the
+512-word macros.
+
+.. list-table:: Widths of the derivative
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Quantity
+     - Release 1.0
+     - Derivative
+   * - spiral index s, START_SPIRAL, result bus spiral
+     - 10 bits
+     - 11 bits
+   * - wedge index, prev_wedge, result bus wedge, state and runout address
+     - 9 bits
+     - 10 bits
+   * - map bank address
+     - 9 bits
+     - 10 bits
+   * - NUM_WEDGES (register width, legal values)
+     - 10 bits, 1 to 512
+     - 11 bits, 1 to 1,024
+   * - PITCH (register width, legal values)
+     - 13 bits, 1 to 8,191
+     - 12 bits, 1 to 4,095
+   * - bist_addr
+     - 9 bits
+     - 10 bits
+
+The scheduler reads the even bank at ((s+1) mod 2,048) >> 1 and the odd bank
+at s >> 1, and s advances by 2, modulo 2,048. The word swap follows from the
+address registers as in release 1.0. For example s = 2,047 reads even address
+0 and odd address 1,023 and swaps. The wedge index returns to 0 at NUM_WEDGES
+as before, now after at most 1,024 wedges.
+
+PITCH has one bit less than in release 1.0 so that the measured position still
+fits the 24-bit position state. The largest measurement is 2,047 x 4,095 +
+2,864 = 8,385,329, where 2,864 is the largest diff/4 of a legal window, and it
+lies below 2^23 = 8,388,608. p_meas keeps its signed 26 bits and every state
+and runout word keeps its layout. A finer pitch spans the same stroke in the
+same position units, so the estimator's gains and shifts keep their meaning.
+
+The CROSSING and SKIPPED status words carry the wider spiral and wedge in new
+places, and MAP_LOAD, STATE_LOAD and RRO_LOAD take the larger ranges. The
+header's 12-bit addr field already holds both ranges. The fields are given in
+the ssw_engine interface, section High-capacity derivative. Memory test
+reaches every word of every macro through the 10-bit bist_addr, and the
+256-word macros use bist_addr[7:0].
+
+At the slow corner a 1,024-word macro gives read data 7.25 to 7.58 ns after
+A_CLK, and 7.61 to 7.96 ns with the 5% derate. The read register's setup of
+about 0.31 ns and the 0.26 ns uncertainty leave 8.51 - 0.26 - 0.31 = 7.94 ns
+when the macro and its read register are clocked together, which is not
+enough. The read registers of u_map_even, u_map_odd, u_state and u_rro are
+therefore placed at the macro's pin edge, with no buffer between pin and
+register, and the tree gives each deep macro's A_CLK an arrival at least
+0.45 ns before every register at its pins at slow, by the method of section
+Speed grade. The inputs give that time up from setup, where they have several
+nanoseconds to spare, and gain it at hold. The 256-word macros read in about
+5.2 ns and need no advance.
+
+If a deep read did not close with an advance of up to 0.8 ns, that memory
+would get one more read register stage. For u_state and u_rro the stage would
+come out of the 10 spare cycles of the crossing budget and the latency would
+become 19 for every crossing. The derivative is built without that stage, and
+its crossing latency is 18 as in release 1.0.
+
+The first outline is 2,175 x 1,460 um, with release 1.0's core insets. Standard
+cells are estimated at 565,000 um2, which is release 1.0's 550,290 um2 with
+the wider index paths, the larger tree and the repair, and (1,044,107 +
+565,000) / 0.52 is about 3,094,000 um2 of core. The outline is set again at
+the derivative's RTL freeze from its first full pass so that the routed
+design sits at 52%.
+
+.. list-table:: Macro placement of the derivative
+   :header-rows: 1
+   :widths: 16 20 50
+
+   * - Macro
+     - Orientation
+     - Place
+   * - u_map_even
+     - R90, pins east
+     - west edge, north corner
+   * - u_map_odd
+     - R90, pins east
+     - west edge, south corner
+   * - u_state, u_rro
+     - R0, pins south
+     - north row, west to east, from x = 510 um
+   * - u_pat0, u_pat1
+     - MX, pins north
+     - south row, west to east, from x = 390 um, 40 um above the die edge
+   * - u_gain
+     - R270, pins west
+     - east edge, centred
+
+The map column is 336.46 um wide and the north row is 336.46 um tall. Started
+at x = 390 um, the north row would face most of u_map_even's pin edge, address
+pins included, across the two halos. It therefore starts at x = 510 um, which
+leaves a strip of about 120 um along the whole pin edge for the bank's
+registers and the head-skew room, and the die must be at least 2,150 um wide.
+The south row is 118.78 um tall and keeps x = 390 um. The pins keep release
+1.0's edges and order, and bist_addr[9] joins the other memory-test pins on
+the south edge. The units keep their places relative to the macros' pin
+edges, the head-skew room of section Floorplan stays beside each map bank's
+address pins, the grid keeps its rules and pitches, scan keeps 8 chains and
+every clock leaf keeps one free sink.
+
+The derivative's head-skew revision adds the signed 8-bit skew of register
+0x09 to the 11-bit spiral index modulo 2,048, ahead of both map addresses, as
+section Head-skew revision describes for release 1.0. It has its own patch,
+because the released patch holds 10-bit widths and the sum modulo 1,024.
+
 Test
 ====
 
