@@ -100,8 +100,10 @@ $(CONGESTION_PICTURE): $(FLOW_OUT)/6_detail_place.def scripts/layout_pictures.tc
 hold-buffers: $(FLOW_OUT)/final.def scripts/hold_buffers.py
 	python3 scripts/hold_buffers.py $<
 
-# supply feed points for the drop analysis
-power-sources: $(FLOW_OUT)/final.def
+# supply feed points for the drop analysis, from the routed DEF unless
+# POWER_SOURCES_DEF names an earlier stage's, which has the same grid
+POWER_SOURCES_DEF ?= $(FLOW_OUT)/final.def
+power-sources: $(POWER_SOURCES_DEF)
 	python3 scripts/power_sources.py $< signoff/$(LEVEL).power.toml
 
 # continuous integration: sources, bench and mutants, then for each outline
