@@ -35,7 +35,7 @@ package ssw_model_pkg;
     bit [6:0] wr_phase;
     bit bist_en;
     bit [2:0] bist_sel;
-    bit [8:0] bist_addr;
+    bit [9:0] bist_addr;
     bit bist_wen;
     bit bist_ren;
     bit [7:0] bist_pattern;
@@ -127,16 +127,16 @@ package ssw_model_pkg;
     return (bigger >> 1) + (bigger >> 2) + (smaller >> 1) + (smaller >> 3) + (smaller >> 4);
   endfunction
 
-  class ssw_model;
-
+  class ssw_model #(int SPIRAL_BITS = 10, int WEDGE_BITS = 9, int PITCH_BITS = 13,
+                    int SPIRALS = 1 << SPIRAL_BITS, int WEDGES = 1 << WEDGE_BITS);
     int errors;
     int hazards;
     int verbose;
     int cov [string];
 
-    bit [63:0] mem [7][512];
-    bit known [7][512];
-    longint loaded_at [7][512];
+    bit [63:0] mem [7][(SPIRALS / 2 > WEDGES) ? SPIRALS / 2 : WEDGES];
+    bit known [7][(SPIRALS / 2 > WEDGES) ? SPIRALS / 2 : WEDGES];
+    longint loaded_at [7][(SPIRALS / 2 > WEDGES) ? SPIRALS / 2 : WEDGES];
     int mem_words [7];
     int mem_width [7];
 
@@ -237,13 +237,13 @@ package ssw_model_pkg;
     int peak_in_flight;
 
     function new();
-      mem_words = '{512, 512, 512, 512, 256, 256, 256};
+      mem_words = '{SPIRALS / 2, SPIRALS / 2, WEDGES, WEDGES, 256, 256, 256};
       mem_width = '{32, 32, 64, 64, 32, 64, 64};
       errors = 0;
       hazards = 0;
       verbose = 0;
       for (int m = 0; m < 7; m++) begin
-        for (int a = 0; a < 512; a++) begin
+        for (int a = 0; a < mem_words[m]; a++) begin
           mem[m][a] = '0;
           known[m][a] = 0;
           loaded_at[m][a] = -1000000;
@@ -461,7 +461,7 @@ package ssw_model_pkg;
       if (now < sts_expect[source][found].cycle + 1)
         fail($sformatf("status word %h left before it was produced", word));
       for (int i = 0; i <= found; i++) void'(sts_expect[source].pop_front());
-      count($sformatf("status_kind_%0d", word[31:28]));
+      status_checked(word);
     endfunction
 
     // command unit
@@ -489,16 +489,16 @@ package ssw_model_pkg;
         0, 8, 9: return (address == 0 && words == 0) ? 0 : 2;
         1: return (address[11:8] == 0 && words >= 1) ? 0 : 2;
         2: begin
-          if (address[11:10] != 0 || words < 1) return 2;
-          return (address + words <= 1024) ? 0 : 3;
+          if (address >= SPIRALS || words < 1) return 2;
+          return (address + words <= SPIRALS) ? 0 : 3;
         end
         3: begin
           if (address[11:8] != 0 || words < 1) return 2;
           return (address + words <= 256) ? 0 : 3;
         end
         4, 5: begin
-          if (address[11:9] != 0 || words < 2 || words[0]) return 2;
-          return (address + words / 2 <= 512) ? 0 : 3;
+          if (address >= WEDGES || words < 2 || words[0]) return 2;
+          return (address + words / 2 <= WEDGES) ? 0 : 3;
         end
         6: begin
           if (address[11:8] != 0 || words < 2 || words[0]) return 2;
@@ -541,11 +541,11 @@ package ssw_model_pkg;
         end
         8'h01: cfg_freq = data[22:0];
         8'h02: cfg_wedge_len = data[15:0];
-        8'h03: cfg_num_wedges = data[9:0];
-        8'h04: cfg_start_spiral = data[9:0];
+        8'h03: cfg_num_wedges = data & ((2 << WEDGE_BITS) - 1);
+        8'h04: cfg_start_spiral = data & (SPIRALS - 1);
         8'h05: cfg_thresh = data[21:0];
         8'h06: cfg_sync_mark = data[15:0];
-        8'h07: cfg_pitch = data[12:0];
+        8'h07: cfg_pitch = data & ((1 << PITCH_BITS) - 1);
         8'h08: begin
           cfg_ashift = data[3:0];
           cfg_lshift = data[7:4];
@@ -732,7 +732,7 @@ package ssw_model_pkg;
         if (gap < MIN_SPACING) spaced = 0;
       end
       if (!spaced) begin
-        produce_status(1, {4'h2, 1'b1, 1'b0, 10'(index), 9'(wedge), 7'b0});
+        produce_status(1, {4'h2, 1'b1, 1'b0, 26'(index_fields(index, wedge))});
         count("skip_spacing");
         return;
       end
@@ -740,7 +740,7 @@ package ssw_model_pkg;
       late = pick_channel(wedge_start + 12);
       if (early != late) hazard($sformatf("channel choice for spiral %0d depends on the arming cycle", index));
       if (late < 0) begin
-        produce_status(1, {4'h2, 1'b0, 1'b0, 10'(index), 9'(wedge), 7'b0});
+        produce_status(1, {4'h2, 1'b0, 1'b0, 26'(index_fields(index, wedge))});
         count("skip_channel");
         return;
       end
@@ -771,6 +771,34 @@ package ssw_model_pkg;
       arm(first_index, wedge_start, wedge);
       arm((first_index + 1) % 1024, wedge_start, wedge);
       spiral = (spiral + 2) % 1024;
+    endfunction
+
+    // The released head-skew patch takes wedge_start_event as context, modulus
+    // included, so a map of another size walks its pairs here.
+    function void wide_start_event(longint wedge_start, int wedge);
+      int first_index;
+      while (recent.size() != 0 && recent[0].last < wedge_start - 40) void'(recent.pop_front());
+      first_index = spiral;
+      arm(first_index, wedge_start, wedge);
+      arm((first_index + 1) % SPIRALS, wedge_start, wedge);
+      spiral = (spiral + 2) % SPIRALS;
+    endfunction
+
+    // spiral and wedge fields of the CROSSING and SKIPPED words
+    function bit [25:0] index_fields(int index, int wedge);
+      return (26'(index) << (26 - SPIRAL_BITS)) | (26'(wedge) << (26 - SPIRAL_BITS - WEDGE_BITS));
+    endfunction
+
+    // indices of the CROSSING and SKIPPED words matched so far
+    bit spirals_checked [int];
+    bit wedges_checked [int];
+
+    function void status_checked(bit [31:0] word);
+      count($sformatf("status_kind_%0d", word[31:28]));
+      if (word[31:28] == 4'h1 || word[31:28] == 4'h2) begin
+        spirals_checked[int'(word[25:0] >> (26 - SPIRAL_BITS)) % SPIRALS] = 1;
+        wedges_checked[int'(word[25:0] >> (26 - SPIRAL_BITS - WEDGE_BITS)) % WEDGES] = 1;
+      end
     endfunction
 
     // demodulator
@@ -902,8 +930,8 @@ package ssw_model_pkg;
           corr_add += crossings[i].corr;
           tf_load = 1;
           tf_value = crossings[i].tf2;
-          produce_status(0, {4'h1, crossings[i].pos_valid, crossings[i].time_valid, 10'(crossings[i].spiral),
-                             9'(crossings[i].wedge), 4'b0, 3'(crossings[i].channel)});
+          produce_status(0, {4'h1, crossings[i].pos_valid, crossings[i].time_valid,
+                             26'(index_fields(crossings[i].spiral, crossings[i].wedge) | crossings[i].channel)});
           write_mem(MEM_STATE, crossings[i].wedge, crossings[i].state_new, 0);
           write_mem(MEM_RRO, crossings[i].wedge, crossings[i].rro_new, 0);
           if (!crossings[i].pos_valid) count("crossing_no_position");
@@ -1069,7 +1097,8 @@ package ssw_model_pkg;
         last_wedge_start = now - 1;
         wedges_seen++;
         if (latched_len == 0) count("wedge_without_pattern");
-        wedge_start_event(now - 1, start_q_wedge);
+        if (SPIRALS == 1024) wedge_start_event(now - 1, start_q_wedge);
+        else wide_start_event(now - 1, start_q_wedge);
       end
 
       demodulate(p);
@@ -1138,7 +1167,7 @@ package ssw_model_pkg;
         int address;
         bit [63:0] pattern;
         m = p.bist_sel;
-        address = (mem_words[m] == 256) ? p.bist_addr[7:0] : p.bist_addr;
+        address = p.bist_addr % mem_words[m];
         pattern = {8{p.bist_pattern}};
         if (mem_width[m] == 32) pattern[63:32] = '0;
         if (p.bist_wen) begin
