@@ -5,7 +5,7 @@ ECO_DIR ?= $(BUILD)/eco
 ECO_SRC ?= $(BUILD)/eco/src
 ECO_SYNTH_DIR ?= $(BUILD)/eco/synth
 ECO_NETLIST := $(ECO_SYNTH_DIR)/ssw_engine.v
-ECO_PATCH := eco/head_skew.patch
+ECO_PATCH ?= eco/head_skew.patch
 ECO_COPIED ?= rtl tb model doc constraints
 
 # base revision's routed and filled database

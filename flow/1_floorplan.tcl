@@ -63,6 +63,9 @@ foreach unit $skew_room_units {
         lappend high [[$iterm getBBox] yMax]
     }
     set west [expr {[[$inst getBBox] xMax] + round($macro_halo * $dbu)}]
+    if {[info exists skew_room_offset]} {
+        incr west [expr {round($skew_room_offset * $dbu)}]
+    }
     set blockage [odb::dbBlockage_create $block $west \
         [expr {[tcl::mathfunc::min {*}$low] - round($skew_room_margin * $dbu)}] \
         [expr {$west + round($skew_room_width * $dbu)}] \

@@ -68,6 +68,13 @@ if {[info exists place_regions]} {
     }
 }
 
+# read registers of the deep macros
+# where the level's settings name deep macros, their read registers are put
+# at the pins before the rest is placed
+if {[info exists deep_read_units]} {
+    source flow/deep_reads.tcl
+}
+
 # placement
 global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
 

@@ -664,7 +664,9 @@ if {[info exists targets::reserve_spares]} {
   }
   verdict [expr {$reserve > 0}] density_reserve "$reserve spare cells in the head-skew rooms"
 } else {
-  verdict [expr {$reserve > 0}] density_reserve "$reserve partial blockages at $targets::reserve_density% or less"
+  # a level may ask for more than one room (reserve_rooms)
+  set rooms [expr {[info exists targets::reserve_rooms] ? $targets::reserve_rooms : 1}]
+  verdict [expr {$reserve >= $rooms}] density_reserve "$reserve partial blockages at $targets::reserve_density% or less"
 }
 
 # scan chains

@@ -8,6 +8,8 @@
 #   CENSUS_MODE    func, shift or capture
 #   CENSUS_PERIOD  clk_core's period in ns
 #   CENSUS_OUT     the endpoint table written (tab-separated)
+#   CENSUS_STAGE   placed: a placed database, with ideal clocks and wires
+#                  estimated from placement (routed when unset)
 set corner $::env(CENSUS_CORNER)
 set mode $::env(CENSUS_MODE)
 source $::env(FLOW_SETTINGS)
@@ -25,17 +27,26 @@ foreach macro $::env(SRAM_MACROS) {
     read_liberty -corner $corner $view
 }
 
+set placed [expr {[info exists ::env(CENSUS_STAGE)] && $::env(CENSUS_STAGE) eq "placed"}]
 set ::env(SIGNOFF_MODE) $mode
-set ::clock_tree_built 1
+if {!$placed} {
+    set ::clock_tree_built 1
+}
 set ::clk_core_period $::env(CENSUS_PERIOD)
 read_sdc constraints/ssw_engine.sdc
-set_propagated_clock [all_clocks]
+if {!$placed} {
+    set_propagated_clock [all_clocks]
+}
 
 source $platform/setRC.tcl
-extract_parasitics -ext_model_file $extraction_rules
-set spef [file rootname $::env(CENSUS_OUT)].spef
-write_spef $spef
-read_spef $spef
+if {$placed} {
+    estimate_parasitics -placement
+} else {
+    extract_parasitics -ext_model_file $extraction_rules
+    set spef [file rootname $::env(CENSUS_OUT)].spef
+    write_spef $spef
+    read_spef $spef
+}
 
 # every endpoint under the margin, its worst path only
 set margin [expr {[info exists ::env(CENSUS_MARGIN)] ? $::env(CENSUS_MARGIN) : 0.0}]
