@@ -1,9 +1,10 @@
 # outline
-# 2,174.88 x 1,459.08 um, 4,531 sites by 386 rows; the core starts on whole
-# sites and rows, so tracks at 0.48 and 0.42 from the die origin meet the
-# cell pins
-set die_area {0 0 2174.88 1459.08}
-set core_area {10.08 11.34 2164.80 1447.74}
+# 2,174.88 x 1,447.74 um, 4,531 sites by 383 rows, set at RTL freeze from
+# the first full pass so that the routed design fills 52% of the core; the
+# core starts on whole sites and rows, so tracks at 0.48 and 0.42 from the
+# die origin meet the cell pins
+set die_area {0 0 2174.88 1447.74}
+set core_area {10.08 11.34 2164.80 1436.40}
 set track_pitch {0.48 0.42}
 
 # macros: unit, master, orientation, lower left corner of the turned outline
@@ -11,13 +12,13 @@ set track_pitch {0.48 0.42}
 # the north row starts at x = 510 um, clear of u_map_even's pin edge and the
 # strip of its registers, and the south row 40 um above the die edge
 set macro_places {
-    u_map_even RM_IHPSG13_1P_1024x32_c2_bm_bist R90    10.08  1022.44
+    u_map_even RM_IHPSG13_1P_1024x32_c2_bm_bist R90    10.08  1011.10
     u_map_odd  RM_IHPSG13_1P_1024x32_c2_bm_bist R90    10.08    20.0
-    u_state    RM_IHPSG13_1P_1024x64_c2_bm_bist R0    510.0   1102.62
-    u_rro      RM_IHPSG13_1P_1024x64_c2_bm_bist R0   1334.48  1102.62
+    u_state    RM_IHPSG13_1P_1024x64_c2_bm_bist R0    510.0   1091.28
+    u_rro      RM_IHPSG13_1P_1024x64_c2_bm_bist R0   1334.48  1091.28
     u_pat0     RM_IHPSG13_1P_256x64_c2_bm_bist  MX    390.0     40.0
     u_pat1     RM_IHPSG13_1P_256x64_c2_bm_bist  MX   1214.48    40.0
-    u_gain     RM_IHPSG13_1P_256x32_c2_bm_bist  R270 2036.10   521.22
+    u_gain     RM_IHPSG13_1P_256x32_c2_bm_bist  R270 2036.10   515.55
 }
 set macro_halo 20.0
 
@@ -36,12 +37,12 @@ set skew_room_offset 20.0
 # wr_* under u_gain, pes_* and sts_* between u_gain and u_rro, and the south
 # groups under the pattern row with clk_core in the gap between its macros
 set pin_groups {
-    {cmd_data[*] cmd_valid cmd_ready}                     left   560  670
-    {smp_data[*] smp_valid}                               left   680  780
-    {act_data[*] act_valid}                               left   790  900
-    {wr_nrz[*] wr_gate wr_phase[*]}                       right  290  510
-    {pes_data[*] pes_valid pes_ready}                     right  962 1012
-    {sts_data[*] sts_valid sts_ready}                     right 1016 1078
+    {cmd_data[*] cmd_valid cmd_ready}                     left   554  664
+    {smp_data[*] smp_valid}                               left   674  774
+    {act_data[*] act_valid}                               left   784  894
+    {wr_nrz[*] wr_gate wr_phase[*]}                       right  285  505
+    {pes_data[*] pes_valid pes_ready}                     right  956 1006
+    {sts_data[*] sts_valid sts_ready}                     right 1010 1068
     {scan_in[*] scan_out[*] scan_en test_mode rst_core_n} bottom 440 1140
     {bist_*}                                              bottom 1240 1940
     {clk_core}                                            bottom 1190 1198

@@ -51,12 +51,12 @@ set macro_halo 20.0
 # or - for none; each group has its own span, so their order along the edge
 # is held too, and the west and east groups stay inside their openings
 set pin_groups {
-    {cmd_*}                      west  {u_map_odd north 20.0} 675.0
-    {smp_*}                      west  675.0                  785.0
-    {act_*}                      west  785.0                  {u_map_even south -20.0}
+    {cmd_*}                      west  {u_map_odd north 20.0} 669.0
+    {smp_*}                      west  669.0                  779.0
+    {act_*}                      west  779.0                  {u_map_even south -20.0}
     {wr_*}                       east  -                      {u_gain south}
-    {pes_*}                      east  {u_gain north 20.0}    1014.0
-    {sts_*}                      east  1014.0                 {u_rro south -20.0}
+    {pes_*}                      east  {u_gain north 20.0}    1008.0
+    {sts_*}                      east  1008.0                 {u_rro south -20.0}
     {scan_* test_mode rst_core_n} south {u_pat0 west}         {u_pat0 east}
     {clk_core}                   south {u_pat0 east}          {u_pat1 west}
     {bist_*}                     south {u_pat1 west}          {u_pat1 east}
