@@ -938,6 +938,8 @@ package ssw_model_pkg;
           else if (!crossings[i].time_valid) count("crossing_no_timing");
           else count("crossing_full");
           if (crossings[i].ip == 32767 || crossings[i].ip == -32768) count("position_saturated");
+          if (crossings[i].it == 32767) count("timing_saturated_high");
+          if (crossings[i].it == -32768) count("timing_saturated_low");
           crossing_log.push_back(crossings[i]);
           crossings_done++;
         end
