@@ -41,6 +41,7 @@
       "+test=workload",
       "+test=patterns",
       "+test=map",
+      "+test=revolution",
       "+test=state",
       "+test=streams",
       "+test=reset",
