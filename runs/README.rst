@@ -371,3 +371,33 @@ extraction; the others are sign-off's.
      - 0
      - 552,971
      - 52.13%
+   * - 11_hc build A, ssw_engine_hc on the first outline, 2,174.88 x 1,459.08 um
+     - d032835
+     - routed
+     - +0.631 (flow)
+     - 0
+     - +0.053 (flow)
+     - 0
+     - 0 (router)
+     - 552,122
+     - 51.57%
+   * - 11_hc build B, ssw_engine_hc on the outline set at RTL freeze, 2,174.88 x 1,447.74 um
+     - d4b6c72
+     - GDS, SIGNOFF FAIL on the record check alone (no row recorded yet)
+     - +0.825
+     - 0
+     - +0.061
+     - 4 gcell edges, 1 track each, on free tracks
+     - 0
+     - 549,750
+     - 51.91%
+   * - 11_hc trial C, build B with the pattern row at x = 420 um
+     - scratch
+     - routed
+     - +0.842 (flow)
+     - 0
+     - +0.071 (flow)
+     - 1 gcell edge, 1 track, on free tracks
+     - 0 (router)
+     - 549,415
+     - 51.90%
