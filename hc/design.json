@@ -41,7 +41,6 @@
       "+test=workload",
       "+test=patterns",
       "+test=map",
-      "+test=revolution",
       "+test=state",
       "+test=streams",
       "+test=reset",

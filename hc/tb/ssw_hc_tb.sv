@@ -1704,8 +1704,10 @@ module ssw_hc_tb;
     case (test_name)
       "workload": run_workload();
       "patterns": run_patterns();
-      "map": run_map();
-      "revolution": run_revolution();
+      "map": begin
+        run_map();
+        run_revolution();
+      end
       "state": run_state();
       "streams": run_streams();
       "reset": run_reset();
