@@ -10,14 +10,16 @@ set track_pitch {0.48 0.42}
 # macros: unit, master, orientation, lower left corner of the turned outline
 # the map banks stand at the west edge's corners, 20 um from the die edge;
 # the north row starts at x = 510 um, clear of u_map_even's pin edge and the
-# strip of its registers, and the south row 40 um above the die edge
+# strip of its registers; the south row stands 40 um above the die edge and
+# starts at x = 420 um, so that rows remain between its halo and u_map_odd's
+# for the bank's lowest read registers
 set macro_places {
     u_map_even RM_IHPSG13_1P_1024x32_c2_bm_bist R90    10.08  1011.10
     u_map_odd  RM_IHPSG13_1P_1024x32_c2_bm_bist R90    10.08    20.0
     u_state    RM_IHPSG13_1P_1024x64_c2_bm_bist R0    510.0   1091.28
     u_rro      RM_IHPSG13_1P_1024x64_c2_bm_bist R0   1334.48  1091.28
-    u_pat0     RM_IHPSG13_1P_256x64_c2_bm_bist  MX    390.0     40.0
-    u_pat1     RM_IHPSG13_1P_256x64_c2_bm_bist  MX   1214.48    40.0
+    u_pat0     RM_IHPSG13_1P_256x64_c2_bm_bist  MX    420.0     40.0
+    u_pat1     RM_IHPSG13_1P_256x64_c2_bm_bist  MX   1244.48    40.0
     u_gain     RM_IHPSG13_1P_256x32_c2_bm_bist  R270 2036.10   515.55
 }
 set macro_halo 20.0
@@ -43,9 +45,9 @@ set pin_groups {
     {wr_nrz[*] wr_gate wr_phase[*]}                       right  285  505
     {pes_data[*] pes_valid pes_ready}                     right  956 1006
     {sts_data[*] sts_valid sts_ready}                     right 1010 1068
-    {scan_in[*] scan_out[*] scan_en test_mode rst_core_n} bottom 440 1140
-    {bist_*}                                              bottom 1240 1940
-    {clk_core}                                            bottom 1190 1198
+    {scan_in[*] scan_out[*] scan_en test_mode rst_core_n} bottom 470 1170
+    {bist_*}                                              bottom 1270 1970
+    {clk_core}                                            bottom 1220 1228
 }
 set pin_layers {Metal3 Metal2}
 

@@ -24,14 +24,15 @@ set macro_orient {
 # east_of, west_of, under or level_with UNIT LOW HIGH, centre_y LOW HIGH;
 # distances in um, - for an open end
 # u_state keeps a strip of at least 120 um between its halo and u_map_even's
-# for the bank's registers and the head-skew room
+# for the bank's registers and the head-skew room, and u_pat0 a strip of
+# about 33 um beside u_map_odd's for the bank's read registers
 set macro_edge_reach 25.0
 set macro_places {
     u_map_even {{edge west} {edge north}}
     u_map_odd  {{edge west} {edge south}}
     u_state    {{edge north} {from west 509.0 511.0} {east_of u_map_even 160.0 -}}
     u_rro      {{edge north} {east_of u_state 39.0 41.0} {level_with u_state -1.0 1.0}}
-    u_pat0     {{from west 389.0 391.0} {from south 39.0 41.0}}
+    u_pat0     {{from west 419.0 421.0} {from south 39.0 41.0}}
     u_pat1     {{east_of u_pat0 39.0 41.0} {level_with u_pat0 -1.0 1.0}}
     u_gain     {{edge east} {centre_y -10.0 10.0}}
 }
