@@ -111,14 +111,18 @@ power-sources: $(POWER_SOURCES_DEF)
 # floorplan check with its negative cases; for the spare base also the spare
 # report and the mapper's refusal; for the speed grade its own sources,
 # bench, mutants and coverage, its phase accumulator against release 1.0's,
-# and the pin places against release 1.0's floorplan. Every step runs; the
-# count printed at the end is of the steps that ran.
+# and the pin places against release 1.0's floorplan; for the high-capacity
+# derivative its own sources, bench, mutants and coverage, and the deep reads
+# at their pins. Every step runs; the count printed at the end is of the
+# steps that ran.
 CI_STEPS := ci-sources place equivalence ci-early check-floorplan check-floorplan-bad check-floorplan-pin-bad \
     compact-place compact-equivalence compact-ci-early compact-check-floorplan compact-check-floorplan-bad \
     compact-check-floorplan-pin-bad spare-place spare-equivalence spare-ci-early spare-check-floorplan \
     spare-report-placed spare-report-bad spare-eco-map-bad \
     fast-ci-sources fast-rtl-equiv fast-rtl-equiv-bad fast-phase-acc-compare fast-phase-acc-compare-bad \
-    fast-place fast-equivalence fast-ci-early fast-check-floorplan fast-check-floorplan-pin-place-bad
+    fast-place fast-equivalence fast-ci-early fast-check-floorplan fast-check-floorplan-pin-place-bad \
+    hc-ci-sources hc-place hc-equivalence hc-ci-early hc-check-floorplan hc-check-floorplan-bad \
+    hc-deep-reads-placed hc-deep-reads-bad
 
 ci:
 	@passed=0; failed=0; missed=""; \
@@ -138,13 +142,15 @@ ci-early: early
 
 # every level from the sources to GDS, the sign-off command and the own
 # checks: release 1.0's two revisions, the compact derivative's two, the
-# spare-cell base and its metal-only revision, then the speed grade's two
+# spare-cell base and its metal-only revision, the speed grade's two, then
+# the high-capacity derivative's two
 SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) LEVEL=ssw_engine signoff-level
 	$(MAKE) LEVEL=ssw_engine_compact signoff-level
 	$(MAKE) LEVEL=ssw_engine_spare signoff-level
 	$(MAKE) LEVEL=ssw_engine_fast signoff-level
+	$(MAKE) LEVEL=ssw_engine_hc signoff-level
 
 # one level's base and head-skew revisions
 signoff-level: finish netlists
