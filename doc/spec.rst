@@ -886,34 +886,50 @@ come out of the 10 spare cycles of the crossing budget and the latency would
 become 19 for every crossing. The derivative is built without that stage, and
 its crossing latency is 18 as in release 1.0.
 
-The first outline is 2,175 x 1,460 um, with release 1.0's core insets. Standard
-cells are estimated at 565,000 um2, which is release 1.0's 550,290 um2 with
-the wider index paths, the larger tree and the repair, and (1,044,107 +
-565,000) / 0.52 is about 3,094,000 um2 of core. The outline is set again at
-the derivative's RTL freeze from its first full pass so that the routed
-design sits at 52%.
+Standard cells were estimated at 565,000 um2, which is release 1.0's 550,290
+um2 with the wider index paths, the larger tree and the repair, and
+(1,044,107 + 565,000) / 0.52 is about 3,094,000 um2 of core. The first
+outline, 2,175 x 1,460 um with release 1.0's core insets, routed at 51.57% in
+the first full pass. The outline set at RTL freeze is three rows lower,
+2,174.88 x 1,447.74 um (4,531 sites by 383 rows, aspect 1.50), with a core
+of 2,154.72 x 1,425.06 um from (10.08, 11.34) um. A die narrowed instead
+would fall below the 2,150 um that the north row needs.
 
-.. list-table:: Macro placement of the derivative
+.. list-table:: Macro placement of the derivative (lower left corner of the placed outline)
    :header-rows: 1
-   :widths: 16 20 50
+   :widths: 14 18 20 48
 
    * - Macro
      - Orientation
+     - Corner (um)
      - Place
    * - u_map_even
      - R90, pins east
+     - 10.08, 1,011.10
      - west edge, north corner
    * - u_map_odd
      - R90, pins east
+     - 10.08, 20.00
      - west edge, south corner
-   * - u_state, u_rro
+   * - u_state
      - R0, pins south
-     - north row, west to east, from x = 510 um
-   * - u_pat0, u_pat1
+     - 510.00, 1,091.28
+     - north row, west
+   * - u_rro
+     - R0, pins south
+     - 1,334.48, 1,091.28
+     - north row, east
+   * - u_pat0
      - MX, pins north
-     - south row, west to east, from x = 390 um, 40 um above the die edge
+     - 420.00, 40.00
+     - south row, west
+   * - u_pat1
+     - MX, pins north
+     - 1,244.48, 40.00
+     - south row, east
    * - u_gain
      - R270, pins west
+     - 2,036.10, 515.55
      - east edge, centred
 
 The map column is 336.46 um wide and the north row is 336.46 um tall. Started
@@ -921,9 +937,13 @@ at x = 390 um, the north row would face most of u_map_even's pin edge, address
 pins included, across the two halos. It therefore starts at x = 510 um, which
 leaves a strip of about 120 um along the whole pin edge for the bank's
 registers and the head-skew room, and the die must be at least 2,150 um wide.
-The south row is 118.78 um tall and keeps x = 390 um. The pins keep release
-1.0's edges and order, and bist_addr[9] joins the other memory-test pins on
-the south edge. The units keep their places relative to the macros' pin
+The south row is 118.78 um tall and starts at x = 420 um. From x = 390 um
+its halo would lie 3.46 um from u_map_odd's along the bank's read data pins
+A_DOUT[0] to A_DOUT[15] (y = 30 to 178 um), which would leave no row for their
+registers. The read registers of every deep macro stand in a column at its
+pin edge, and the head-skew room starts 20 um further east, beyond that
+column. The pins keep release 1.0's edges and order, and bist_addr[9] joins
+the other memory-test pins on the south edge. The units keep their places relative to the macros' pin
 edges, the head-skew room of section Floorplan stays beside each map bank's
 address pins, the grid keeps its rules and pitches, scan keeps 8 chains and
 every clock leaf keeps one free sink.
