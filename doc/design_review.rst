@@ -598,3 +598,109 @@ measured them (runs/09_fast.rst).
      - sign-off's sdc and slack items; the census: pes_ready and sts_ready
        at +0.715 ns in release 1.0's layout at 7.5 ns and +0.765 ns in the
        fast base
+
+High-capacity derivative
+========================
+
+The plan of the high-capacity derivative, ssw_engine_hc and its head-skew
+revision, was reviewed against the requirements, the released specification,
+interface, RTL, testbench and run records, and the kit's SRAM timing and
+abstract views. Five faults were shown, and each is fixed in the plan. The
+review's figures were hand estimates from the plan and the kit's views. T1
+comes from the reading of release 1.3's speed grade, and T2 was found in the
+derivative's own first build (runs/11_hc.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - At 2,048 spirals the measured position overflows the 24-bit position
+       state when PITCH keeps 13 bits: with PITCH 8,191 a crossing at spiral
+       1,100 measures 9,010,100, the tracked position wraps and the
+       innovation saturates on every crossing. The model has the same widths,
+       so a bench built on it would agree.
+     - high
+     - PITCH has 12 bits in the derivative (1 to 4,095), and 2,047 x 4,095 +
+       2,864 stays below 2^23. The RTL ignores bit 12 of a PITCH write.
+     - the derivative's testbench, run +test=map: a crossing at spiral 2,047
+       with PITCH 4,095, with the state loaded near that position so that the
+       innovation does not saturate, compared with the model
+   * - H2
+     - The deeper north row, started at x = 390 um, covers 86% of
+       u_map_even's pin edge, address pins included, so the bank's registers
+       land 135 to 345 um from their pins and the head-skew room falls inside
+       u_state.
+     - high
+     - The north row starts at x = 510 um, which leaves a strip of about
+       120 um along the whole pin edge, and the die is at least 2,150 um wide.
+     - make hc-check-floorplan (31 of 31 items, placed and routed) and
+       sign-off's die width goal; the deep read report: every read register
+       of u_map_even within 33.9 um of its pin with no cell between; the
+       routed census: no failing endpoint
+   * - H3
+     - The wedge timer peaks at WEDGE_LEN - 1, so a wedge of 32,768 cycles
+       never sets timer[15], the same kind of survivor as release 1.3's
+       timer_next[12].
+     - medium
+     - The derivative's testbench runs one wedge of 33,000 cycles.
+     - the derivative's testbench, run +test=patterns; sign-off's mutant
+       draw on the derivative's sources, which leaves no survivor in the
+       phase accumulator
+   * - H4
+     - With release 1.0's insets a 2,175 x 1,450 um die gives 52.4%.
+     - low
+     - The first outline is derived from the core, 2,175 x 1,460 um, and set
+       again at RTL freeze from the first full pass.
+     - the first outline routed at 51.57%; the outline set at RTL freeze,
+       2,174.88 x 1,447.74 um, routed at 51.90% by sign-off's utilisation
+       item and the project's floorplan check
+   * - H5
+     - Parameters in rtl/ would rewrite the lines that the released eco/
+       patch removes and takes as context, so the four released head-skew
+       levels would stop building, and that patch holds 10-bit widths and the
+       model's sum modulo 1,024.
+     - medium
+     - The derivative's eight changed modules stand in hc/rtl/, and
+       eco/hc_head_skew.patch is its own patch, with the 11-bit sum modulo
+       2,048. The model takes the widths as parameters whose defaults are
+       release 1.0's, and its lines that the released patch touches or reads
+       are unchanged.
+     - the released patch applied to the parameterised model without fuzz
+       or offset, and the locked testbench and the released revision's bench
+       passing on it; release 1.0's floorplan to detailed placement DEFs
+       rebuilt byte for byte after the shared scripts changed; the
+       derivative's revision proved equal to its changed RTL. The rebuild of
+       all eight released levels to their final DEFs is left to release
+       1.4's release run
+   * - T1
+     - The speed grade's worst setup path has two buffers and 0.29 ns of
+       wire between u_map_even's A_DOUT[24] and its read register. On a
+       1,024-word macro that wire is more than the read's margin.
+     - high
+     - Before global placement, each read register of the four deep macros
+       is put on the free site nearest its A_DOUT pin, outside the halo and
+       the head-skew room, and kept there, and repair leaves the read nets
+       alone. The tree gives each macro's A_CLK at least 0.45 ns of lead over
+       the registers at its pins at slow.
+     - make hc-deep-reads (192 read bits, each straight into its register,
+       the farthest 33.87 um from its pin) and hc-deep-reads-bad (one
+       register moved away is refused); make hc-macro-clock (lead 0.66 to
+       1.00 ns at slow on the deep macros) and hc-macro-clock-bad; the placed
+       census with ideal clocks (deep reads +0.205 to +0.290 ns without any
+       lead) and the routed census (no failing endpoint)
+   * - T2
+     - With the south row at x = 390 um, u_pat0's halo lies 3.46 um from
+       u_map_odd's along A_DOUT[0] to A_DOUT[15], so those 16 read registers
+       stood 63 to 175 um from their pins, against T1's fix.
+     - medium
+     - The south row starts at x = 420 um, and the south pins move 30 um
+       east with it.
+     - the deep read report on the routed base (u_map_odd's farthest read
+       register 24.7 um from its pin, was 175.4 um); the floorplan check with
+       u_pat0's target at 419 to 421 um

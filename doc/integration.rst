@@ -4,8 +4,9 @@ ssw_engine integration notes
 
 These notes go with release 1.0 of the block, with release 1.1, which adds
 the compact derivative, with release 1.2, which adds the spare-cell base
-and its metal-only head-skew revision, and with release 1.3, which adds the
-133 MHz speed grade; each has its own section at the end (see the README for
+and its metal-only head-skew revision, with release 1.3, which adds the
+133 MHz speed grade, and with release 1.4, which adds the high-capacity
+derivative; each has its own section at the end (see the README for
 the commits and runs that made them). The ssw_engine is a flat hard block of the SoC, one for each actuator, on IHP
 SG13G2. Its die is 1,922.88 x 1,281.42 um, it has one clock port and one
 supply pair, and it uses every layer up to TopMetal1. The SoC may route over
@@ -599,3 +600,144 @@ and build/fast/eco/views/. Their resolved constraints state 7.5 ns, and each
 timing view is written in a session of its own corner. A chip that holds
 both grades, or a grade and another release, must rename one top module,
 since all are named ssw_engine.
+
+High-capacity derivative
+========================
+
+Release 1.4 adds ssw_engine_hc, the block for 2,048 spirals and 1,024 wedges,
+and its head-skew revision ssw_engine_hc_eco, for their own SoC slot. Both
+run at release 1.0's clock and port budgets, with release 1.0's modes,
+supplies, layers, scan chains and memory test. The formats and ranges that
+the firmware sees differently (NUM_WEDGES, START_SPIRAL, PITCH, the load
+ranges, the CROSSING and SKIPPED words and bist_addr) are given in the
+ssw_engine interface, section High-capacity derivative. A chip that holds the
+derivative beside another release must rename one top module, since all are
+named ssw_engine.
+
+The die is 2,174.88 x 1,447.74 um (3,148,661 um2, aspect 1.50), with the core
+inset by 10.08 um at the sides and 11.34 um at top and bottom. The map banks
+stand at the west edge's corners and the north row from x = 510 um, so the
+macros take these places:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Master
+     - Orientation
+     - Corner (um)
+   * - u_map_even
+     - RM_IHPSG13_1P_1024x32_c2_bm_bist
+     - R90
+     - 10.08, 1,011.10
+   * - u_map_odd
+     - RM_IHPSG13_1P_1024x32_c2_bm_bist
+     - R90
+     - 10.08, 20.00
+   * - u_state
+     - RM_IHPSG13_1P_1024x64_c2_bm_bist
+     - R0
+     - 510.00, 1,091.28
+   * - u_rro
+     - RM_IHPSG13_1P_1024x64_c2_bm_bist
+     - R0
+     - 1,334.48, 1,091.28
+   * - u_pat0
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - MX
+     - 420.00, 40.00
+   * - u_pat1
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - MX
+     - 1,244.48, 40.00
+   * - u_gain
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - R270
+     - 2,036.10, 515.55
+
+The pins keep release 1.0's edges, layers and order, and their spans lie
+inside the openings that the macros leave. bist_addr has a tenth pin, beside
+the other memory-test pins. Places are pin centres read from the routed DEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 50 28
+
+   * - Edge
+     - Layer
+     - Pins
+     - Place (um)
+   * - west
+     - Metal3
+     - cmd_data[31:0], cmd_valid, cmd_ready
+     - y = 554.82 to 593.46
+   * - west
+     - Metal3
+     - smp_data[47:0], smp_valid
+     - y = 724.50 to 773.22
+   * - west
+     - Metal3
+     - act_data[15:0], act_valid
+     - y = 879.90 to 893.34
+   * - east
+     - Metal3
+     - wr_nrz[7:0]
+     - y = 298.62 to 308.70
+   * - east
+     - Metal3
+     - wr_gate
+     - y = 400.26
+   * - east
+     - Metal3
+     - wr_phase[6:0]
+     - y = 499.38 to 504.42
+   * - east
+     - Metal3
+     - pes_data[15:0], pes_valid, pes_ready
+     - y = 956.34 to 970.62
+   * - east
+     - Metal3
+     - sts_data[31:0], sts_valid, sts_ready
+     - y = 1,010.10 to 1,037.82
+   * - south
+     - Metal2
+     - scan_in[7:0]
+     - x = 470.88 to 1,169.76
+   * - south
+     - Metal2
+     - scan_en, rst_core_n, test_mode
+     - x = 1,012.32, 1,059.36, 1,063.20
+   * - south
+     - Metal2
+     - scan_out[7:0]
+     - x = 1,066.08 to 1,090.08
+   * - south
+     - Metal2
+     - clk_core
+     - x = 1,220.64
+   * - south
+     - Metal2
+     - bist_en, bist_sel[2:0], bist_addr[9:0], bist_wen, bist_ren,
+       bist_pattern[7:0], bist_fail
+     - x = 1,270.56 to 1,484.64
+   * - core
+     - TopMetal1
+     - VDD, VSS
+     - straps, as in section Supplies
+
+The TopMetal1 straps and the SoC's TopMetal2 straps keep release 1.0's widths,
+pitches and offsets, and signoff/ssw_engine_hc.power.toml lists the feed
+points at which sign-off feeds the grid.
+
+The read registers of the four 1,024-word macros stand at the macros' pin
+edges, each read bit straight into its register. The tree clocks those
+macros ahead of the registers at their pins, because their read data comes
+up to 7.96 ns after the clock at slow with the derate. In the routed base
+the lead is 0.66 to 1.00 ns at slow and 0.28 to 0.48 ns at fast, and the
+clock reaches the flip-flops 1.643 ns after the port edge at slow and
+0.734 ns at fast (means, sign-off). The base has 152 hold buffers, 55 of them
+on an SRAM input. The 8 scan chains hold 602 or 603 flops.
+
+``make hc-views`` and ``make hc-eco-views`` write the views of section Views,
+with the same file names, into build/hc/views/ and build/hc/eco/views/.
+Each timing view is written in a session of its own corner.
