@@ -401,3 +401,23 @@ extraction; the others are sign-off's.
      - 0 (router)
      - 549,415
      - 51.90%
+   * - 11_hc build D, ssw_engine_hc with the pattern row at x = 420 um
+     - 5035529
+     - GDS, SIGNOFF FAIL on the record check alone (no row recorded yet)
+     - +0.859
+     - 0
+     - +0.062
+     - 1 gcell edge, 1 track
+     - 0
+     - 549,415
+     - 51.90%
+   * - 11_hc build D, ssw_engine_hc_eco (150 cells added, 55 removed, 0 moved)
+     - b5d18cb
+     - GDS, SIGNOFF FAIL on the record check alone (no row recorded yet)
+     - +0.859
+     - 0
+     - +0.062
+     - no new global route
+     - 0
+     - 550,716
+     - 51.94%
