@@ -50,6 +50,11 @@ macro-clock: $(LEVEL_DIR)/flow/11_finish.odb scripts/macro_clock_report.tcl flow
 	$(call MACRO_CLOCK,$<,slow,$(LEVEL_DIR)/reports/macro_clock_slow) || { grep FAIL $(LEVEL_DIR)/reports/macro_clock_slow.log; exit 1; }
 	grep "^PASS macro_clock" $(LEVEL_DIR)/reports/macro_clock_slow.log
 
+# release 1.0's routed database, which release 1.0's level builds; its macro
+# list is given, since this level exports its own to the flow's scripts
+$(BUILD)/flow/11_finish.odb:
+	$(MAKE) --no-print-directory LEVEL=ssw_engine SRAM_MACROS="$(RELEASE_1_0_MACROS)" $@
+
 macro-clock-bad: $(BUILD)/flow/11_finish.odb scripts/macro_clock_report.tcl flow/macro_clock.tcl
 	mkdir -p $(NEGATIVE)
 	! SRAM_MACROS="$(RELEASE_1_0_MACROS)" $(call MACRO_CLOCK,$<,slow,$(NEGATIVE)/macro_clock_release_1_0)
