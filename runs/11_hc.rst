@@ -517,11 +517,36 @@ SIGNOFF_OUT=build/signoff/hc_handoff).
 
 doc/layout_hc.png is drawn by ``make hc-picture`` from D's routed DEF.
 
+Record runs
+-----------
+
+Both levels of build D were signed off with ``--record`` in the working
+checkout from commit 2605c73, with the kit's extra DRC rules, on build D's
+files (final DEF SHA-256 77d15b917f81... for the base and ff0a62c95c2c... for
+the revision). These runs wrote the levels' rows in runs/signoff.csv.
+
+.. code-block:: text
+
+   SIGNOFF PASS ssw_engine_hc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS ssw_engine_hc_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The worst setup path at slow is a read of u_map_even, straight from the pin
+into its register, and the worst hold path at fast a scan input into u_pat0's
+data register (sign-off's timing reports of the base):
+
+.. code-block:: text
+
+   u_map_even A_CLK 0.947 -> A_DOUT[30] 8.610 (access 7.663) -> u_map_even.rdata[30]/D 8.610
+   rdata[30]/CLK 9.991, uncertainty -0.260, pessimism +0.061, setup -0.323: required 9.469, slack +0.859
+   scan_in[4] 0.740 -> scan_in_buffer_4 -> u_pat0.macro_din[60]/SCD 0.801
+   macro_din[60]/CLK 0.779, uncertainty +0.050, hold -0.090: required 0.739, slack +0.062
+
 Not run, and open
 -----------------
 
-- Neither level was signed off with ``--record``, so the record check fails
-  on both and runs/signoff.csv has no row for them.
+- The release run of release 1.4 has not been made. The eight released
+  levels were rebuilt with this release's shared script changes only up to
+  release 1.0's detailed placement.
 - The base's synthesized netlist was kept for build D (make was given
   ``-o build/hc/synth/ssw_engine.v``): the design description had changed
   only in its bench runs since that synthesis, and sign-off's size and rtl

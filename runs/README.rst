@@ -421,3 +421,23 @@ extraction; the others are sign-off's.
      - 0
      - 550,716
      - 51.94%
+   * - 11_hc record, ssw_engine_hc (build D, sign-off with --record and the kit's extra DRC rules)
+     - 2605c73
+     - GDS, SIGNOFF PASS
+     - +0.859
+     - 0
+     - +0.062
+     - 1 gcell edge, 1 track
+     - 0
+     - 549,415
+     - 51.90%
+   * - 11_hc record, ssw_engine_hc_eco (build D, sign-off with --record and the kit's extra DRC rules)
+     - 2605c73
+     - GDS, SIGNOFF PASS
+     - +0.859
+     - 0
+     - +0.062
+     - no new global route
+     - 0
+     - 550,716
+     - 51.94%

@@ -137,6 +137,56 @@ ssw_engine_fast_eco,synth_cells,26206
 ssw_engine_fast_eco,timed_endpoints,37346
 ssw_engine_fast_eco,wedge_latency_spread,0
 ssw_engine_fast_eco,wire_length_um,1.92075e+06
+ssw_engine_hc,bench_crossing_latency_max,18
+ssw_engine_hc,bench_crossing_latency_min,18
+ssw_engine_hc,bench_crossings_in_flight,4
+ssw_engine_hc,bench_cycles,6983
+ssw_engine_hc,bench_samples_per_cycle,8
+ssw_engine_hc,bench_spiral_indices,2048
+ssw_engine_hc,bench_wedge_indices,1024
+ssw_engine_hc,bench_wedge_latency_max,4
+ssw_engine_hc,bench_wedge_latency_min,4
+ssw_engine_hc,cell_area_um2,549415
+ssw_engine_hc,core_area_um2,3.07061e+06
+ssw_engine_hc,crossing_latency_spread,0
+ssw_engine_hc,die_area_um2,3.14866e+06
+ssw_engine_hc,excepted_endpoints,9570
+ssw_engine_hc,exceptions,8
+ssw_engine_hc,hold_slack_ns,0.061563
+ssw_engine_hc,max_delays_ns,5
+ssw_engine_hc,outline_aspect,1.50226
+ssw_engine_hc,period_ns,8.51
+ssw_engine_hc,power_mw,29.1151
+ssw_engine_hc,setup_slack_ns,0.859195
+ssw_engine_hc,synth_cells,26205
+ssw_engine_hc,timed_endpoints,37610
+ssw_engine_hc,wedge_latency_spread,0
+ssw_engine_hc,wire_length_um,1.89906e+06
+ssw_engine_hc_eco,bench_crossing_latency_max,18
+ssw_engine_hc_eco,bench_crossing_latency_min,18
+ssw_engine_hc_eco,bench_crossings_in_flight,4
+ssw_engine_hc_eco,bench_cycles,6983
+ssw_engine_hc_eco,bench_samples_per_cycle,8
+ssw_engine_hc_eco,bench_spiral_indices,2048
+ssw_engine_hc_eco,bench_wedge_indices,1024
+ssw_engine_hc_eco,bench_wedge_latency_max,4
+ssw_engine_hc_eco,bench_wedge_latency_min,4
+ssw_engine_hc_eco,cell_area_um2,550716
+ssw_engine_hc_eco,core_area_um2,3.07061e+06
+ssw_engine_hc_eco,crossing_latency_spread,0
+ssw_engine_hc_eco,die_area_um2,3.14866e+06
+ssw_engine_hc_eco,excepted_endpoints,9602
+ssw_engine_hc_eco,exceptions,8
+ssw_engine_hc_eco,hold_slack_ns,0.061726
+ssw_engine_hc_eco,max_delays_ns,5
+ssw_engine_hc_eco,outline_aspect,1.50226
+ssw_engine_hc_eco,period_ns,8.51
+ssw_engine_hc_eco,power_mw,29.168
+ssw_engine_hc_eco,setup_slack_ns,0.859163
+ssw_engine_hc_eco,synth_cells,26200
+ssw_engine_hc_eco,timed_endpoints,37682
+ssw_engine_hc_eco,wedge_latency_spread,0
+ssw_engine_hc_eco,wire_length_um,1.90965e+06
 ssw_engine_spare,bench_crossing_latency_max,18
 ssw_engine_spare,bench_crossing_latency_min,18
 ssw_engine_spare,bench_crossings_in_flight,4

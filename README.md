@@ -12,7 +12,10 @@ Release 1.1 adds a compact derivative of both revisions, `ssw_engine_compact` an
 `ssw_engine_compact_eco`: the same RTL, constraints and layout scripts on a die 23% smaller. Release
 1.2 adds a spare-cell base, `ssw_engine_spare`, and the head-skew change made on it in metal only,
 `ssw_engine_spare_eco`. Release 1.3 adds the 133 MHz speed grade, `ssw_engine_fast` and its head-skew
-revision `ssw_engine_fast_eco`: release 1.0's function, outline and pins closed at 7.5 ns.
+revision `ssw_engine_fast_eco`: release 1.0's function, outline and pins closed at 7.5 ns. Release 1.4
+adds the high-capacity derivative, `ssw_engine_hc` and its head-skew revision `ssw_engine_hc_eco`: 2,048
+spirals and 1,024 wedges on 1,024-word map, state and runout macros, at release 1.0's clock, in its own
+outline.
 
 <img src="doc/layout.png" width="560" alt="routed ssw_engine block">
 
@@ -27,6 +30,59 @@ layout of commit 4420f54, whose final DEF is that of release 1.2's record run by
 (SHA-256 4caf423ea630...).
 The speed grade's base is drawn by `make fast-picture` in [doc/layout_fast.png](doc/layout_fast.png),
 from the layout of its record run (build C, final DEF SHA-256 3fff519b4941...).
+The high-capacity derivative's base is drawn by `make hc-picture` in [doc/layout_hc.png](doc/layout_hc.png),
+from the layout of its record run (build D, runs/11_hc.rst).
+
+## Release 1.4 (built and recorded; release run to come)
+
+Release 1.4 adds the high-capacity derivative of the block, for drives with more servo wedges per
+revolution and a finer spiral pitch:
+
+- `ssw_engine_hc` follows 2,048 spirals over 1,024 wedges. The map banks, u_state and u_rro are
+  1,024-word macros, the spiral index has 11 bits and the wedge index 10, PITCH has 12 bits (1 to 4,095)
+  so that the measured position keeps its 24 bits, and bist_addr has 10. The clock, margins, latency
+  targets, modes, ports and budgets are release 1.0's. Its die is 2,174.88 x 1,447.74 um.
+- `ssw_engine_hc_eco` is the derivative's own head-skew patch (eco/hc_head_skew.patch, the skew added
+  modulo 2,048) on its routed database, by the same ECO script.
+
+`make LEVEL=ssw_engine_hc ...`, or any target with the prefix `hc-`, builds them from their own design
+description (hc/design.json), sources (the eight changed modules in hc/rtl/, the rest from rtl/),
+testbench (hc/tb/ssw_hc_tb.sv) and settings (flow/settings_hc.tcl), into build/hc/. The reference model
+takes the derivative's widths as parameters whose defaults are release 1.0's. The read registers of the
+four deep macros are placed at their pins before global placement, each read bit straight into its
+register (`make hc-deep-reads`: the farthest 33.87 um away, no cell between), and the tree clocks those
+macros 0.66 to 1.00 ns ahead of the registers at their pins at slow (`make hc-macro-clock`). The routed
+census has no failing endpoint, so the fallback read stage is not used and the crossing latency stays 18.
+The south pattern row starts at x = 420 um rather than the plan's 390 um, so that u_map_odd's lowest
+read registers fit at their pins (design review T2). The specification's, interface's and integration
+notes' sections "High-capacity derivative", the design review's section of that name (H1 to H5, T1,
+T2) and runs/11_hc.rst describe it.
+
+Record runs, with the kit's extra DRC rules, in the working checkout from commit 2605c73 on build D
+(final DEF SHA-256 77d15b917f81... for the base and ff0a62c95c2c... for the revision; runs/11_hc.rst):
+
+    SIGNOFF PASS ssw_engine_hc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS ssw_engine_hc_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The release run of release 1.4 (`make release` over all ten levels from a clean checkout) has not been
+made yet. Until it is, the eight released levels have been rebuilt with this release's shared script
+changes only through release 1.0's detailed placement, whose DEFs came out byte for byte.
+
+| Target | Specification | ssw_engine (1.0) | ssw_engine_hc | ssw_engine_hc_eco |
+|---|---|---|---|---|
+| setup at slow, func | 8.51 ns, 0.26 ns uncertainty, 5% OCV | +0.722 ns | +0.859 ns | +0.859 ns |
+| hold at slow and fast | 0.05 ns uncertainty | +0.034 ns | +0.062 ns | +0.062 ns |
+| shift and capture at 20 ns | setup and hold met | +1.473 ns | +1.731 ns | +1.731 ns |
+| bench | 8 samples per cycle, 4 in flight, 18 and 4 cycles | 8 / 4 / 18 / 4 | 8 / 4 / 18 / 4 | 8 / 4 / 18 / 4 |
+| indices in the status words | at least 1,024 wedges and 2,048 spirals (1.4) | - | 1,024 / 2,048 | 1,024 / 2,048 |
+| utilisation | 52% | 52.05% | 51.90% | 51.94% |
+| outline | 1.4: 3,080,000 to 3,260,000 um2, at least 2,150 um wide | 1,922.88 x 1,281.42 um | 2,174.88 x 1,447.74 um (1.50), 3,148,661 um2 | same |
+| static IR drop per rail | at most 3% | 0.016% | 0.022% | 0.022% |
+| power on the workload (macros' share) | - | 28.1 mW | 29.1 mW (0.33 mW) | 29.2 mW (0.33 mW) |
+| placed standard cells | - | 31,670 | 31,623 | 31,718 |
+| hold buffers | - | 655 | 152 (55 on an SRAM input) | - |
+| head-skew change | at most 300 moved, proved equal with x kept as x | 130 / 46 / 0 | - | 150 added / 55 removed / 0 moved, 0 resized; proved |
+| DRC (with the kit's extra rules in the record runs), LVS, antennas | clean | clean | clean | clean |
 
 ## Release 1.3
 
@@ -228,7 +284,31 @@ from its release run at commit 232693c (runs/06_release_1_1.rst), base revisions
 
 ## Status
 
-All eight levels are signed off. The speed grade's own weak points:
+The eight levels of releases 1.0 to 1.3 are signed off and released. The two levels of release 1.4 pass
+sign-off in their record runs; its release run is still to be made. The high-capacity derivative's own
+weak points:
+
+- Sign-off's mutant draw on the derivative's sources leaves one survivor of 30 (the bar is 26):
+  u_estimator.live[11] stuck at 1, which reloads the timing innovation register `it` every cycle. By
+  reasoning no stimulus can show it: the register's sources (t_meas, time_valid, tp and trro) hold from
+  a crossing's edge 12 to edge 15, where `it` is read for the last time, and the next crossing loads it
+  again at its own edge 12 before any read. Sign-off did not prove it equivalent, so it stays a miss of
+  the derivative's testbench, which adds timing innovations saturated at both ends and did not catch it. A second draw
+  (`--seed 2`) catches 27 of 30 and 19 of 20; its survivors (the hold of a second SKIPPED word, two
+  registers without a reset and the scheduler's read_start) were not reached by any legal stimulus tried.
+- The scheduler's hold of a second SKIPPED word (hc/rtl/ssw_scheduler.v, lines 262 to 277) is never
+  reached by the testbench; coverage is 99.4% of lines and 98.4% of branches.
+- The interface's case "run falls between a wedge's map read and its arming decision" is not tested:
+  the specification gives no cycle for the arming decision, and the model does not hold the rule.
+- The stuck bit of the memory test is a wrong word loaded by command between the write and read sweeps,
+  since sign-off's design check forbids reaching into the macro from the testbench.
+- u_map_odd, u_pat0, u_state and u_rro are clocked 0.98 to 1.01 ns ahead of the registers at their pins
+  at slow, more than the 0.45 ns needed, because the tree put them on its root net; their inputs keep
+  setup to spare, and the earlier clock halved the hold buffers at the SRAM inputs.
+- The census and the views' own timing reports use the flow's nominal extraction (the views' worst
+  setup +0.842 ns against sign-off's +0.859 ns).
+
+The speed grade's own weak points:
 
 - Sign-off's mutant draw on the grade's sources leaves one survivor of 30 (the bar is 26):
   u_phase_acc.timer_next[12] stuck at 0. The locked testbench sets wedges of 170 to 300 cycles and one
@@ -334,8 +414,10 @@ placed DEF, and the floorplan and scan target check with its negative cases (a t
 beside a macro); for the spare base also the spare report with its negative case and the mapper's
 refusal; for the speed grade also sign-off's design, bench, mutant and coverage checks on its own
 sources, the proof and the cycle-by-cycle comparison of its phase accumulator against release 1.0's with
-their negative cases, and the pin places against release 1.0's floorplan with a pin one track off; and
-prints how many of these 30 steps passed. `make signoff` rebuilds all eight levels
+their negative cases, and the pin places against release 1.0's floorplan with a pin one track off; for
+the high-capacity derivative also sign-off's design, bench, mutant and coverage checks on its own sources
+and testbench, and the deep reads at their pins with a moved register; and prints how many of these 38
+steps passed. `make signoff` rebuilds all ten levels
 from the sources to GDS, runs the whole sign-off of each, the project's own checks with their negative
 cases and the hand-off views (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv); `make signoff-level`
 does one level's two revisions. `make release` is the same run with sign-off's release bars, which
@@ -344,13 +426,16 @@ the head-skew revision on it, and `make views` and `make eco-views` the hand-off
 run; `make check-views-standalone` reads a revision's views in the static timer alone. Each of these
 targets builds release 1.0's level, with the prefix `compact-` (or `LEVEL=ssw_engine_compact`) the
 compact derivative's, whose results go to `build/compact/`, with the prefix `spare-` the spare base's
-(`build/spare/`), and with the prefix `fast-` the speed grade's (`build/fast/`). `make spare-spare-report` writes the spare report, `make spare-eco-record` the
+(`build/spare/`), with the prefix `fast-` the speed grade's (`build/fast/`), and with the prefix `hc-`
+the high-capacity derivative's (`build/hc/`). `make spare-spare-report` writes the spare report, `make spare-eco-record` the
 metal-only change's record, and `make spare-grid-eco-trial` the trial of the grid's reach.
 `make spare-eco-antenna-trial` mends two antenna faults built on the routed spare base with spare diodes,
 and `make spare-eco-antenna-bad` checks that the diode step refuses them with a reach of 5 um. `make fast-census` times the speed grade's
 routed layout at 7.5 ns and sorts every endpoint by class, `make fast-census-release-1-0` does the same
 for release 1.0's layout, and `make fast-macro-clock` reports each SRAM's clock against the registers at
-its pins. `make congestion` sums the global router's
+its pins. `make hc-deep-reads` reports the distance and the cells between each deep macro's read pin
+and its register, `make hc-macro-clock` each macro's clock lead at slow and fast, and `make hc-census` the
+derivative's routed census at 8.51 ns. `make congestion` sums the global router's
 report over the level's judged areas.
 
 CI (.ci/run, which calls `make ci`) passed in a fresh clone at commit e9c446c, the release commit, with
@@ -367,13 +452,14 @@ the testbench as sign-off does. Results go to `build/`, which may be a link to a
 |---|---|
 | rtl/ | the RTL, one module per file |
 | fast/ | the speed grade's phase accumulator and its design descriptions |
+| hc/ | the high-capacity derivative's changed modules, testbench and design descriptions |
 | model/, tb/ | reference model and self-checking testbench |
 | constraints/ | the project's SDC of the func, shift and capture modes (the hand-off gets resolved copies) |
 | flow/ | layout stages from floorplan to GDS, the head-skew ECO, and the settings of each outline |
 | levels/ | each level's make settings and floorplan targets |
 | tools/ | synthesis script, make includes and tool notes |
-| signoff/ | sign-off configuration of the eight levels, locked limits, supply feed points |
-| eco/ | the head-skew revision: RTL and test patch, design description, make rules |
+| signoff/ | sign-off configuration of the ten levels, locked limits, supply feed points |
+| eco/ | the head-skew revision: RTL and test patches (release 1.0's and the derivative's), design description, make rules |
 | scripts/, tests/ | the project's own checks: floorplan and scan targets, four-state run, scan flush |
 | doc/ | specification, interface, integration notes, design review |
 | runs/ | run table and records |
