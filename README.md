@@ -438,9 +438,10 @@ and its register, `make hc-macro-clock` each macro's clock lead at slow and fast
 derivative's routed census at 8.51 ns. `make congestion` sums the global router's
 report over the level's judged areas.
 
-CI (.ci/run, which calls `make ci`) passed in a fresh clone at commit e9c446c, the release commit, with
-an empty HOME: `ci: 30 of 30 steps passed, 0 failed`, in 13 min 47 s beside the release run. The later
-commits change only the README, doc/ and runs/.
+CI (.ci/run, which calls `make ci`) passed in a fresh clone at commit 9390ff1, which holds release 1.4's
+record runs, with an empty HOME: `ci: 38 of 38 steps passed, 0 failed`, in 17 min 48 s. At release 1.3's
+commit e9c446c it gave `ci: 30 of 30 steps passed, 0 failed` in 13 min 47 s. The later commits change
+only the README, doc/ and runs/.
 
 The project needs the installed sign-off command `signoff`, which is the project's sign-off: only its
 SIGNOFF PASS counts as signed off. Synthesis, the router, the simulator and the equivalence checker are
