@@ -674,10 +674,11 @@ derivative's own first build (runs/11_hc.rst).
      - the released patch applied to the parameterised model without fuzz
        or offset, and the locked testbench and the released revision's bench
        passing on it; release 1.0's floorplan to detailed placement DEFs
-       rebuilt byte for byte after the shared scripts changed; the
-       derivative's revision proved equal to its changed RTL. The rebuild of
-       all eight released levels to their final DEFs is left to release
-       1.4's release run
+       rebuilt byte for byte after the shared scripts changed, and all
+       eight released levels' final DEFs rebuilt byte for byte in a clean
+       clone at commit 9390ff1 (runs/11_hc.rst); the derivative's revision
+       proved equal to its changed RTL. Sign-off of the rebuilt released
+       levels is left to release 1.4's release run
    * - T1
      - The speed grade's worst setup path has two buffers and 0.29 ns of
        wire between u_map_even's A_DOUT[24] and its read register. On a

@@ -545,8 +545,13 @@ Not run, and open
 -----------------
 
 - The release run of release 1.4 has not been made. The eight released
-  levels were rebuilt with this release's shared script changes only up to
-  release 1.0's detailed placement.
+  levels were rebuilt with this release's shared scripts to their final DEFs
+  in a clean clone at commit 9390ff1 with an empty build folder (``make
+  finish eco-layout THREADS=8``, and the same with the ``fast-``,
+  ``compact-`` and ``spare-`` prefixes). All eight DEFs came out byte for
+  byte as released (8078eec2..., 75e6a7e3..., 3fff519b..., 2e4cc35b...,
+  a3c74240..., 8adc6c9d..., 4caf423e..., 13562ce4...). Sign-off was not run
+  on that rebuild.
 - The base's synthesized netlist was kept for build D (make was given
   ``-o build/hc/synth/ssw_engine.v``): the design description had changed
   only in its bench runs since that synthesis, and sign-off's size and rtl

@@ -441,3 +441,13 @@ extraction; the others are sign-off's.
      - 0
      - 550,716
      - 51.94%
+   * - 11_hc rebuild of the eight released levels in a clean clone, empty build folder
+     - 9390ff1
+     - GDS; all eight final DEFs byte for byte as released; sign-off not run
+     - as released
+     - as released
+     - as released
+     - as released
+     - as released
+     - as released
+     - as released

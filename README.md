@@ -65,8 +65,9 @@ Record runs, with the kit's extra DRC rules, in the working checkout from commit
     SIGNOFF PASS ssw_engine_hc_eco: 30 passed; not applicable: rebuilt, levels, faults, record
 
 The release run of release 1.4 (`make release` over all ten levels from a clean checkout) has not been
-made yet. Until it is, the eight released levels have been rebuilt with this release's shared script
-changes only through release 1.0's detailed placement, whose DEFs came out byte for byte.
+made yet. The eight released levels were rebuilt to their final DEFs (`make finish eco-layout` with the
+`compact-`, `spare-` and `fast-` prefixes, THREADS=8) in a clean clone at commit 9390ff1, with an empty
+build folder, and all eight came out byte for byte as released. Sign-off was not run on them there.
 
 | Target | Specification | ssw_engine (1.0) | ssw_engine_hc | ssw_engine_hc_eco |
 |---|---|---|---|---|
