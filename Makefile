@@ -23,6 +23,7 @@ include levels/spare_report.mk
 include levels/pin_check.mk
 include tools/fast_rtl_equiv.mk
 include tests/fast_phase_acc.mk
+include tests/hc_diff.mk
 
 .DEFAULT_GOAL := finish
 
@@ -122,7 +123,7 @@ CI_STEPS := ci-sources place equivalence ci-early check-floorplan check-floorpla
     fast-ci-sources fast-rtl-equiv fast-rtl-equiv-bad fast-phase-acc-compare fast-phase-acc-compare-bad \
     fast-place fast-equivalence fast-ci-early fast-check-floorplan fast-check-floorplan-pin-place-bad \
     hc-ci-sources hc-place hc-equivalence hc-ci-early hc-check-floorplan hc-check-floorplan-bad \
-    hc-deep-reads-placed hc-deep-reads-bad
+    hc-deep-reads-placed hc-deep-reads-bad hc-diff hc-diff-bad
 
 ci:
 	@passed=0; failed=0; missed=""; \
