@@ -607,8 +607,9 @@ revision, was reviewed against the requirements, the released specification,
 interface, RTL, testbench and run records, and the kit's SRAM timing and
 abstract views. Five faults were shown, and each is fixed in the plan. The
 review's figures were hand estimates from the plan and the kit's views. T1
-comes from the reading of release 1.3's speed grade, and T2 was found in the
-derivative's own first build (runs/11_hc.rst).
+comes from the reading of release 1.3's speed grade, T2 was found in the
+derivative's own first build (runs/11_hc.rst), and T3 by the differential
+bench that compares the derivative with release 1.0 (make hc-diff).
 
 .. list-table::
    :header-rows: 1
@@ -705,3 +706,19 @@ derivative's own first build (runs/11_hc.rst).
      - the deep read report on the routed base (u_map_odd's farthest read
        register 24.7 um from its pin, was 175.4 um); the floorplan check with
        u_pat0's target at 419 to 421 um
+   * - T3
+     - When run falls and rises again inside the six cycles between a
+       wedge's map read and its arming decision, the scheduler still arms or
+       reports the pair that it read before the fall. The interface's row
+       "run falls between a wedge's map read and its arming decision" says
+       that neither spiral of the pair is armed or reported. Release 1.0's
+       scheduler does the same, so every level has it. It takes a stop and
+       a start of the run within six cycles.
+     - low
+     - Open. Either the row is limited to run being low at the decision, or
+       the scheduler drops a pair whose read saw run fall. The first changes
+       the released interface and the second every released level, so
+       neither was made in release 1.4.
+     - make hc-diff counts the case on both levels (seeds 1 to 100: 233
+       spirals armed after a fall and rise, the same on both). No test checks
+       the row itself
