@@ -451,3 +451,33 @@ extraction; the others are sign-off's.
      - as released
      - as released
      - as released
+   * - 12_release_1_4, the eight levels of releases 1.0 to 1.3 (release run)
+     - 77d3cf6
+     - GDS, SIGNOFF PASS with the release bars; all eight final DEFs byte for byte as released
+     - as released
+     - as released
+     - as released
+     - as released
+     - as released
+     - as released
+     - as released
+   * - 12_release_1_4, ssw_engine_hc (release run)
+     - 77d3cf6
+     - GDS, SIGNOFF PASS with the release bars
+     - +0.859
+     - 0
+     - +0.062
+     - 1 gcell edge, 1 track
+     - 0
+     - 549,415
+     - 51.90%
+   * - 12_release_1_4, ssw_engine_hc_eco (release run)
+     - 77d3cf6
+     - GDS, SIGNOFF PASS with the release bars
+     - +0.859
+     - 0
+     - +0.062
+     - no new global route
+     - 0
+     - 550,716
+     - 51.94%

@@ -31,9 +31,10 @@ layout of commit 4420f54, whose final DEF is that of release 1.2's record run by
 The speed grade's base is drawn by `make fast-picture` in [doc/layout_fast.png](doc/layout_fast.png),
 from the layout of its record run (build C, final DEF SHA-256 3fff519b4941...).
 The high-capacity derivative's base is drawn by `make hc-picture` in [doc/layout_hc.png](doc/layout_hc.png),
-from the layout of its record run (build D, runs/11_hc.rst).
+from the layout of its record run (build D, runs/11_hc.rst), whose final DEF is that of release 1.4's
+release run byte for byte (SHA-256 77d15b917f81...).
 
-## Release 1.4 (built and recorded; release run to come)
+## Release 1.4
 
 Release 1.4 adds the high-capacity derivative of the block, for drives with more servo wedges per
 revolution and a finer spiral pitch:
@@ -55,8 +56,8 @@ macros 0.66 to 1.00 ns ahead of the registers at their pins at slow (`make hc-ma
 census has no failing endpoint, so the fallback read stage is not used and the crossing latency stays 18.
 The south pattern row starts at x = 420 um rather than the plan's 390 um, so that u_map_odd's lowest
 read registers fit at their pins (design review T2). The specification's, interface's and integration
-notes' sections "High-capacity derivative", the design review's section of that name (H1 to H5, T1,
-T2) and runs/11_hc.rst describe it.
+notes' sections "High-capacity derivative", the design review's section of that name (H1 to H5, T1
+to T3) and runs/11_hc.rst describe it; the release record is runs/12_release_1_4.rst.
 
 Record runs, with the kit's extra DRC rules, in the working checkout from commit 2605c73 on build D
 (final DEF SHA-256 77d15b917f81... for the base and ff0a62c95c2c... for the revision; runs/11_hc.rst):
@@ -64,10 +65,25 @@ Record runs, with the kit's extra DRC rules, in the working checkout from commit
     SIGNOFF PASS ssw_engine_hc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS ssw_engine_hc_eco: 30 passed; not applicable: rebuilt, levels, faults, record
 
-The release run of release 1.4 (`make release` over all ten levels from a clean checkout) has not been
-made yet. The eight released levels were rebuilt to their final DEFs (`make finish eco-layout` with the
-`compact-`, `spare-` and `fast-` prefixes, THREADS=8) in a clean clone at commit 9390ff1, with an empty
-build folder, and all eight came out byte for byte as released. Sign-off was not run on them there.
+Release run: `make release` at commit 77d3cf6, once and uninterrupted, from a clean checkout with an
+empty build folder (11:20 to 14:37 UTC, exit 0; runs/12_release_1_4.rst). It rebuilt all ten levels to
+GDS and gave SIGNOFF PASS with the release bars for every one (30 passed on each base, 31 on each
+head-skew revision), with every own check passed and every negative case refused. The eight earlier
+levels' final DEFs came out byte for byte as released, and the derivative's as in their record runs
+(ssw_engine_hc 77d15b917f81..., ssw_engine_hc_eco ff0a62c95c2c...).
+
+Release 1.4 is declared at commit 77d3cf6. The commits after it add the differential bench (`make
+hc-diff`, below) and design review finding T3, and touch the README, doc/ and runs/; none changes what a
+level's build or sign-off reads. Releases 1.0 to 1.3 stay declared at 5fb5dbd, 232693c, bea7c9d and
+e9c446c, and the release run re-confirmed their levels in one piece.
+
+`make hc-diff` runs release 1.0 and the derivative side by side in one simulation on the same stimulus,
+inside the ranges that both share, and compares all ten outputs every cycle, with the derivative's
+CROSSING and SKIPPED words moved back to release 1.0's layout and the memories compared at the end. At
+commit 718c65b, seeds 1 to 100 compared 16,199,380 cycles with no difference; CI runs seeds 1 to 8.
+`make hc-diff-bad` refuses a scheduler that drops a second SKIPPED word.
+
+Figures of the release run (sign-off), the same as the record runs':
 
 | Target | Specification | ssw_engine (1.0) | ssw_engine_hc | ssw_engine_hc_eco |
 |---|---|---|---|---|
@@ -82,6 +98,7 @@ build folder, and all eight came out byte for byte as released. Sign-off was not
 | power on the workload (macros' share) | - | 28.1 mW | 29.1 mW (0.33 mW) | 29.2 mW (0.33 mW) |
 | placed standard cells | - | 31,670 | 31,623 | 31,718 |
 | hold buffers | - | 655 | 152 (55 on an SRAM input) | - |
+| crossing latency | 18 cycles (19 only with the fallback read stage) | 18 | 18 | 18 |
 | head-skew change | at most 300 moved, proved equal with x kept as x | 130 / 46 / 0 | - | 150 added / 55 removed / 0 moved, 0 resized; proved |
 | DRC (with the kit's extra rules in the record runs), LVS, antennas | clean | clean | clean | clean |
 
@@ -123,9 +140,9 @@ GDS and gave SIGNOFF PASS with the release bars for every one, with every own ch
 negative case refused. The six earlier levels' final DEFs came out byte for byte as released, and the
 grade's as in their record runs (ssw_engine_fast 3fff519b4941..., ssw_engine_fast_eco 2e4cc35b7853...).
 
-Release 1.3 is declared at commit e9c446c. The commits after it touch only the README, doc/ and runs/.
-Releases 1.0, 1.1 and 1.2 stay declared at 5fb5dbd, 232693c and bea7c9d, and the release run re-confirmed
-their levels in one piece.
+Release 1.3 is declared at commit e9c446c. The commits after it and before release 1.4's work touched
+only the README, doc/ and runs/. Releases 1.0, 1.1 and 1.2 stay declared at 5fb5dbd, 232693c and
+bea7c9d, and the release run re-confirmed their levels in one piece.
 
 | Target | Specification | ssw_engine (1.0) | ssw_engine_fast | ssw_engine_fast_eco |
 |---|---|---|---|---|
@@ -285,9 +302,8 @@ from its release run at commit 232693c (runs/06_release_1_1.rst), base revisions
 
 ## Status
 
-The eight levels of releases 1.0 to 1.3 are signed off and released. The two levels of release 1.4 pass
-sign-off in their record runs; its release run is still to be made. The high-capacity derivative's own
-weak points:
+The ten levels of releases 1.0 to 1.4 are signed off and released; release 1.4's release run gave
+SIGNOFF PASS for all ten (runs/12_release_1_4.rst). The high-capacity derivative's own weak points:
 
 - Sign-off's mutant draw on the derivative's sources leaves one survivor of 30 (the bar is 26):
   u_estimator.live[11] stuck at 1, which reloads the timing innovation register `it` every cycle. By
@@ -296,11 +312,19 @@ weak points:
   again at its own edge 12 before any read. Sign-off did not prove it equivalent, so it stays a miss of
   the derivative's testbench, which adds timing innovations saturated at both ends and did not catch it. A second draw
   (`--seed 2`) catches 27 of 30 and 19 of 20; its survivors (the hold of a second SKIPPED word, two
-  registers without a reset and the scheduler's read_start) were not reached by any legal stimulus tried.
+  registers without a reset and the scheduler's read_start) were not reached by the derivative's
+  testbench. The differential bench (`make hc-diff`) reaches the hold and refuses a scheduler that drops
+  the held word, but it runs outside sign-off's draw.
 - The scheduler's hold of a second SKIPPED word (hc/rtl/ssw_scheduler.v, lines 262 to 277) is never
-  reached by the testbench; coverage is 99.4% of lines and 98.4% of branches.
-- The interface's case "run falls between a wedge's map read and its arming decision" is not tested:
-  the specification gives no cycle for the arming decision, and the model does not hold the rule.
+  reached by the derivative's testbench; coverage is 99.4% of lines and 98.4% of branches. The
+  differential bench reaches it (245 times in seeds 1 to 100), the same as release 1.0. A third word
+  within two cycles, which legal rates never give, is reached by neither.
+- The interface's case "run falls between a wedge's map read and its arming decision" is not tested
+  against the interface: the specification gives no cycle for the arming decision, and the model does
+  not hold the rule. The differential bench shows the derivative doing what release 1.0 does there (785
+  falls in seeds 1 to 100). When run falls and rises again inside the six cycles, every level still
+  arms the spiral (233 times), which the interface's row, read literally, forbids. This is design
+  review finding T3, open: the row or the scheduler must change, and either changes released levels.
 - The stuck bit of the memory test is a wrong word loaded by command between the write and read sweeps,
   since sign-off's design check forbids reaching into the macro from the testbench.
 - u_map_odd, u_pat0, u_state and u_rro are clocked 0.98 to 1.01 ns ahead of the registers at their pins
@@ -417,8 +441,8 @@ refusal; for the speed grade also sign-off's design, bench, mutant and coverage 
 sources, the proof and the cycle-by-cycle comparison of its phase accumulator against release 1.0's with
 their negative cases, and the pin places against release 1.0's floorplan with a pin one track off; for
 the high-capacity derivative also sign-off's design, bench, mutant and coverage checks on its own sources
-and testbench, and the deep reads at their pins with a moved register; and prints how many of these 38
-steps passed. `make signoff` rebuilds all ten levels
+and testbench, the deep reads at their pins with a moved register, and the differential bench against
+release 1.0 with a scheduler that drops a SKIPPED word; and prints how many of these 40 steps passed. `make signoff` rebuilds all ten levels
 from the sources to GDS, runs the whole sign-off of each, the project's own checks with their negative
 cases and the hand-off views (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv); `make signoff-level`
 does one level's two revisions. `make release` is the same run with sign-off's release bars, which
@@ -436,7 +460,8 @@ routed layout at 7.5 ns and sorts every endpoint by class, `make fast-census-rel
 for release 1.0's layout, and `make fast-macro-clock` reports each SRAM's clock against the registers at
 its pins. `make hc-deep-reads` reports the distance and the cells between each deep macro's read pin
 and its register, `make hc-macro-clock` each macro's clock lead at slow and fast, and `make hc-census` the
-derivative's routed census at 8.51 ns. `make congestion` sums the global router's
+derivative's routed census at 8.51 ns, and `make hc-diff` compares the derivative with release 1.0 cycle
+for cycle. `make congestion` sums the global router's
 report over the level's judged areas.
 
 CI (.ci/run, which calls `make ci`) passed in a fresh clone at commit 9390ff1, which holds release 1.4's
@@ -462,7 +487,7 @@ the testbench as sign-off does. Results go to `build/`, which may be a link to a
 | tools/ | synthesis script, make includes and tool notes |
 | signoff/ | sign-off configuration of the ten levels, locked limits, supply feed points |
 | eco/ | the head-skew revision: RTL and test patches (release 1.0's and the derivative's), design description, make rules |
-| scripts/, tests/ | the project's own checks: floorplan and scan targets, four-state run, scan flush |
+| scripts/, tests/ | the project's own checks: floorplan and scan targets, four-state run, scan flush, differential benches |
 | doc/ | specification, interface, integration notes, design review |
 | runs/ | run table and records |
 
