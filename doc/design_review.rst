@@ -678,8 +678,9 @@ bench that compares the derivative with release 1.0 (make hc-diff).
        rebuilt byte for byte after the shared scripts changed, and all
        eight released levels' final DEFs rebuilt byte for byte in a clean
        clone at commit 9390ff1 (runs/11_hc.rst); the derivative's revision
-       proved equal to its changed RTL. Sign-off of the rebuilt released
-       levels is left to release 1.4's release run
+       proved equal to its changed RTL; release 1.4's release run, which
+       signed off all ten levels with the eight released final DEFs byte
+       for byte (runs/12_release_1_4.rst)
    * - T1
      - The speed grade's worst setup path has two buffers and 0.29 ns of
        wire between u_map_even's A_DOUT[24] and its read register. On a

@@ -544,7 +544,8 @@ data register (sign-off's timing reports of the base):
 Not run, and open
 -----------------
 
-- The release run of release 1.4 has not been made. The eight released
+- At the time of these runs the release run of release 1.4 had not been
+  made; it is recorded in runs/12_release_1_4.rst. The eight released
   levels were rebuilt with this release's shared scripts to their final DEFs
   in a clean clone at commit 9390ff1 with an empty build folder (``make
   finish eco-layout THREADS=8``, and the same with the ``fast-``,
