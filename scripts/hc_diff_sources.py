@@ -27,7 +27,9 @@ parser.add_argument("--sram-dir", required=True, help="folder of the kit's SRAM 
 arguments = parser.parse_args()
 
 out = Path(arguments.out).resolve()
-if out == REPOSITORY or REPOSITORY in out.parents:
+build = REPOSITORY / "build"
+inside_build = out == build or build in out.parents
+if (out == REPOSITORY or REPOSITORY in out.parents) and not inside_build:
     fail(f"{out} lies inside the source tree")
 
 release = json.loads((REPOSITORY / "design.json").read_text())
