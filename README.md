@@ -464,10 +464,13 @@ derivative's routed census at 8.51 ns, and `make hc-diff` compares the derivativ
 for cycle. `make congestion` sums the global router's
 report over the level's judged areas.
 
-CI (.ci/run, which calls `make ci`) passed in a fresh clone at commit 9390ff1, which holds release 1.4's
-record runs, with an empty HOME: `ci: 38 of 38 steps passed, 0 failed`, in 17 min 48 s. At release 1.3's
-commit e9c446c it gave `ci: 30 of 30 steps passed, 0 failed` in 13 min 47 s. The later commits change
-only the README, doc/ and runs/.
+CI (.ci/run, which calls `make ci`) passed in a fresh clone at commit 5b539a6, after release 1.4's
+release run, with an empty HOME: `ci: 40 of 40 steps passed, 0 failed`, in 15 min 22 s. A run at
+0b201f5 had failed the two differential bench steps (38 of 40), because the bench's source script
+refused a build folder inside the checkout, which CI has; 5b539a6 fixed that. At release 1.4's commit
+77d3cf6 the suite had 38 steps, which passed at 9390ff1 in 17 min 48 s, and at release 1.3's commit
+e9c446c it gave `ci: 30 of 30 steps passed, 0 failed` in 13 min 47 s. The later commits change only
+the README, doc/ and runs/.
 
 The project needs the installed sign-off command `signoff`, which is the project's sign-off: only its
 SIGNOFF PASS counts as signed off. Synthesis, the router, the simulator and the equivalence checker are
