@@ -6,6 +6,8 @@ ECO_SRC ?= $(BUILD)/eco/src
 ECO_SYNTH_DIR ?= $(BUILD)/eco/synth
 ECO_NETLIST := $(ECO_SYNTH_DIR)/ssw_engine.v
 ECO_PATCH ?= eco/head_skew.patch
+# scan chains of the layout that the revision is made on
+ECO_CHAINS ?= $(FLOW_OUT)/scan_chains.txt
 ECO_COPIED ?= rtl tb model doc constraints
 
 # base revision's routed and filled database
@@ -13,7 +15,7 @@ ECO_START ?= $(FLOW_OUT)/11_finish.odb
 ECO_START_DEF ?= $(FLOW_OUT)/final.def
 
 # registers whose fan-in cones the revision changes
-ECO_REGISTERS := u_map_even.macro_addr* u_map_odd.macro_addr* u_scheduler.swap_select* u_scheduler.skew*
+ECO_REGISTERS ?= u_map_even.macro_addr* u_map_odd.macro_addr* u_scheduler.swap_select* u_scheduler.skew*
 ECO_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
     $(foreach macro,$(SRAM_MACROS),$(firstword $(wildcard $(PLATFORM_DIR)/lef/$(macro).lef $(SRAM_DIR)/lef/$(macro).lef)))
 ECO_CELL_LIBRARY := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -28,7 +30,8 @@ $(ECO_SRC)/.patched: $(ECO_PATCH) $(shell find $(ECO_COPIED) -type f ! -name '*.
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r $(ECO_COPIED) $(ECO_SRC)/
-	patch -p1 -d $(ECO_SRC) < $(ECO_PATCH)
+	for patch in $(ECO_PATCH); do patch --fuzz=0 -p1 -d $(ECO_SRC) < $$patch > $(ECO_SRC)/.patch.log || exit 1; \
+	    ! grep -i fuzz $(ECO_SRC)/.patch.log || exit 1; done
 	touch $@
 
 # synthesis of the patched RTL, by the base revision's script
@@ -53,7 +56,7 @@ ifeq ($(ECO_METHOD),metal)
 include eco/metal.mk
 else
 $(ECO_DIR)/final.def $(ECO_DIR)/ssw_engine_eco.v &: flow/eco_head_skew.tcl $(ECO_DIR)/cones.tcl $(ECO_START) $(FLOW_SETUP)
-	ECO_START=$(ECO_START) ECO_CONES=$(ECO_DIR)/cones.tcl ECO_SCAN_CHAINS=$(FLOW_OUT)/scan_chains.txt \
+	ECO_START=$(ECO_START) ECO_CONES=$(ECO_DIR)/cones.tcl ECO_SCAN_CHAINS=$(ECO_CHAINS) \
 	ECO_OUT=$(ECO_DIR) $(LAYOUT_TOOL) -threads $(THREADS) -exit -log $(ECO_DIR)/eco_head_skew.log \
 	    flow/eco_head_skew.tcl > /dev/null
 endif

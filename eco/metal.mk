@@ -6,7 +6,7 @@ SPARE_REACH ?= 600
 # spares the mapping may not take, as --ignore PATTERN
 SPARE_MAP_ARGS ?=
 SPARE_MAP = python3 flow/spare_map.py --def $(2) $(foreach lef,$(ECO_LEFS),--lef $(lef)) \
-    --liberty $(ECO_CELL_LIBRARY) --chains $(FLOW_OUT)/scan_chains.txt --cones $(1) $(3)
+    --liberty $(ECO_CELL_LIBRARY) --chains $(ECO_CHAINS) --cones $(1) $(3)
 
 $(ECO_DIR)/edits.tcl $(ECO_DIR)/spare_map.json &: $(ECO_DIR)/cones.tcl $(ECO_START_DEF) flow/spare_map.py flow/eco_cones.py
 	$(call SPARE_MAP,$(ECO_DIR)/cones.tcl,$(ECO_START_DEF),--reach $(SPARE_REACH) $(SPARE_MAP_ARGS) \

@@ -1,0 +1,10 @@
+# release 1.5: ssw_engine_b, release 1.0's base with the run-restart fix, a
+# functional change on the routed ssw_engine database
+include levels/ssw_engine.mk
+
+ECO_LEVEL := ssw_engine_b
+ECO_DIR := $(BUILD)/b
+ECO_SRC := $(BUILD)/b/src
+ECO_SYNTH_DIR := $(BUILD)/b/synth
+ECO_PATCH := eco/run_restart.patch
+ECO_REGISTERS := u_scheduler.pair_valid

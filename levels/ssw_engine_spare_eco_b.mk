@@ -1,0 +1,17 @@
+# release 1.5: ssw_engine_spare_eco_b, the spare line's head-skew revision
+# with the run-restart fix in metal only, on the routed ssw_engine_spare_eco
+# database; its sources and synthesis are ssw_engine_eco_b's
+include levels/ssw_engine_spare.mk
+
+ECO_LEVEL := ssw_engine_spare_eco_b
+ECO_DIR := $(BUILD)/spare/eco_b
+ECO_SRC := $(BUILD)/eco_b/src
+ECO_SYNTH_DIR := $(BUILD)/eco_b/synth
+ECO_PATCH := eco/head_skew.patch eco/run_restart.patch
+ECO_REGISTERS := u_scheduler.pair_valid
+
+ECO_START_DEF := $(BUILD)/spare/eco/final.def
+ECO_CHAINS := $(BUILD)/spare/eco/scan_chains.txt
+
+$(ECO_START_DEF) $(ECO_CHAINS):
+	$(MAKE) --no-print-directory LEVEL=ssw_engine_spare eco-layout
