@@ -5,8 +5,9 @@ ssw_engine integration notes
 These notes go with release 1.0 of the block, with release 1.1, which adds
 the compact derivative, with release 1.2, which adds the spare-cell base
 and its metal-only head-skew revision, with release 1.3, which adds the
-133 MHz speed grade, and with release 1.4, which adds the high-capacity
-derivative; each has its own section at the end (see the README for
+133 MHz speed grade, with release 1.4, which adds the high-capacity
+derivative, and with release 1.5, which adds three levels with the run-restart
+fix; each has its own section at the end (see the README for
 the commits and runs that made them). The ssw_engine is a flat hard block of the SoC, one for each actuator, on IHP
 SG13G2. Its die is 1,922.88 x 1,281.42 um, it has one clock port and one
 supply pair, and it uses every layer up to TopMetal1. The SoC may route over
@@ -741,3 +742,65 @@ on an SRAM input. The 8 scan chains hold 602 or 603 flops.
 ``make hc-views`` and ``make hc-eco-views`` write the views of section Views,
 with the same file names, into build/hc/views/ and build/hc/eco/views/.
 Each timing view is written in a session of its own corner.
+
+Run-restart erratum
+===================
+
+A stop and a quick restart of the engine can arm a spiral from the map read
+of the run that was stopped. The restart has already set the wedge timer to
+0 and reloaded START_SPIRAL, so the window opens against a wedge that no
+longer exists, and the estimator can write that wedge's state and runout
+from what the channel measures. The ssw_engine specification gives the rule
+that the block must keep in section Scheduler, subsection Run stops with a
+pair in flight, and the ssw_engine interface restates it per spiral.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Levels
+     - Behaviour
+   * - ssw_engine, ssw_engine_eco, ssw_engine_compact, ssw_engine_compact_eco,
+       ssw_engine_spare, ssw_engine_spare_eco, ssw_engine_fast,
+       ssw_engine_fast_eco, ssw_engine_hc, ssw_engine_hc_eco
+     - Carry the erratum. Run is looked at only in the decision cycles, so a
+       stop of 4 or 5 cycles that starts in the cycle after a map read, or a
+       stop of 4 cycles that starts in the second cycle after it, leaves a
+       spiral of that pair armed or reported.
+   * - ssw_engine_b, ssw_engine_eco_b, ssw_engine_spare_eco_b
+     - Fixed. A spiral is armed or reported only if run stays 1 from its
+       pair's map read to its decision.
+
+Firmware on the levels that carry the erratum holds run at 0 for at least 6
+cycles whenever it stops the engine. A stop of that length covers the second
+decision of any pair read before it, so every level then behaves alike. The
+command stream cannot make a stop shorter than 4 cycles.
+
+Run-restart revisions
+=====================
+
+Release 1.5 adds ssw_engine_b, ssw_engine_eco_b and ssw_engine_spare_eco_b.
+Each is its parent with the run-restart fix and keeps the parent's outline,
+macros, pins, supply grid, clock tree, scan chains and modes, so the parent's
+sections of these notes hold for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 26 48
+
+   * - Level
+     - Parent
+     - Views
+   * - ssw_engine_b
+     - ssw_engine
+     - ``make b-eco-views``, build/b/views/
+   * - ssw_engine_eco_b
+     - ssw_engine_eco
+     - ``make eco-b-eco-views``, build/eco_b/views/
+   * - ssw_engine_spare_eco_b
+     - ssw_engine_spare_eco
+     - ``make spare-eco-b-eco-views``, build/spare/eco_b/views/
+
+The views have the file names of section Views, and each timing view is
+written in a session of its own corner. ssw_engine_spare_eco_b changes no
+base layer against its parent, so it needs new metal masks only.

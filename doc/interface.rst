@@ -797,8 +797,16 @@ Where requests meet
    * - spiral with no idle channel
      - The spiral is not armed and SKIPPED (reason 0) is sent. The spacing
        rule is checked first.
-   * - run falls between a wedge's map read and its arming decision
-     - Neither spiral of the pair is armed or reported.
+   * - run falls between a wedge's map read and the first spiral's decision
+     - The pair is read in W+1 and its first spiral is decided in W+6. A fall
+       of run in any of W+2 to W+6 drops both spirals: neither is armed or
+       reported as SKIPPED, even when run is 1 again at the decisions. Levels
+       made before release 1.5 differ, as the ssw_engine integration notes
+       give in section Run-restart erratum.
+   * - run falls in the cycle of the second spiral's decision
+     - The second spiral is decided in W+7. A fall of run in W+7 drops the
+       second spiral alone, and the first, decided in W+6, is armed or
+       reported as usual.
    * - memory test and functional traffic
      - The engine must be stopped (run at 0) with no crossing in flight before
        bist_en rises. A command word accepted before cmd_ready falls is kept,

@@ -98,6 +98,70 @@ no channel is idle, and else the lowest-numbered idle channel is armed. A
 channel is busy from arming until its result leaves in cycle 6. With run at 0
 no map read or arming takes place, and armed windows still complete.
 
+Run stops with a pair in flight
+-------------------------------
+
+The map pair of wedge w is read in cycle R = W+1, in which the start event is
+high with run at 1. Its two spirals are decided in cycles R+5 and R+6, and
+each is armed, or reported as SKIPPED, in the cycle after its decision.
+
+.. list-table:: Map pair in flight (R is the map read cycle)
+   :header-rows: 1
+   :widths: 10 60
+
+   * - Cycle
+     - Stage
+   * - R
+     - map read requested from both banks, spiral index and wedge registered
+   * - R+1
+     - address registers at the macro pins
+   * - R+2
+     - macro access
+   * - R+3
+     - read registers at the macro edges, pair valid sampled
+   * - R+4
+     - words in spiral order, pair valid
+   * - R+5
+     - decision of the first spiral
+   * - R+6
+     - first spiral armed or reported, decision of the second spiral
+   * - R+7
+     - second spiral armed or reported
+
+A spiral is armed or reported only if run is 1 in every cycle from its pair's
+map read to its own decision. A fall of run in any of R+1 to R+5 therefore
+drops both spirals of the pair, and a fall in R+6 drops the second only,
+since the first was decided before it. A dropped spiral is neither armed nor
+reported as SKIPPED. Nothing else changes: a window already armed still
+completes, run still gates the map read, and the next read after a restart
+comes at the first wedge start of the new run.
+
+A stop of run lasts at least 4 cycles. Run is bit 0 of CTRL, and a stop and
+a restart are two CFG_WRITE packets, since one packet writes consecutive
+addresses and reaches CTRL again only after 256 words. The command unit takes
+a packet's header, checks it, executes it and takes its payload word in four
+successive cycles at best. The configuration write follows the payload word
+by one cycle and CTRL loads at the edge after it, so the two writes of
+packets back to back load CTRL 4 edges apart and run is 0 for 4 cycles. A
+reset clears the pair in flight with everything else and is no stop.
+
+The scheduler samples run into the pair valid in R+3, in addition to the
+decisions themselves. A stop of 3 cycles or more that starts in R+1 to R+3
+covers R+3 and drops the pair there. A stop that starts in R+4 or R+5 covers
+both decisions, and one that starts in R+6 covers the second, which the
+decisions' own look at run drops. One sampling point is enough for every
+stop of 3 cycles or more, and an assertion in the scheduler (stop_length)
+flags a shorter stop, which the command unit cannot make.
+
+Levels made before release 1.5 look at run only in the decision cycles, so a
+stop that has ended by then leaves its spiral armed or reported. With stops
+of 4 cycles or more this happens for a stop of 4 or 5 cycles that starts in
+R+1, and for a stop of 4 cycles that starts in R+2. Firmware avoids it on
+those levels by holding run at 0 for at least 6 cycles: a stop that starts in
+R+1 then covers R+6, and one that starts later covers it too or comes after
+the pair. The levels and the workaround are listed in the ssw_engine
+integration notes, section Run-restart erratum.
+
 Estimator
 =========
 
@@ -991,6 +1055,26 @@ testbench and the interface, which make applies to a copy of the sources. The
 skew register (8 flops) sits in the scheduler and is written from the
 configuration write bus. The layout change is a script on the base revision's
 routed database.
+
+Run-restart revisions
+=====================
+
+Release 1.5 applies the rule of section Scheduler, subsection Run stops with
+a pair in flight, to three routed levels. ssw_engine_b is release 1.0's base
+with the fix, and ssw_engine_eco_b is release 1.0's head-skew revision with
+it. Both are functional changes on their parent's routed database, with the
+floorplan, macros, pins and clock tree frozen. ssw_engine_spare_eco_b is the
+spare line's head-skew revision with the fix made in metal only, from the
+spares beside the scheduler.
+
+The change is one AND term with run on the D input of the pair valid, an
+existing flop, and adds no flop. Terms on the other valid registers of the
+pair in flight would change nothing at the ports, given this one and the
+decisions, so they are left out. The fix is kept as a patch of the RTL, the
+reference model and the testbench, which make applies to a copy of the
+sources after the head-skew patch where the level has one. The model holds
+the rule as an option that is off by default, so the released testbench runs
+on it unchanged, and revision B's testbench turns it on.
 
 References
 ==========
