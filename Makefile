@@ -24,6 +24,7 @@ include levels/pin_check.mk
 include tools/fast_rtl_equiv.mk
 include tests/fast_phase_acc.mk
 include tests/hc_diff.mk
+include tests/patches.mk
 -include tests/restart.mk
 -include tests/restart_diff.mk
 -include levels/revision_b.mk
