@@ -16,6 +16,9 @@ ECO_START_DEF ?= $(FLOW_OUT)/final.def
 
 # registers whose fan-in cones the revision changes
 ECO_REGISTERS ?= u_map_even.macro_addr* u_map_odd.macro_addr* u_scheduler.swap_select* u_scheduler.skew*
+# start of the new cells' names; a revision made on an earlier revision's
+# database takes one of its own
+ECO_CELL_PREFIX ?= eco_
 ECO_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
     $(foreach macro,$(SRAM_MACROS),$(firstword $(wildcard $(PLATFORM_DIR)/lef/$(macro).lef $(SRAM_DIR)/lef/$(macro).lef)))
 ECO_CELL_LIBRARY := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -49,7 +52,8 @@ $(ECO_DIR)/cones.tcl: $(ECO_NETLIST) $(ECO_START_DEF) flow/eco_cones.py
 	@mkdir -p $(ECO_DIR)
 	python3 flow/eco_cones.py --netlist $(ECO_NETLIST) --def $(ECO_START_DEF) \
 	    $(foreach lef,$(ECO_LEFS),--lef $(lef)) --liberty $(ECO_CELL_LIBRARY) \
-	    $(foreach register,$(ECO_REGISTERS),--register '$(register)') --out $@ > $(ECO_DIR)/cones.log
+	    $(foreach register,$(ECO_REGISTERS),--register '$(register)') --prefix $(ECO_CELL_PREFIX) \
+	    --out $@ > $(ECO_DIR)/cones.log
 
 # a spare base takes the change in metal only, by its own stages
 ifeq ($(ECO_METHOD),metal)
@@ -57,7 +61,7 @@ include eco/metal.mk
 else
 $(ECO_DIR)/final.def $(ECO_DIR)/ssw_engine_eco.v &: flow/eco_head_skew.tcl $(ECO_DIR)/cones.tcl $(ECO_START) $(FLOW_SETUP)
 	ECO_START=$(ECO_START) ECO_CONES=$(ECO_DIR)/cones.tcl ECO_SCAN_CHAINS=$(ECO_CHAINS) \
-	ECO_OUT=$(ECO_DIR) $(LAYOUT_TOOL) -threads $(THREADS) -exit -log $(ECO_DIR)/eco_head_skew.log \
+	ECO_CELL_PREFIX=$(ECO_CELL_PREFIX) ECO_OUT=$(ECO_DIR) $(LAYOUT_TOOL) -threads $(THREADS) -exit -log $(ECO_DIR)/eco_head_skew.log \
 	    flow/eco_head_skew.tcl > /dev/null
 endif
 

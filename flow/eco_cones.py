@@ -285,6 +285,8 @@ def main():
     parser.add_argument("--liberty", action="append", required=True)
     parser.add_argument("--register", action="append", required=True,
                         help="pattern of a register whose fan-in cone is ported")
+    parser.add_argument("--prefix", default="eco_",
+                        help="start of the new cells' and nets' names, clear of an earlier change's")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -429,7 +431,7 @@ def main():
         if key is None:
             sys.exit("no source for net %s" % net)
         if key[0] == "NEW":
-            return "new eco_%s_%s" % (re.sub(r"\W", "_", key[1]).strip("_"), key[2])
+            return "new %s%s_%s" % (args.prefix, re.sub(r"\W", "_", key[1]).strip("_"), key[2])
         if key[0] == "TIE":
             return "tie %s" % key[1]
         if key[0] == "PORT":
@@ -443,7 +445,7 @@ def main():
         return "old {%s}" % db_net_name[nets[0]]
 
     def tcl_name(inst):
-        return "eco_" + re.sub(r"\W", "_", inst).strip("_")
+        return args.prefix + re.sub(r"\W", "_", inst).strip("_")
 
     # registers first, then the new gates that they reach
     needed = []

@@ -98,6 +98,10 @@ proc nearest_net {nets x y} {
 # cones of the changed registers, from the new netlist
 source $::env(ECO_CONES)
 
+# new cells take the prefix of the cones, which keeps them apart from an
+# earlier change's cells in the database
+set cell_prefix [expr {[info exists ::env(ECO_CELL_PREFIX)] ? $::env(ECO_CELL_PREFIX) : "eco_"}]
+
 set new_nets [dict create]
 proc new_net {name} {
     global new_nets block
@@ -223,8 +227,8 @@ foreach item $pending {
     lassign $item inst pin net
     lassign [$inst getLocation] x y
     if {[string match tie* $net]} {
-        set tie [odb::dbInst_create $block [$db findMaster sg13g2_$net] eco_tie_[incr tie_count]]
-        set tie_net [odb::dbNet_create $block eco_tie_net_$tie_count]
+        set tie [odb::dbInst_create $block [$db findMaster sg13g2_$net] ${cell_prefix}tie_[incr tie_count]]
+        set tie_net [odb::dbNet_create $block ${cell_prefix}tie_net_$tie_count]
         foreach iterm [$tie getITerms] {
             if {[$iterm isOutputSignal]} { $iterm connect $tie_net }
         }
@@ -482,7 +486,7 @@ read_spef $out/eco_routed.spef
 report_checks -path_delay max -corner slow -group_path_count 20 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 3 > $out/eco_setup.rpt
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 3 > $out/eco_hold.rpt
-report_checks -path_delay max -corner slow -through [get_pins -of_objects [get_cells eco_*]] -digits 3 > $out/eco_new_paths.rpt
+report_checks -path_delay max -corner slow -through [get_pins -of_objects [get_cells ${cell_prefix}*]] -digits 3 > $out/eco_new_paths.rpt
 report_worst_slack -max -digits 3
 report_tns -max -digits 3
 report_worst_slack -min -digits 3

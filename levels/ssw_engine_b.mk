@@ -3,8 +3,12 @@
 include levels/ssw_engine.mk
 
 ECO_LEVEL := ssw_engine_b
-ECO_DIR := $(BUILD)/b
+# the Makefile would put the revision in its parent level's eco folder,
+# which holds a released revision
+override ECO_DIR := $(BUILD)/b
+override NEGATIVE := $(BUILD)/b/negative
 ECO_SRC := $(BUILD)/b/src
 ECO_SYNTH_DIR := $(BUILD)/b/synth
 ECO_PATCH := eco/run_restart.patch
-ECO_REGISTERS := u_scheduler.pair_valid
+ECO_REGISTERS := u_scheduler.pair_valid*
+ECO_CELL_PREFIX := eco_restart_

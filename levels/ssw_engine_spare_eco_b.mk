@@ -4,11 +4,15 @@
 include levels/ssw_engine_spare.mk
 
 ECO_LEVEL := ssw_engine_spare_eco_b
-ECO_DIR := $(BUILD)/spare/eco_b
+# the Makefile would put the revision in its parent level's eco folder,
+# which holds a released revision
+override ECO_DIR := $(BUILD)/spare/eco_b
+override NEGATIVE := $(BUILD)/spare/eco_b/negative
 ECO_SRC := $(BUILD)/eco_b/src
 ECO_SYNTH_DIR := $(BUILD)/eco_b/synth
 ECO_PATCH := eco/head_skew.patch eco/run_restart.patch
-ECO_REGISTERS := u_scheduler.pair_valid
+ECO_REGISTERS := u_scheduler.pair_valid*
+ECO_CELL_PREFIX := eco_restart_
 
 ECO_START_DEF := $(BUILD)/spare/eco/final.def
 ECO_CHAINS := $(BUILD)/spare/eco/scan_chains.txt
