@@ -70,7 +70,13 @@ $(ECO_DIR)/spliced.def: $(ECO_DIR)/route/spliced.def flow/eco_antenna_check.tcl 
     flow/eco_metal_edit.tcl flow/eco_route_held.tcl tools/route_held_detail.tcl
 	$(call ANTENNA_STEP,$<,$(ECO_DIR)/route_nets.txt,$(ECO_DIR)/antenna,$@,$(ANTENNA_REACH))
 
+# paths of the change are those through every spare (spares), or on a base
+# that an earlier change has already edited, through the cells that this
+# change's edits connect (edits)
+ECO_NEW_PATHS ?= spares
+
 $(ECO_DIR)/final.def $(ECO_DIR)/ssw_engine_eco.v &: $(ECO_DIR)/spliced.def flow/eco_metal_check.tcl
+	$(if $(filter edits,$(ECO_NEW_PATHS)),ECO_NEW_CELL_EDITS=$(ECO_DIR)/edits.tcl) \
 	ECO_OUT=$(ECO_DIR) $(LAYOUT_TOOL) -threads $(THREADS) -exit -log $(ECO_DIR)/eco_metal_check.log \
 	    flow/eco_metal_check.tcl > /dev/null
 	cp $(ECO_DIR)/edits.tcl.chains $(ECO_DIR)/scan_chains.txt
@@ -178,13 +184,20 @@ eco-record: $(ECO_DIR)/change_record.txt
 $(ECO_DIR)/masks_changed.txt: $(ECO_START_DEF) $(ECO_DIR)/final.def scripts/masks_changed.py
 	python3 scripts/masks_changed.py $(ECO_START_DEF) $(ECO_DIR)/final.def --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
 	    $(foreach lef,$(ECO_LEFS),--lef $(lef)) --out $@ > /dev/null
+# a small change's record also lists each changed net with its antenna result
+ECO_RECORD_NETS ?=
+RECORD_NET_ARGS = $(if $(ECO_RECORD_NETS),--nets $(ECO_DIR)/route_nets.txt \
+    --antenna $(ECO_DIR)/antenna/before/antennas.rpt --diodes $(ECO_DIR)/antenna/diodes.log)
+
 $(ECO_DIR)/change_record.txt: $(ECO_DIR)/masks_changed.txt $(ECO_DIR)/spare_map.json $(ECO_DIR)/final.def \
     scripts/metal_change_record.py
 	python3 scripts/metal_change_record.py --masks $(ECO_DIR)/masks_changed.txt --map $(ECO_DIR)/spare_map.json \
-	    --setup $(ECO_DIR)/eco_new_setup.rpt --hold $(ECO_DIR)/eco_new_hold.rpt --out $@
+	    --setup $(ECO_DIR)/eco_new_setup.rpt --hold $(ECO_DIR)/eco_new_hold.rpt $(RECORD_NET_ARGS) --out $@
 
 # the record must fail for a room set short of 1.3 times the mapping's needs:
-# the mapping's report with each room count cut to the kind's need
+# the mapping's report with each room count cut to the kind's need, which
+# fails every kind that the mapping needs
+ECO_RECORD_SHORT_KINDS ?= aoi21, .*flop, inv, nand2, nor2, oai21, xnor2
 .PHONY: eco-record-bad
 eco-record-bad: $(ECO_DIR)/masks_changed.txt $(ECO_DIR)/spare_map.json scripts/metal_change_record.py
 	mkdir -p $(NEGATIVE)
@@ -193,5 +206,5 @@ eco-record-bad: $(ECO_DIR)/masks_changed.txt $(ECO_DIR)/spare_map.json scripts/m
 	    json.dump(d, open(sys.argv[2], 'w'))" $(ECO_DIR)/spare_map.json $(NEGATIVE)/short_room_map.json
 	! python3 scripts/metal_change_record.py --masks $(ECO_DIR)/masks_changed.txt --map $(NEGATIVE)/short_room_map.json \
 	    --setup $(ECO_DIR)/eco_new_setup.rpt --hold $(ECO_DIR)/eco_new_hold.rpt > $(NEGATIVE)/short_room_record.log 2>&1
-	grep -q "FAIL (aoi21, .*flop, inv, nand2, nor2, oai21, xnor2)" $(NEGATIVE)/short_room_record.log
+	grep -q "FAIL ($(ECO_RECORD_SHORT_KINDS))" $(NEGATIVE)/short_room_record.log
 	@echo "the change record refuses a room set without 30% more of each kind than the mapping needs"

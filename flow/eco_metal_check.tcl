@@ -19,7 +19,24 @@ read_spef $out/eco_routed.spef
 report_checks -path_delay max -corner slow -group_path_count 20 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 3 > $out/eco_setup.rpt
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 3 > $out/eco_hold.rpt
-set new_pins [get_pins -of_objects [get_cells spare_*] -filter "direction == output"]
+# paths through the change: every spare's, or on a base that an earlier
+# change has already edited, those of the cells whose outputs these edits
+# connect
+set new_cells [get_cells spare_*]
+if {[info exists ::env(ECO_NEW_CELL_EDITS)]} {
+    set block [ord::get_db_block]
+    set names {}
+    set file [open $::env(ECO_NEW_CELL_EDITS)]
+    foreach line [split [read $file] \n] {
+        if {[lindex $line 0] ne "eco_connect"} continue
+        lassign $line command name pin
+        if {[[[$block findInst $name] findITerm $pin] isOutputSignal]} { lappend names $name }
+    }
+    close $file
+    if {[llength $names] == 0} { error "no cell output is connected by $::env(ECO_NEW_CELL_EDITS)" }
+    set new_cells [get_cells [lsort -unique $names]]
+}
+set new_pins [get_pins -of_objects $new_cells -filter "direction == output"]
 report_checks -path_delay max -corner slow -through $new_pins -digits 3 > $out/eco_new_setup.rpt
 report_checks -path_delay min -corner fast -through $new_pins -digits 3 > $out/eco_new_hold.rpt
 report_worst_slack -max -digits 3

@@ -19,3 +19,11 @@ ECO_CHAINS := $(BUILD)/spare/eco/scan_chains.txt
 
 $(ECO_START_DEF) $(ECO_CHAINS):
 	$(MAKE) --no-print-directory LEVEL=ssw_engine_spare eco-layout
+
+# the head-skew change's spares are already wired in the parent, so the
+# change's own paths are those through the cells that its edits connect, and
+# its record lists each changed net with its antenna result; the mapping
+# needs a NOR2 alone, the only kind that a short room set fails
+ECO_NEW_PATHS := edits
+ECO_RECORD_NETS := yes
+ECO_RECORD_SHORT_KINDS := nor2

@@ -14,8 +14,13 @@ report and the timing reports through the new logic, and writes:
 A missing input, a report without its section or a line that does not parse
 is an error (exit 1), never an empty record.
 
+With --nets, --antenna and --diodes it also lists each changed net with its
+antenna result: the held route's check of the changed nets, and the diode
+step's verdict.
+
 usage: metal_change_record.py --masks MASKS.txt --map spare_map.json
-           --setup SETUP.rpt --hold HOLD.rpt [--out FILE]
+           --setup SETUP.rpt --hold HOLD.rpt [--nets NETS.txt --antenna ANTENNAS.rpt
+           --diodes DIODES.log] [--out FILE]
 """
 import argparse
 import json
@@ -49,14 +54,54 @@ def worst_path(path, kind):
     return start.group(1), end.group(1), corner.group(1), float(slack.group(1)), slack.group(2)
 
 
+def antenna_results(nets_path, report_path, diodes_path):
+    """Lines of each changed net with its antenna result."""
+    names = [line.strip() for line in open(nets_path) if line.strip()]
+    if not names:
+        fail("%s names no net" % nets_path)
+    worst = {}
+    net = None
+    ratio = None
+    for line in open(report_path):
+        text = line.strip()
+        if text.startswith("Net:"):
+            net = text.split()[1]
+        elif text.startswith("Required ratio:") and "VIOLATED" in text and net:
+            required = float(text.split()[2])
+            if ratio is not None and (net not in worst or ratio / required > worst[net][0] / worst[net][1]):
+                worst[net] = (ratio, required)
+        elif "ratio:" in text and not text.startswith("Required"):
+            ratio = float(text.split(":")[1])
+    verdict = [line.strip() for line in open(diodes_path) if line.startswith("antenna:")]
+    if len(verdict) != 1:
+        fail("%s holds no verdict of the diode step" % diodes_path)
+    unknown = sorted(set(worst) - set(names))
+    if unknown:
+        fail("%s names nets that were not changed: %s" % (report_path, ", ".join(unknown)))
+    lines = ["changed nets and their antennas: %d nets, %d failing after the held route; diode step: %s"
+             % (len(names), len(worst), verdict[0])]
+    for name in names:
+        if name in worst:
+            lines.append("  %s: ratio %.2f against %.2f" % (name, worst[name][0], worst[name][1]))
+        else:
+            lines.append("  %s: no fault" % name)
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
     parser.add_argument("--masks", required=True)
     parser.add_argument("--map", required=True)
     parser.add_argument("--setup", required=True)
     parser.add_argument("--hold", required=True)
+    parser.add_argument("--nets")
+    parser.add_argument("--antenna")
+    parser.add_argument("--diodes")
     parser.add_argument("--out")
     args = parser.parse_args()
+    detail = [args.nets, args.antenna, args.diodes]
+    if any(detail) and not all(detail):
+        fail("--nets, --antenna and --diodes go together")
 
     layers, signal, special, components = masks(args.masks)
     report = json.load(open(args.map))
@@ -79,6 +124,8 @@ def main():
     lines.append("chain lengths: %s" % ", ".join(
         "%s: %d" % (chain, length) for chain, length in sorted(report["chain_lengths"].items(),
                                                                key=lambda item: int(item[0]))))
+    if args.nets:
+        lines.extend(antenna_results(args.nets, args.antenna, args.diodes))
     for kind, path in (("setup", args.setup), ("hold", args.hold)):
         start, end, corner, slack, state = worst_path(path, kind)
         lines.append("worst %s through the new logic: %+.3f ns (%s) at %s, %s -> %s"
