@@ -63,6 +63,25 @@ $(ECO_DIR)/final.def $(ECO_DIR)/ssw_engine_eco.v &: flow/eco_head_skew.tcl $(ECO
 	ECO_START=$(ECO_START) ECO_CONES=$(ECO_DIR)/cones.tcl ECO_SCAN_CHAINS=$(ECO_CHAINS) \
 	ECO_CELL_PREFIX=$(ECO_CELL_PREFIX) ECO_OUT=$(ECO_DIR) $(LAYOUT_TOOL) -threads $(THREADS) -exit -log $(ECO_DIR)/eco_head_skew.log \
 	    flow/eco_head_skew.tcl > /dev/null
+
+# record of the change: cells added, removed, moved and resized against the
+# parent, masks altered, the changed registers' slack at slow and fast, and
+# the worst setup and hold paths
+.PHONY: eco-change-record
+eco-change-record: $(ECO_DIR)/change_record.txt
+
+$(ECO_DIR)/masks_changed.txt: $(ECO_START_DEF) $(ECO_DIR)/final.def scripts/masks_changed.py
+	python3 scripts/masks_changed.py $(ECO_START_DEF) $(ECO_DIR)/final.def --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+	    $(foreach lef,$(ECO_LEFS),--lef $(lef)) --out $@ > /dev/null
+
+$(ECO_DIR)/eco_worst_hold.rpt: $(ECO_DIR)/final.def flow/eco_change_timing.tcl $(FLOW_SETUP)
+	ECO_REGISTERS='$(ECO_REGISTERS)' ECO_OUT=$(ECO_DIR) $(LAYOUT_TOOL) -threads $(THREADS) -exit \
+	    -log $(ECO_DIR)/eco_change_timing.log flow/eco_change_timing.tcl > /dev/null
+
+$(ECO_DIR)/change_record.txt: $(ECO_DIR)/masks_changed.txt $(ECO_DIR)/eco_worst_hold.rpt scripts/eco_change_record.py \
+    scripts/metal_change_record.py
+	python3 scripts/eco_change_record.py --base $(ECO_START_DEF) --revision $(ECO_DIR)/final.def \
+	    --masks $(ECO_DIR)/masks_changed.txt --registers '$(ECO_REGISTERS)' --timing $(ECO_DIR) --out $@
 endif
 
 $(ECO_DIR)/ssw_engine_eco.gds: $(ECO_DIR)/final.def flow/gds_merge.py

@@ -12,3 +12,6 @@ ECO_SYNTH_DIR := $(BUILD)/b/synth
 ECO_PATCH := eco/run_restart.patch
 ECO_REGISTERS := u_scheduler.pair_valid*
 ECO_CELL_PREFIX := eco_restart_
+
+# the revision's own check after its sign-off: the change record
+ECO_CHECKS := eco-change-record

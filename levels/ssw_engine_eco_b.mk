@@ -19,3 +19,6 @@ ECO_CHAINS := $(BUILD)/eco/scan_chains.txt
 
 $(ECO_START) $(ECO_START_DEF) $(ECO_CHAINS):
 	$(MAKE) --no-print-directory LEVEL=ssw_engine eco-layout
+
+# the revision's own check after its sign-off: the change record
+ECO_CHECKS := eco-change-record
