@@ -197,7 +197,7 @@
  
    real period_ns;
    string test_name;
-@@ -873,6 +873,303 @@
+@@ -873,6 +873,305 @@
      require("swap_at_once", 2);
    endtask
  
@@ -466,6 +466,8 @@
 +    saved_energy = energy_percent;
 +    saved_mark = mark_percent;
 +    saved_gap = gap_percent;
++    restart_mismatches = 0;
++    restart_holds = 0;
 +    energy_percent = 100;
 +    mark_percent = 100;
 +    gap_percent = 0;
@@ -501,7 +503,7 @@
    task automatic run_map();
      act_percent = 20;
      energy_percent = 100;
-@@ -907,6 +1204,9 @@
+@@ -907,6 +1206,9 @@
      go(0);
      wait_wedges(4);
      halt(0);
