@@ -716,10 +716,85 @@ bench that compares the derivative with release 1.0 (make hc-diff).
        scheduler does the same, so every level has it. It takes a stop and
        a start of the run within six cycles.
      - low
-     - Open. Either the row is limited to run being low at the decision, or
-       the scheduler drops a pair whose read saw run fall. The first changes
-       the released interface and the second every released level, so
-       neither was made in release 1.4.
-     - make hc-diff counts the case on both levels (seeds 1 to 100: 233
-       spirals armed after a fall and rise, the same on both). No test checks
-       the row itself
+     - Fixed in release 1.5's three levels (section Run-restart fix). The
+       ten earlier levels still carry it, as the integration notes' erratum
+       lists, with the workaround of holding run at 0 for at least 6 cycles.
+     - make hc-diff counts the case on both levels of the derivative (seeds
+       1 to 100: 233 spirals armed after a fall and rise, the same on both);
+       revision B's testbench and the differential run of section
+       Run-restart fix
+
+Run-restart fix
+===============
+
+The plan of release 1.5's three levels, ssw_engine_b, ssw_engine_eco_b and
+ssw_engine_spare_eco_b, which fix T3, was reviewed against the requirements,
+the released scheduler, command unit and configuration RTL, the
+specification, interface, model, testbench, head-skew patch, ECO and
+metal-only scripts, the spare records and sign-off's rules on benches and
+figures. The change in the scheduler was found correct cycle by cycle. Three
+faults in the verification and one in the build were shown, and each is
+fixed in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The head-skew patch changes the testbench and the model as well as
+       the RTL. A bench for the fix built apart from it stops +test=skew as
+       an unknown test and writes random values to the skew register in the
+       streams run, which the patched model flags as a hazard.
+     - high
+     - Revision B's testbench is the copied testbench with the fix's patch
+       applied, after the head-skew patch on the head-skew levels. The fix's
+       hunks keep clear of the head-skew patch's context, and every patch
+       applies with no fuzz.
+     - make check-patches (five sets of sources patched with no fuzz) and
+       check-patches-bad (a patch that needs fuzz is refused); sign-off's
+       design and bench checks on revision B's sources, 11 runs on
+       ssw_engine_b and 12 with +test=skew on the head-skew levels
+   * - F2
+     - Two CTRL writes back to back hold run at 0 for at least 4 cycles.
+       Release 1.0 then breaks the rule only for a fall in R+1 with a stop
+       of 4 or 5 cycles and in R+2 with a stop of 4, so a figure of 6
+       offsets would be met by four offsets that pass on release 1.0 too.
+       AND terms on all five valid registers of the pair in flight would
+       each be redundant at the ports given the others, and a mutant in any
+       one would survive.
+     - high
+     - One AND term on the pair valid's D input, which samples run in R+3,
+       covers every stop of 3 cycles or more. The specification derives the
+       4-cycle minimum, and an assertion in the scheduler flags a shorter
+       stop.
+     - make restart-bench-bad: revision B's testbench on release 1.0's
+       scheduler fails at exactly those three cases on an armed and on a
+       skipped pair, 6 of its 42 cases, and passes the rest; make
+       restart-assert-bad (a stop of 2 cycles fires the assertion, one of 3
+       does not); sign-off's mutant draw on revision B's sources (30 of 30
+       caught, 20 of 20 in control logic); make restart-diff-record, whose
+       first difference on each of 100 seeds with stops of 4 and 5 cycles is
+       one of those three cases (runs/13_restart.rst)
+   * - F3
+     - Sign-off takes a figure from the workload run, else from the first
+       run that prints it. Restart cases spread over several runs, or a
+       count printed at the end of every run, give the goal one run's figure
+       or the workload's zero.
+     - medium
+     - Every restart case sits in +test=map, which alone prints
+       FIGURE restart_offsets.
+     - sign-off's goal bench_restart_offsets, read from that run, at 6 on
+       all three levels
+   * - F4
+     - The ECO make rules fix the changed registers to the head-skew
+       revision's map address, swap select and skew registers.
+     - low
+     - Each level's make file gives the ECO stage its own changed registers,
+       u_scheduler.pair_valid for the three levels of release 1.5.
+     - the change record of each level, which names the changed flop with
+       its slack at slow and fast
