@@ -118,8 +118,11 @@ power-sources: $(POWER_SOURCES_DEF)
 # bench, mutants and coverage, its phase accumulator against release 1.0's,
 # and the pin places against release 1.0's floorplan; for the high-capacity
 # derivative its own sources, bench, mutants and coverage, and the deep reads
-# at their pins. Every step runs; the count printed at the end is of the
-# steps that ran.
+# at their pins; for the run-restart fix every patch applied with no fuzz,
+# revision B's sources, bench, mutants and coverage, the head-skew level's
+# bench, the negative cases of the bench and the stop assertion, the locked
+# testbench on revision B's RTL and the differential run. Every step runs;
+# the count printed at the end is of the steps that ran.
 CI_STEPS := ci-sources place equivalence ci-early check-floorplan check-floorplan-bad check-floorplan-pin-bad \
     compact-place compact-equivalence compact-ci-early compact-check-floorplan compact-check-floorplan-bad \
     compact-check-floorplan-pin-bad spare-place spare-equivalence spare-ci-early spare-check-floorplan \
@@ -127,7 +130,9 @@ CI_STEPS := ci-sources place equivalence ci-early check-floorplan check-floorpla
     fast-ci-sources fast-rtl-equiv fast-rtl-equiv-bad fast-phase-acc-compare fast-phase-acc-compare-bad \
     fast-place fast-equivalence fast-ci-early fast-check-floorplan fast-check-floorplan-pin-place-bad \
     hc-ci-sources hc-place hc-equivalence hc-ci-early hc-check-floorplan hc-check-floorplan-bad \
-    hc-deep-reads-placed hc-deep-reads-bad hc-diff hc-diff-bad
+    hc-deep-reads-placed hc-deep-reads-bad hc-diff hc-diff-bad \
+    check-patches check-patches-bad b-eco-src b-ci-sources eco-b-eco-src eco-b-bench \
+    restart-bench-bad restart-assert-bad restart-locked-bench restart-diff restart-diff-bad
 
 ci:
 	@passed=0; failed=0; missed=""; \
