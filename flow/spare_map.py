@@ -41,6 +41,7 @@ REUSABLE = {
 }
 COMBINATIONAL = re.compile(r"sg13g2_(?!s?df|dl[lh]|slgcp|lgcp|tie|antenna|fill|decap)\w+$")
 PASS_THROUGH = re.compile(r"sg13g2_(buf_\d+|dlygate\w+)$")
+INVERTER = re.compile(r"sg13g2_inv_\d+$")
 DIODE = re.compile(r"sg13g2_antennanp")
 MAX_LOADS = 8
 MAX_TIE_LOADS = 7
@@ -286,6 +287,53 @@ class Layout:
                             nets.append(other)
         return nets
 
+    def pin_net(self, inst, output):
+        """The net on the cell's output pin, or on its first input pin."""
+        for pin, net in sorted(self.net_of[inst].items()):
+            if (self.pins[self.master(inst)].get(pin) == "OUTPUT") == output:
+                return net
+        return None
+
+    def same_signal(self, net):
+        """Nets that carry the signal of net through buffers, delay cells and
+        inverter pairs, from the signal's root on."""
+        root = net
+        seen = {root}
+        while True:
+            driver = self.driver.get(root)
+            if not driver or driver[0] == "PIN":
+                break
+            upper = None
+            if PASS_THROUGH.match(self.master(driver[0])):
+                upper = self.pin_net(driver[0], False)
+            elif INVERTER.match(self.master(driver[0])):
+                inner = self.driver.get(self.pin_net(driver[0], False))
+                if inner and inner[0] != "PIN" and INVERTER.match(self.master(inner[0])):
+                    upper = self.pin_net(inner[0], False)
+            if upper is None or upper in seen:
+                break
+            seen.add(upper)
+            root = upper
+        nets = [root]
+        for current in nets:
+            for inst, _ in self.loads[current]:
+                if inst == "PIN":
+                    continue
+                found = []
+                if PASS_THROUGH.match(self.master(inst)):
+                    found = [self.pin_net(inst, True)]
+                elif INVERTER.match(self.master(inst)):
+                    found = [self.pin_net(other, True) for other, _ in self.loads[self.pin_net(inst, True)]
+                             if other != "PIN" and INVERTER.match(self.master(other))]
+                nets.extend(other for other in found if other and other not in nets)
+        return nets
+
+    def net_reach(self, net, point):
+        """Distance from a point to the nearest pin of a net."""
+        terms = list(self.loads[net]) + ([self.driver[net]] if net in self.driver else [])
+        places = [place for place in (self.term_place(term) for term in terms) if place]
+        return min(distance(place, point) for place in places) if places else FAR
+
     def net_place(self, net):
         driver = self.driver.get(net)
         if driver:
@@ -374,6 +422,8 @@ def main():
                         help="largest distance in um from a gate's place to its spare")
     parser.add_argument("--leaf-reach", type=float, default=150.0)
     parser.add_argument("--no-reuse", action="store_true")
+    parser.add_argument("--local-inverse", type=float, default=0.0,
+                        help="distance in um past which an inverter's output is made again near the gate")
     parser.add_argument("--edits", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--count-only", action="store_true")
@@ -534,15 +584,58 @@ def map_layout(args, gates, flops, reconnected, needed):
     registers_mean = [p for name, _ in reconnected for p in [layout.place(layout_name(layout, name))]]
     centre = (sum(p[0] for p in registers_mean) / len(registers_mean),
               sum(p[1] for p in registers_mean) / len(registers_mean))
-    place = {node: centre for node in every}
-    for _ in range(40):
-        for node in every:
-            if node in fixed:
-                continue
-            around = neighbours(node, place)
-            if around:
-                place[node] = middle(around)
+
+    def settle():
+        place = {node: centre for node in every}
+        for _ in range(40):
+            for node in every:
+                if node in fixed:
+                    continue
+                around = neighbours(node, place)
+                if around:
+                    place[node] = middle(around)
+        return place
+    place = settle()
     ideal = dict(place)
+
+    # an input that an inverter far from the gate drives is made again by a
+    # spare inverter from a nearby copy of that inverter's own input, so that
+    # the long wire neither slows the inverter's other paths nor runs across
+    # the die (--local-inverse, the distance in um past which this is done)
+    if args.local_inverse:
+        local = 0
+        for gate in list(gates):
+            for pin, ref in sorted(gate["inputs"].items()):
+                driver = layout.driver.get(ref[1]) if ref[0] == "old" else None
+                if not driver or driver[0] == "PIN" or not INVERTER.match(layout.master(driver[0])):
+                    continue
+                here = ideal[gate["output"]]
+                far = min(layout.net_reach(net, here) for net in layout.copies(ref[1]))
+                if far <= args.local_inverse:
+                    continue
+                options = sorted((layout.net_reach(net, here), net)
+                                 for net in layout.same_signal(layout.pin_net(driver[0], False))
+                                 if layout.driver.get(net, ("PIN",))[0] not in dead
+                                 and layout.load_count(net) < MAX_LOADS)
+                if not options or options[0][0] > args.local_inverse:
+                    continue
+                near, source = options[0]
+                local += 1
+                name = "%s_inverse%d" % (gate["name"], local)
+                inverse = {"name": name, "kind": "inv", "inputs": {"A": ("old", source)}, "output": ("new", name)}
+                gates.append(inverse)
+                gate["inputs"][pin] = inverse["output"]
+                nodes[inverse["output"]] = inverse
+                every.append(inverse["output"])
+                loads[ref].remove(("node", gate["output"]))
+                loads[inverse["output"]].append(("node", gate["output"]))
+                loads[("old", source)].append(("node", inverse["output"]))
+                needed["inv"] += 1
+                print("local inverse: %s/%s takes a spare inverter of %s (%.0f um) instead of %s (%.0f um)"
+                      % (gate["name"], pin, source.replace("\\", ""), near, ref[1].replace("\\", ""), far))
+        if local:
+            place = settle()
+            ideal = dict(place)
 
     def kind_of_node(node):
         return nodes[node]["kind"] if node in nodes else "flop"

@@ -22,8 +22,14 @@ $(ECO_START_DEF) $(ECO_CHAINS):
 
 # the head-skew change's spares are already wired in the parent, so the
 # change's own paths are those through the cells that its edits connect, and
-# its record lists each changed net with its antenna result; the mapping
-# needs a NOR2 alone, the only kind that a short room set fails
+# its record lists each changed net with its antenna result
 ECO_NEW_PATHS := edits
 ECO_RECORD_NETS := yes
-ECO_RECORD_SHORT_KINDS := nor2
+
+# The new NOR2 takes run inverted, whose only driver stands beside the
+# configuration register 900 um away and also starts the phase accumulator's
+# worst path, which the long wire slowed by 0.14 ns. A spare inverter makes it
+# again from the copy of run that reaches the scheduler, so the mapping needs
+# a NOR2 and an inverter, the kinds that a short room set fails.
+SPARE_MAP_ARGS := --local-inverse 300
+ECO_RECORD_SHORT_KINDS := inv, nor2
