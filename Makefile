@@ -153,7 +153,9 @@ ci-early: early
 # every level from the sources to GDS, the sign-off command and the own
 # checks: release 1.0's two revisions, the compact derivative's two, the
 # spare-cell base and its metal-only revision, the speed grade's two, then
-# the high-capacity derivative's two
+# the high-capacity derivative's two, then release 1.5's three revisions on
+# their built parents (the spare one after ssw_engine_eco_b, whose sources
+# and synthesis it shares)
 SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) LEVEL=ssw_engine signoff-level
@@ -161,6 +163,9 @@ signoff:
 	$(MAKE) LEVEL=ssw_engine_spare signoff-level
 	$(MAKE) LEVEL=ssw_engine_fast signoff-level
 	$(MAKE) LEVEL=ssw_engine_hc signoff-level
+	$(MAKE) LEVEL=ssw_engine_b revision-signoff
+	$(MAKE) LEVEL=ssw_engine_eco_b revision-signoff
+	$(MAKE) LEVEL=ssw_engine_spare_eco_b revision-signoff
 
 # one level's base and head-skew revisions
 signoff-level: finish netlists
@@ -201,7 +206,7 @@ release:
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/netlist $(BUILD)/signoff $(BUILD)/negative \
 	    $(BUILD)/equiv_run $(BUILD)/tests $(BUILD)/eco $(BUILD)/views $(BUILD)/compact $(BUILD)/spare \
-	    $(BUILD)/fast $(BUILD)/hc
+	    $(BUILD)/fast $(BUILD)/hc $(BUILD)/b $(BUILD)/eco_b $(BUILD)/b_bench $(BUILD)/b_diff $(BUILD)/patches
 
 # picture of the routed block for the README and the integration notes
 picture: $(LAYOUT_PICTURE) $(SPARE_PICTURE)

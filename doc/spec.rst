@@ -1064,8 +1064,8 @@ a pair in flight, to three routed levels. ssw_engine_b is release 1.0's base
 with the fix, and ssw_engine_eco_b is release 1.0's head-skew revision with
 it. Both are functional changes on their parent's routed database, with the
 floorplan, macros, pins and clock tree frozen. ssw_engine_spare_eco_b is the
-spare line's head-skew revision with the fix made in metal only, from the
-spares beside the scheduler.
+spare line's head-skew revision with the fix made in metal only, from a
+NOR2 and an inverter of the spare grid near the scheduler.
 
 The change is one AND term with run on the D input of the pair valid, an
 existing flop, and adds no flop. Terms on the other valid registers of the

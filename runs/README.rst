@@ -481,3 +481,43 @@ extraction; the others are sign-off's.
      - 0
      - 550,716
      - 51.94%
+   * - 13_restart, ssw_engine_b (record run)
+     - 095726b
+     - GDS, SIGNOFF PASS (record, with the kit's extra DRC rules)
+     - +0.725
+     - 0
+     - +0.034
+     - no new global route
+     - 0
+     - 551,117
+     - 52.05%
+   * - 13_restart, ssw_engine_eco_b (record run)
+     - 095726b
+     - GDS, SIGNOFF PASS (record, with the kit's extra DRC rules)
+     - +0.723
+     - 0
+     - +0.034
+     - no new global route
+     - 0
+     - 552,334
+     - 52.10%
+   * - 13_restart, ssw_engine_spare_eco_b (record run)
+     - c1d4554
+     - GDS, SIGNOFF PASS (record, with the kit's extra DRC rules)
+     - +0.897
+     - 0
+     - +0.026
+     - no new global route
+     - 0
+     - 570,714
+     - 52.87%
+   * - 13_restart rebuild of the ten released levels and the three new ones in a clean clone
+     - 095726b, c1d4554
+     - GDS; all ten released final DEFs byte for byte as released, the three new ones as recorded; sign-off not run
+     - as released
+     - as released
+     - as released
+     - as released
+     - as released
+     - as released
+     - as released

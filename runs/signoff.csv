@@ -22,6 +22,30 @@ ssw_engine,synth_cells,26136
 ssw_engine,timed_endpoints,37274
 ssw_engine,wedge_latency_spread,0
 ssw_engine,wire_length_um,1.8608e+06
+ssw_engine_b,bench_crossing_latency_max,18
+ssw_engine_b,bench_crossing_latency_min,18
+ssw_engine_b,bench_crossings_in_flight,4
+ssw_engine_b,bench_cycles,6983
+ssw_engine_b,bench_restart_offsets,6
+ssw_engine_b,bench_samples_per_cycle,8
+ssw_engine_b,bench_wedge_latency_max,4
+ssw_engine_b,bench_wedge_latency_min,4
+ssw_engine_b,cell_area_um2,551117
+ssw_engine_b,core_area_um2,2.39503e+06
+ssw_engine_b,crossing_latency_spread,0
+ssw_engine_b,die_area_um2,2.46402e+06
+ssw_engine_b,excepted_endpoints,9448
+ssw_engine_b,exceptions,8
+ssw_engine_b,hold_slack_ns,0.033602
+ssw_engine_b,max_delays_ns,5
+ssw_engine_b,outline_aspect,1.50059
+ssw_engine_b,period_ns,8.51
+ssw_engine_b,power_mw,28.1334
+ssw_engine_b,setup_slack_ns,0.724929
+ssw_engine_b,synth_cells,26094
+ssw_engine_b,timed_endpoints,37274
+ssw_engine_b,wedge_latency_spread,0
+ssw_engine_b,wire_length_um,1.8619e+06
 ssw_engine_compact,bench_crossing_latency_max,18
 ssw_engine_compact,bench_crossing_latency_min,18
 ssw_engine_compact,bench_crossings_in_flight,4
@@ -91,6 +115,30 @@ ssw_engine_eco,synth_cells,26140
 ssw_engine_eco,timed_endpoints,37346
 ssw_engine_eco,wedge_latency_spread,0
 ssw_engine_eco,wire_length_um,1.87279e+06
+ssw_engine_eco_b,bench_crossing_latency_max,18
+ssw_engine_eco_b,bench_crossing_latency_min,18
+ssw_engine_eco_b,bench_crossings_in_flight,4
+ssw_engine_eco_b,bench_cycles,6983
+ssw_engine_eco_b,bench_restart_offsets,6
+ssw_engine_eco_b,bench_samples_per_cycle,8
+ssw_engine_eco_b,bench_wedge_latency_max,4
+ssw_engine_eco_b,bench_wedge_latency_min,4
+ssw_engine_eco_b,cell_area_um2,552334
+ssw_engine_eco_b,core_area_um2,2.39503e+06
+ssw_engine_eco_b,crossing_latency_spread,0
+ssw_engine_eco_b,die_area_um2,2.46402e+06
+ssw_engine_eco_b,excepted_endpoints,9480
+ssw_engine_eco_b,exceptions,8
+ssw_engine_eco_b,hold_slack_ns,0.0336
+ssw_engine_eco_b,max_delays_ns,5
+ssw_engine_eco_b,outline_aspect,1.50059
+ssw_engine_eco_b,period_ns,8.51
+ssw_engine_eco_b,power_mw,28.1855
+ssw_engine_eco_b,setup_slack_ns,0.723204
+ssw_engine_eco_b,synth_cells,26127
+ssw_engine_eco_b,timed_endpoints,37346
+ssw_engine_eco_b,wedge_latency_spread,0
+ssw_engine_eco_b,wire_length_um,1.87389e+06
 ssw_engine_fast,bench_crossing_latency_max,18
 ssw_engine_fast,bench_crossing_latency_min,18
 ssw_engine_fast,bench_crossings_in_flight,4
@@ -233,3 +281,27 @@ ssw_engine_spare_eco,synth_cells,26140
 ssw_engine_spare_eco,timed_endpoints,37346
 ssw_engine_spare_eco,wedge_latency_spread,0
 ssw_engine_spare_eco,wire_length_um,1.88952e+06
+ssw_engine_spare_eco_b,bench_crossing_latency_max,18
+ssw_engine_spare_eco_b,bench_crossing_latency_min,18
+ssw_engine_spare_eco_b,bench_crossings_in_flight,4
+ssw_engine_spare_eco_b,bench_cycles,6983
+ssw_engine_spare_eco_b,bench_restart_offsets,6
+ssw_engine_spare_eco_b,bench_samples_per_cycle,8
+ssw_engine_spare_eco_b,bench_wedge_latency_max,4
+ssw_engine_spare_eco_b,bench_wedge_latency_min,4
+ssw_engine_spare_eco_b,cell_area_um2,570714
+ssw_engine_spare_eco_b,core_area_um2,2.39503e+06
+ssw_engine_spare_eco_b,crossing_latency_spread,0
+ssw_engine_spare_eco_b,die_area_um2,2.46402e+06
+ssw_engine_spare_eco_b,excepted_endpoints,9480
+ssw_engine_spare_eco_b,exceptions,8
+ssw_engine_spare_eco_b,hold_slack_ns,0.026364
+ssw_engine_spare_eco_b,max_delays_ns,5
+ssw_engine_spare_eco_b,outline_aspect,1.50059
+ssw_engine_spare_eco_b,period_ns,8.51
+ssw_engine_spare_eco_b,power_mw,28.4349
+ssw_engine_spare_eco_b,setup_slack_ns,0.896568
+ssw_engine_spare_eco_b,synth_cells,26127
+ssw_engine_spare_eco_b,timed_endpoints,37346
+ssw_engine_spare_eco_b,wedge_latency_spread,0
+ssw_engine_spare_eco_b,wire_length_um,1.89e+06

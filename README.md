@@ -15,7 +15,9 @@ Release 1.1 adds a compact derivative of both revisions, `ssw_engine_compact` an
 revision `ssw_engine_fast_eco`: release 1.0's function, outline and pins closed at 7.5 ns. Release 1.4
 adds the high-capacity derivative, `ssw_engine_hc` and its head-skew revision `ssw_engine_hc_eco`: 2,048
 spirals and 1,024 wedges on 1,024-word map, state and runout macros, at release 1.0's clock, in its own
-outline.
+outline. Release 1.5 fixes a restart fault of the scheduler on three levels, `ssw_engine_b`,
+`ssw_engine_eco_b` and `ssw_engine_spare_eco_b`, as functional changes on released routed databases,
+the last in metal only.
 
 <img src="doc/layout.png" width="560" alt="routed ssw_engine block">
 
@@ -33,6 +35,60 @@ from the layout of its record run (build C, final DEF SHA-256 3fff519b4941...).
 The high-capacity derivative's base is drawn by `make hc-picture` in [doc/layout_hc.png](doc/layout_hc.png),
 from the layout of its record run (build D, runs/11_hc.rst), whose final DEF is that of release 1.4's
 release run byte for byte (SHA-256 77d15b917f81...).
+
+## Release 1.5
+
+Release 1.5 fixes design review finding T3 on three levels, as functional changes on released routed
+databases:
+
+- `ssw_engine_b` is release 1.0's base with the run-restart fix, made on the routed `ssw_engine`.
+- `ssw_engine_eco_b` is release 1.0's head-skew revision with the fix, made on the routed `ssw_engine_eco`.
+- `ssw_engine_spare_eco_b` is the spare line's head-skew revision with the fix made in metal only, on
+  the routed `ssw_engine_spare_eco`, from a spare NOR2 and a spare inverter of the grid.
+
+A stop and a quick restart of the engine could arm a spiral from the map read of the run that was
+stopped, against a wedge that no longer exists. The specification's section Scheduler now gives the
+rule with its cycles: a spiral is armed or reported only if run is 1 in every cycle from its pair's map
+read R to its decision (R+5 for the first spiral, R+6 for the second). The command stream cannot stop
+run for fewer than 4 cycles, so one AND term with run on the D input of the scheduler's pair valid,
+which samples R+3, is the whole change; no flop is added, and an assertion in the scheduler flags any
+stop shorter than 3 cycles. The fix is eco/run_restart.patch, with hunks for the RTL, the model (the
+rule as an option, off by default) and the testbench, applied with no fuzz after the head-skew patch
+where the level has one (`make check-patches`). The ten earlier levels keep the erratum; the
+integration notes' section Run-restart erratum lists them with the workaround (run held at 0 for at
+least 6 cycles), and the design review's section Run-restart fix gives F1 to F4.
+
+`make b-...`, `make eco-b-...` and `make spare-eco-b-...` (for example `b-eco-layout`, `b-revision-signoff`)
+build the three levels into build/b/, build/eco_b/ and build/spare/eco_b/ from their design descriptions
+(eco/b_design.json, eco/eco_b_design.json, eco/spare_eco_b_design.json). runs/13_restart.rst records
+them.
+
+Record runs, with the kit's extra DRC rules, in the working checkout from commit 095726b (the
+metal-only level from c1d4554), each on its parent rebuilt as released (runs/13_restart.rst):
+
+    SIGNOFF PASS ssw_engine_b: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS ssw_engine_eco_b: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS ssw_engine_spare_eco_b: 30 passed; not applicable: rebuilt, levels, faults, record
+
+| Figure (sign-off) | ssw_engine_b | ssw_engine_eco_b | ssw_engine_spare_eco_b |
+|---|---|---|---|
+| setup at slow, func (parent) | +0.725 ns (+0.722) | +0.723 ns (+0.721) | +0.897 ns (+0.897) |
+| hold at fast (parent) | +0.034 ns (+0.034) | +0.034 ns (+0.034) | +0.026 ns (+0.026) |
+| bench, restart_offsets | 8 / 4 / 18 / 4, 6 | 8 / 4 / 18 / 4, 6 | 8 / 4 / 18 / 4, 6 |
+| cells added / removed / moved / resized | 2 / 0 / 0 / 0 | 2 / 0 / 0 / 0 | 0 / 0 / 0 / 0 (one grid NOR2 and one grid inverter wired in) |
+| masks changed | Metal1 to Metal5, Via1 to Via4, front end | the same | Metal1 to Metal5, Via1 to Via4 |
+| pair_valid setup at slow / hold at fast (flow) | +6.445 / +0.476 ns | +6.445 / +0.476 ns | +5.702 / +0.372 ns |
+| equivalence with the patched RTL, x kept as x | proved | proved | proved |
+| utilisation, power, drop | 52.05%, 28.1 mW, 0.016% | 52.10%, 28.2 mW, 0.016% | 52.87%, 28.4 mW, 0.016% |
+
+Revision B's testbench stops run at offsets 1 to 7 after a map read for 4, 5 and 6 cycles, on an armed
+and a skipped pair, and checks every spiral against the model; on release 1.0's scheduler it fails at
+exactly the six cases that release 1.0 gets wrong (`make restart-bench-bad`). `make restart-diff-record`
+at commit 095726b compared release 1.0 with revision B over seeds 1 to 100: with stops of 6 cycles or
+more, 13,448,024 cycles without a difference; with stops of 4 and 5 cycles, every seed's first difference
+was a spiral that release 1.0 arms or reports after a fall inside its interval and revision B drops. The
+locked testbench passes all 11 runs on revision B's RTL. The release run of all thirteen levels is still
+to be made, so release 1.5 is not yet declared.
 
 ## Release 1.4
 
@@ -303,7 +359,26 @@ from its release run at commit 232693c (runs/06_release_1_1.rst), base revisions
 ## Status
 
 The ten levels of releases 1.0 to 1.4 are signed off and released; release 1.4's release run gave
-SIGNOFF PASS for all ten (runs/12_release_1_4.rst). The high-capacity derivative's own weak points:
+SIGNOFF PASS for all ten (runs/12_release_1_4.rst). The three levels of release 1.5 are built and
+recorded with SIGNOFF PASS (runs/13_restart.rst); release 1.5's release run, which signs off all
+thirteen levels in one `make release`, has not been made yet, so release 1.5 is not declared.
+
+The run-restart fix's own weak points:
+
+- The ten earlier levels keep the erratum (design review T3). Firmware must hold run at 0 for at least
+  6 cycles on them; the integration notes list the levels.
+- The fix samples run once, in R+3. A stop of 1 or 2 cycles that ends before R+3 would still arm the
+  pair; the command stream cannot make one (at least 4 cycles), and the scheduler's assertion
+  stop_length flags it in simulation only. The gate-level netlist holds no such check.
+- The testbench's restart cases find the map read from wr_gate and the stop from wr_phase, at the pins.
+  The differential run reads the schedulers' internal decisions, so it is a project bench, outside
+  sign-off's.
+- The three lines of the scheduler that push and pop a SKIPPED word in one cycle with two already
+  queued are reached by no bench (coverage 99.645% of lines on revision B's sources).
+- The locked testbench passes on revision B's RTL because none of its runs stops run for fewer than
+  300 cycles; it does not test the rule.
+
+The high-capacity derivative's own weak points:
 
 - Sign-off's mutant draw on the derivative's sources leaves one survivor of 30 (the bar is 26):
   u_estimator.live[11] stuck at 1, which reloads the timing innovation register `it` every cycle. By
@@ -319,12 +394,10 @@ SIGNOFF PASS for all ten (runs/12_release_1_4.rst). The high-capacity derivative
   reached by the derivative's testbench; coverage is 99.4% of lines and 98.4% of branches. The
   differential bench reaches it (245 times in seeds 1 to 100), the same as release 1.0. A third word
   within two cycles, which legal rates never give, is reached by neither.
-- The interface's case "run falls between a wedge's map read and its arming decision" is not tested
-  against the interface: the specification gives no cycle for the arming decision, and the model does
-  not hold the rule. The differential bench shows the derivative doing what release 1.0 does there (785
-  falls in seeds 1 to 100). When run falls and rises again inside the six cycles, every level still
-  arms the spiral (233 times), which the interface's row, read literally, forbids. This is design
-  review finding T3, open: the row or the scheduler must change, and either changes released levels.
+- The derivative carries the run-restart erratum (design review T3), as release 1.0 does: when run
+  falls and rises again within the six cycles after a map read, the spiral can still be armed (233
+  times in the differential bench's seeds 1 to 100). The derivative's testbench does not test the
+  rule; release 1.5's levels do.
 - The stuck bit of the memory test is a wrong word loaded by command between the write and read sweeps,
   since sign-off's design check forbids reaching into the macro from the testbench.
 - u_map_odd, u_pat0, u_state and u_rro are clocked 0.98 to 1.01 ns ahead of the registers at their pins
@@ -421,6 +494,8 @@ Known limits of what was checked, in every release:
   read only when beat_valid is high, and beat_valid is reset and then set only by the same accepted
   beat that writes beat_late, so a stale value is always overwritten before it is read. Sign-off's proof of
   that did not finish within its time limit, so it stays a survivor; the base revisions' draws have none.
+  In the record runs of release 1.5 the proof finished on ssw_engine_eco_b and not on
+  ssw_engine_spare_eco_b, whose sources are the same, so it survived there again.
 - The placed cell count is 2.2% (compact base 2.8%) above the plan's 31,000 with four channels; three
   channels would miss the four crossings in flight that the specification requires.
 - The timing views delivered before release 1.0 held no wire delay (their parasitics were not read back)
@@ -442,10 +517,16 @@ sources, the proof and the cycle-by-cycle comparison of its phase accumulator ag
 their negative cases, and the pin places against release 1.0's floorplan with a pin one track off; for
 the high-capacity derivative also sign-off's design, bench, mutant and coverage checks on its own sources
 and testbench, the deep reads at their pins with a moved register, and the differential bench against
-release 1.0 with a scheduler that drops a SKIPPED word; and prints how many of these 40 steps passed. `make signoff` rebuilds all ten levels
+release 1.0 with a scheduler that drops a SKIPPED word; for the run-restart fix every patch applied with
+no fuzz and a patch that needs fuzz refused, sign-off's design, bench, mutant and coverage checks on
+revision B's sources and the bench of its head-skew level, revision B's testbench on release 1.0's
+scheduler (exactly six cases must fail), the scheduler's stop assertion on a 2-cycle stop, the locked
+testbench on revision B's RTL, and the differential run of release 1.0 against revision B with two wrong
+fixes refused; and prints how many of these 51 steps passed. `make signoff` rebuilds all thirteen levels
 from the sources to GDS, runs the whole sign-off of each, the project's own checks with their negative
 cases and the hand-off views (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv); `make signoff-level`
-does one level's two revisions. `make release` is the same run with sign-off's release bars, which
+does one level's two revisions, and `make b-revision-signoff`, `eco-b-revision-signoff` and
+`spare-eco-b-revision-signoff` one revision of release 1.5 on its built parent. `make release` is the same run with sign-off's release bars, which
 compare the figures with runs/signoff.csv. `make finish` builds the base layout alone, `make eco-layout`
 the head-skew revision on it, and `make views` and `make eco-views` the hand-off views after a sign-off
 run; `make check-views-standalone` reads a revision's views in the static timer alone. Each of these
@@ -461,7 +542,12 @@ for release 1.0's layout, and `make fast-macro-clock` reports each SRAM's clock 
 its pins. `make hc-deep-reads` reports the distance and the cells between each deep macro's read pin
 and its register, `make hc-macro-clock` each macro's clock lead at slow and fast, and `make hc-census` the
 derivative's routed census at 8.51 ns, and `make hc-diff` compares the derivative with release 1.0 cycle
-for cycle. `make congestion` sums the global router's
+for cycle. `make check-patches` applies every revision's patches to fresh copies of their sources,
+`make restart-diff` (and `restart-diff-record`, seeds 1 to 100) compares release 1.0 with revision B
+cycle for cycle, `make restart-bench-bad` runs revision B's testbench on release 1.0's scheduler, and
+`make restart-locked-bench` the locked testbench on revision B's RTL. The prefixes `b-`, `eco-b-` and
+`spare-eco-b-` build release 1.5's levels into `build/b/`, `build/eco_b/` and `build/spare/eco_b/`, for
+example `make b-eco-layout` or `make spare-eco-b-eco-record`. `make congestion` sums the global router's
 report over the level's judged areas.
 
 CI (.ci/run, which calls `make ci`) passed in a fresh clone at commit 5b539a6, after release 1.4's
@@ -488,8 +574,8 @@ the testbench as sign-off does. Results go to `build/`, which may be a link to a
 | flow/ | layout stages from floorplan to GDS, the head-skew ECO, and the settings of each outline |
 | levels/ | each level's make settings and floorplan targets |
 | tools/ | synthesis script, make includes and tool notes |
-| signoff/ | sign-off configuration of the ten levels, locked limits, supply feed points |
-| eco/ | the head-skew revision: RTL and test patches (release 1.0's and the derivative's), design description, make rules |
+| signoff/ | sign-off configuration of the thirteen levels, locked limits, supply feed points |
+| eco/ | the revisions: head-skew patches (release 1.0's and the derivative's), the run-restart patch, design descriptions, make rules |
 | scripts/, tests/ | the project's own checks: floorplan and scan targets, four-state run, scan flush, differential benches |
 | doc/ | specification, interface, integration notes, design review |
 | runs/ | run table and records |
@@ -501,4 +587,4 @@ was set then from that pass's routed cell area: 1,922.88 by 1,281.42 um, 52% uti
 1.5. Every later RTL change names its reason in its commit; the one change after freeze guards the
 stream FIFO's storage access against pointer values past its last word (hand-off review V1). The
 head-skew change is a patch in eco/ applied to a copy, so that the base sources rebuild the base
-database.
+database, and so is release 1.5's run-restart fix.
