@@ -115,7 +115,10 @@ level's own changed register (u_scheduler.pair_valid) and its new cells named
 Each level's change record (``make b-eco-change-record``,
 ``eco-b-eco-change-record``; ``spare-eco-b-eco-record`` for the metal-only
 level) compares its final DEF with its parent's. The changed flop's slack is
-the flow's, on the routed revision.
+the flow's, on the routed revision. The metal-only record gives the worst
+setup at slow and hold at fast through the new logic; its setup at fast and
+hold at slow were read by running flow/eco_change_timing.tcl on the same
+routed database by hand, outside make.
 
 .. list-table::
    :header-rows: 1
@@ -144,11 +147,11 @@ the flow's, on the routed revision.
    * - pair_valid at slow, setup and hold (flow)
      - +6.445 / +1.255 ns
      - +6.445 / +1.254 ns
-     - +5.702 ns setup
+     - +5.702 / +0.979 ns
    * - pair_valid at fast, setup and hold (flow)
      - +7.527 / +0.476 ns
      - +7.527 / +0.476 ns
-     - +0.372 ns hold
+     - +7.229 / +0.372 ns
    * - equivalence with the patched RTL, x kept as x
      - EQUIVALENT
      - EQUIVALENT
