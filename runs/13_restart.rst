@@ -297,6 +297,26 @@ Its equiv check proved each final netlist equal to its synthesized netlist
 (4,779 registers), and the project's equivalence runs proved each one equal
 to its patched RTL with an x kept as x.
 
+Release bars, tried before the release run
+------------------------------------------
+
+In a clean clone at commit ad96595, in a folder where sign-off finds no
+locked limits (lock not applicable), with the ten parents rebuilt as
+released, ``make b-revision-signoff``, ``eco-b-revision-signoff`` and
+``spare-eco-b-revision-signoff`` ran with ``SIGNOFF_FLAGS=--release``
+(20:00 to 20:43 UTC). Each rebuilt its level to the recorded DEF
+(8351e9f5..., 2f7a2291..., 4d0a9aba...), passed its own checks with their
+negative cases and wrote and checked its views:
+
+.. code-block:: text
+
+   SIGNOFF PASS ssw_engine_b: 30 passed; not applicable: lock, rebuilt, levels, faults
+   SIGNOFF PASS ssw_engine_eco_b: 30 passed; not applicable: lock, rebuilt, levels, faults
+   SIGNOFF PASS ssw_engine_spare_eco_b: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+This is not the release run: its lock item did not compare and the ten
+earlier levels were not signed off in it.
+
 What was not run
 ----------------
 

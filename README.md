@@ -87,8 +87,10 @@ exactly the six cases that release 1.0 gets wrong (`make restart-bench-bad`). `m
 at commit 095726b compared release 1.0 with revision B over seeds 1 to 100: with stops of 6 cycles or
 more, 13,448,024 cycles without a difference; with stops of 4 and 5 cycles, every seed's first difference
 was a spiral that release 1.0 arms or reports after a fall inside its interval and revision B drops. The
-locked testbench passes all 11 runs on revision B's RTL. The release run of all thirteen levels is still
-to be made, so release 1.5 is not yet declared.
+locked testbench passes all 11 runs on revision B's RTL. The three levels also passed sign-off with the
+release bars in a clean clone at commit ad96595, where the lock item did not compare
+(runs/13_restart.rst). The release run of all thirteen levels is still to be made, so release 1.5 is
+not yet declared.
 
 ## Release 1.4
 
