@@ -157,13 +157,14 @@ eco-antenna-bad: $(ANTENNA_TRIAL)/route/spliced.def flow/eco_antenna_check.tcl f
 # mapping, and on a mapping that bars the room set, which shows whether the
 # uniform grid alone carries the change
 GRID_TRIAL := $(ECO_DIR)/grid_trial
-ECO_TRIAL = ECO_OUT=$(1) $(LAYOUT_TOOL) -threads $(THREADS) -exit -log $(1)/trial.log flow/eco_metal_trial.tcl > /dev/null
+ECO_TRIAL = ECO_OUT=$(1) ECO_TRIAL_REGISTERS='$(ECO_REGISTERS)' $(LAYOUT_TOOL) -threads $(THREADS) -exit -log $(1)/trial.log flow/eco_metal_trial.tcl > /dev/null
 .PHONY: eco-trial eco-grid-trial
 
 eco-trial: $(ECO_DIR)/trial.log
 $(ECO_DIR)/trial.log: $(ECO_DIR)/patched.def flow/eco_metal_trial.tcl
 	$(call ECO_TRIAL,$(ECO_DIR))
 	grep "^worst slack" $@
+	grep -H "slack (" $(ECO_DIR)/trial_changed_setup.rpt $(ECO_DIR)/trial_changed_hold.rpt
 
 eco-grid-trial: $(GRID_TRIAL)/trial.log
 $(GRID_TRIAL)/edits.tcl: $(ECO_DIR)/cones.tcl $(ECO_START_DEF) flow/spare_map.py flow/eco_cones.py
@@ -176,6 +177,24 @@ $(GRID_TRIAL)/patched.def: flow/eco_metal_edit.tcl $(GRID_TRIAL)/edits.tcl $(ECO
 $(GRID_TRIAL)/trial.log: $(GRID_TRIAL)/patched.def flow/eco_metal_trial.tcl
 	$(call ECO_TRIAL,$(GRID_TRIAL))
 	grep "^worst slack" $@
+
+# the change mapped onto the head-skew room alone, the grid's spares barred,
+# and timed after global route (a trial, not signed off): whether the room set
+# beside the scheduler carries the change as well as the nearest spares do
+ROOM_TRIAL := $(ECO_DIR)/room_trial
+.PHONY: eco-room-trial
+eco-room-trial: $(ROOM_TRIAL)/trial.log
+$(ROOM_TRIAL)/edits.tcl: $(ECO_DIR)/cones.tcl $(ECO_START_DEF) flow/spare_map.py flow/eco_cones.py
+	mkdir -p $(ROOM_TRIAL)
+	$(call SPARE_MAP,$(ECO_DIR)/cones.tcl,$(ECO_START_DEF),--reach $(SPARE_REACH) $(SPARE_MAP_ARGS) \
+	    --ignore 'spare_g[0-9]+_.*' --edits $@ --report $(ROOM_TRIAL)/spare_map.json) > $(ROOM_TRIAL)/spare_map.log
+$(ROOM_TRIAL)/patched.def: flow/eco_metal_edit.tcl $(ROOM_TRIAL)/edits.tcl $(ECO_START_DEF) $(FLOW_SETUP)
+	ECO_START_DEF=$(ECO_START_DEF) ECO_EDITS=$(ROOM_TRIAL)/edits.tcl ECO_OUT=$(ROOM_TRIAL) \
+	    $(LAYOUT_TOOL) -threads $(THREADS) -exit -log $(ROOM_TRIAL)/eco_metal_edit.log flow/eco_metal_edit.tcl > /dev/null
+$(ROOM_TRIAL)/trial.log: $(ROOM_TRIAL)/patched.def flow/eco_metal_trial.tcl
+	$(call ECO_TRIAL,$(ROOM_TRIAL))
+	grep "^worst slack" $@
+	grep -H "slack (" $(ROOM_TRIAL)/trial_changed_setup.rpt $(ROOM_TRIAL)/trial_changed_hold.rpt
 
 # record of the change: masks altered (from the base and revision DEFs), nets
 # rerouted, spares used and left, chain lengths, worst paths through the new logic

@@ -26,3 +26,18 @@ report_checks -path_delay max -corner slow -through $new_pins -format full_clock
 report_checks -path_delay min -corner fast -through $new_pins -digits 3 > $out/trial_new_hold.rpt
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+# the level's changed registers, when given: the paths into their D pins
+if {[info exists ::env(ECO_TRIAL_REGISTERS)] && $::env(ECO_TRIAL_REGISTERS) ne ""} {
+    set d_pins {}
+    foreach pattern $::env(ECO_TRIAL_REGISTERS) {
+        foreach cell [get_cells $pattern] {
+            lappend d_pins [get_pins [get_full_name $cell]/D]
+        }
+    }
+    if {[llength $d_pins] == 0} {
+        error "no changed register matches $::env(ECO_TRIAL_REGISTERS)"
+    }
+    report_checks -path_delay max -corner slow -to $d_pins -format full_clock_expanded \
+        -digits 3 > $out/trial_changed_setup.rpt
+    report_checks -path_delay min -corner fast -to $d_pins -digits 3 > $out/trial_changed_hold.rpt
+}
