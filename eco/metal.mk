@@ -177,6 +177,7 @@ $(GRID_TRIAL)/patched.def: flow/eco_metal_edit.tcl $(GRID_TRIAL)/edits.tcl $(ECO
 $(GRID_TRIAL)/trial.log: $(GRID_TRIAL)/patched.def flow/eco_metal_trial.tcl
 	$(call ECO_TRIAL,$(GRID_TRIAL))
 	grep "^worst slack" $@
+	grep -H "slack (" $(GRID_TRIAL)/trial_changed_setup.rpt $(GRID_TRIAL)/trial_changed_hold.rpt
 
 # the change mapped onto the head-skew room alone, the grid's spares barred,
 # and timed after global route (a trial, not signed off): whether the room set

@@ -1,7 +1,9 @@
 # timing of a metal-only change after global route: the patched DEF (spares
 # rewired, the changed nets without wires) routed globally as a whole, with
 # the flow's layer adjustments, and timed on those routes. A trial only: no
-# route is kept.
+# route is kept. The base's detailed wires are taken off first, since the
+# global router routes only nets without wires and the estimate from global
+# routes gives a net with wires but no global route no wire parasitics.
 set out $::env(ECO_OUT)
 source $::env(FLOW_SETTINGS)
 read_lef $::env(PLATFORM_DIR)/lef/sg13g2_tech.lef
@@ -18,6 +20,14 @@ set_routing_layers -signal $signal_layers
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+set unwired 0
+foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr unwired
+    }
+}
+puts "trial: detailed wires taken off $unwired nets before global route"
 global_route -congestion_report_file $out/trial_congestion.rpt
 estimate_parasitics -global_routing
 set new_pins [get_pins -of_objects [get_cells spare_*] -filter "direction == output"]
