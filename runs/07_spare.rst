@@ -258,6 +258,14 @@ path misses by 2 to 6 ns after global route. The room set at the change's
 registers carries it. The trial stage does not fix hold, so the hold figure
 of the last trial is before any fix.
 
+Correction (runs/14_release_1_5.rst): the trial script of these runs
+routed globally only the nets that the edit left without wires, and its
+estimate from global routes gave the base's nets, which kept their detailed
+wires, no wire parasitics. The figures above therefore time every unchanged
+net without its wire. From commit 56cc8fe the trial takes the base's wires
+off first and routes the whole layout globally; runs/14_release_1_5.rst
+gives these trials again at that script.
+
 Antenna diodes in the metal-only stage
 --------------------------------------
 

@@ -33,7 +33,7 @@ revision, the resolved SDC check's in all eight views folders, the spare report'
 antenna diode step's, the clock advance check's on release 1.0's layout, and
 the equivalence checker's on the fast phase accumulator with its carry from
 bit 22. The fast phase accumulator was proved equal to release 1.0's module
-(``Verdict: EQUIVALENT``).
+(the equivalence checker's verdict: equivalent).
 
 Final DEFs
 ----------

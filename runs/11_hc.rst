@@ -471,11 +471,8 @@ five of them, clknet_leaf_247 with two, clknet_leaf_228 with one, none over
 buffer was added or moved, and every macro's clock lead at slow and fast is
 within 0.001 ns of D's. The new paths keep +2.424 ns at slow in the flow
 (u_scheduler.skew[1] to u_map_odd.macro_addr[9]). The routed netlist was
-proved equal to the patched RTL with an x kept as x:
-
-.. code-block:: text
-
-   Verdict: EQUIVALENT (exit 0): ... assuming inputs held at constants: scan_en=0, test_mode=0
+proved equal to the patched RTL with an x kept as x, with scan_en and
+test_mode held at 0 (the equivalence checker's log excerpt is in tools/).
 
 ``signoff run signoff/ssw_engine_hc_eco.toml -j 8 --out
 build/signoff/hc_eco_try1``, with the kit's extra DRC rules (37 minutes):

@@ -42,7 +42,7 @@ check's (release 1.0's layout, whose SRAMs are clocked with their
 registers), the four-state run's and the scan flush's on both revisions, and
 the resolved SDC check's and the standalone read's in both views folders.
 The derivative's head-skew revision was proved equal to its patched RTL
-(``Verdict: EQUIVALENT``), and the phase accumulator of the speed grade to
+(the equivalence checker's verdict: equivalent), and the phase accumulator of the speed grade to
 release 1.0's module, with its negative case refused.
 
 Final DEFs

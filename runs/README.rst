@@ -521,3 +521,73 @@ extraction; the others are sign-off's.
      - as released
      - as released
      - as released
+   * - 14_release_1_5, the ten levels of releases 1.0 to 1.4 (release run)
+     - e6e1e3c
+     - GDS, SIGNOFF PASS with the release bars; all ten final DEFs byte for byte as released
+     - as released
+     - as released
+     - as released
+     - as released
+     - as released
+     - as released
+     - as released
+   * - 14_release_1_5, ssw_engine_b (release run)
+     - e6e1e3c
+     - GDS, SIGNOFF PASS with the release bars; final DEF as recorded
+     - +0.725
+     - 0
+     - +0.034
+     - no new global route
+     - 0
+     - 551,117
+     - 52.05%
+   * - 14_release_1_5, ssw_engine_eco_b (release run)
+     - e6e1e3c
+     - GDS, SIGNOFF PASS with the release bars; final DEF as recorded
+     - +0.723
+     - 0
+     - +0.034
+     - no new global route
+     - 0
+     - 552,334
+     - 52.10%
+   * - 14_release_1_5, ssw_engine_spare_eco_b (release run)
+     - e6e1e3c
+     - GDS, SIGNOFF PASS with the release bars; final DEF as recorded
+     - +0.897
+     - 0
+     - +0.026
+     - no new global route
+     - 0
+     - 570,714
+     - 52.87%
+   * - 14_release_1_5, ssw_engine_spare_eco_b, fix on the head-skew room (trial after global route, corrected script)
+     - 56cc8fe
+     - global route, not signed off
+     - +0.866 (flow; pair_valid +5.787)
+     - 0
+     - +0.030 (flow; pair_valid +0.545)
+     - not read
+     - not routed
+     - 570,714
+     - 52.87%
+   * - 14_release_1_5, ssw_engine_spare_eco_b_room, the same mapping routed (trial level)
+     - 56cc8fe
+     - routed and extracted, not signed off
+     - pair_valid +5.430 (flow)
+     - not read
+     - pair_valid +0.692 (flow)
+     - no new global route
+     - 0 (router)
+     - 570,714
+     - 52.87%
+   * - 14_release_1_5, release 1.2's trials again with the corrected script: room mapping, room barred, base without room set
+     - 56cc8fe
+     - global route, not signed off
+     - +0.872, -3.234, -7.184 (flow)
+     - not read
+     - +0.029, +0.024, -0.020 (flow)
+     - not read
+     - not routed
+     - as the spare levels
+     - as the spare levels

@@ -87,10 +87,29 @@ exactly the six cases that release 1.0 gets wrong (`make restart-bench-bad`). `m
 at commit 095726b compared release 1.0 with revision B over seeds 1 to 100: with stops of 6 cycles or
 more, 13,448,024 cycles without a difference; with stops of 4 and 5 cycles, every seed's first difference
 was a spiral that release 1.0 arms or reports after a fall inside its interval and revision B drops. The
-locked testbench passes all 11 runs on revision B's RTL. The three levels also passed sign-off with the
-release bars in a clean clone at commit ad96595, where the lock item did not compare
-(runs/13_restart.rst). The release run of all thirteen levels is still to be made, so release 1.5 is
-not yet declared.
+locked testbench passes all 11 runs on revision B's RTL.
+
+Release run: `make release` at commit e6e1e3c, once and uninterrupted, from a clean checkout with an
+empty build folder, where sign-off compares the locked limits (21:00 on 25 December to 00:29 UTC, exit 0;
+runs/14_release_1_5.rst). It rebuilt all thirteen levels to GDS and gave SIGNOFF PASS with the release
+bars for every one: 30 passed on each base of releases 1.0 to 1.4, 31 on each of their head-skew
+revisions, and 31 on each of the three new levels, whose lock item compared their locked limits and
+whose goals took `bench_restart_offsets` = 6. Every own check passed and every negative case was
+refused, and each new level was proved equal to its patched RTL. The ten earlier levels' final DEFs came
+out byte for byte as released, and the three new ones as in their record runs (ssw_engine_b
+8351e9f5fb3f..., ssw_engine_eco_b 2f7a2291bd3a..., ssw_engine_spare_eco_b 4d0a9aba6e66...).
+
+    SIGNOFF PASS ssw_engine_b: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS ssw_engine_eco_b: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS ssw_engine_spare_eco_b: 31 passed; not applicable: rebuilt, levels, faults
+
+Release 1.5 is declared at commit e6e1e3c. The commits after it add metal-only trials (the head-skew
+room mapping of the fix, and a trial script that now gives every net its wire parasitics) and the
+release record, and touch eco/metal.mk's trial targets, flow/eco_metal_trial.tcl, a trial level file, the
+README and runs/; none changes what a level's build, sign-off or own checks read. Releases 1.0 to 1.4
+stay declared at 5fb5dbd, 232693c, bea7c9d, e9c446c and 77d3cf6, and the release run re-confirmed their
+levels in one piece. The ten earlier levels carry the run-restart erratum; the integration notes'
+section Run-restart erratum lists them with the workaround.
 
 ## Release 1.4
 
@@ -360,10 +379,8 @@ from its release run at commit 232693c (runs/06_release_1_1.rst), base revisions
 
 ## Status
 
-The ten levels of releases 1.0 to 1.4 are signed off and released; release 1.4's release run gave
-SIGNOFF PASS for all ten (runs/12_release_1_4.rst). The three levels of release 1.5 are built and
-recorded with SIGNOFF PASS (runs/13_restart.rst); release 1.5's release run, which signs off all
-thirteen levels in one `make release`, has not been made yet, so release 1.5 is not declared.
+The thirteen levels of releases 1.0 to 1.5 are signed off and released; release 1.5's release run gave
+SIGNOFF PASS for all thirteen in one `make release` (runs/14_release_1_5.rst).
 
 The run-restart fix's own weak points:
 
@@ -379,6 +396,16 @@ The run-restart fix's own weak points:
   queued are reached by no bench (coverage 99.645% of lines on revision B's sources).
 - The locked testbench passes on revision B's RTL because none of its runs stops run for fewer than
   300 cycles; it does not test the rule.
+- On ssw_engine_b and ssw_engine_eco_b the new NOR2 takes run's complement from an inverter about 750 um
+  away (0.55 ns slew at slow, flow); paths through that net keep +1.18 ns. The ECO script has no
+  counterpart of the metal-only mapper's --local-inverse.
+- ssw_engine_spare_eco_b takes a grid NOR2 and a grid inverter, not the head-skew room that the plan
+  expected. The room mapping, routed as the trial level ssw_engine_spare_eco_b_room, also closes
+  (pair_valid +5.430 ns setup at slow and +0.692 ns hold at fast against the released +5.702 / +0.372 ns,
+  flow), but was not signed off (runs/14_release_1_5.rst).
+- Metal-only trials before commit 56cc8fe timed the unchanged nets without wire parasitics, since the
+  global router routed only the changed nets; release 1.2's trial figures in runs/07_spare.rst are of
+  that kind. runs/14_release_1_5.rst gives them again with the corrected script.
 
 The high-capacity derivative's own weak points:
 
@@ -427,7 +454,9 @@ The speed grade's own weak points:
 The spare levels' own weak points:
 
 - The uniform grid alone does not carry the head-skew change. Mapped on grid spares and dead gates
-  only, the change missed setup by 2.2 to 5.8 ns after global route (runs/07_spare.rst, trials). The
+  only, the change missed setup by 3.2 to 7.2 ns after global route at commit 56cc8fe
+  (runs/14_release_1_5.rst; the first trials, runs/07_spare.rst, gave 2.2 to 5.8 ns without the
+  unchanged nets' wire parasitics). The
   change closes because the room set stands at the registers that it rewires, which departs from the
   plan's room sets beside the map banks' pins. A later change far from that room would meet the
   same limit.
@@ -497,7 +526,9 @@ Known limits of what was checked, in every release:
   beat that writes beat_late, so a stale value is always overwritten before it is read. Sign-off's proof of
   that did not finish within its time limit, so it stays a survivor; the base revisions' draws have none.
   In the record runs of release 1.5 the proof finished on ssw_engine_eco_b and not on
-  ssw_engine_spare_eco_b, whose sources are the same, so it survived there again.
+  ssw_engine_spare_eco_b, whose sources are the same, so it survived there again. In release 1.5's
+  release run it finished on all three new levels and not on the head-skew revisions of releases 1.0 to
+  1.2.
 - The placed cell count is 2.2% (compact base 2.8%) above the plan's 31,000 with four channels; three
   channels would miss the four crossings in flight that the specification requires.
 - The timing views delivered before release 1.0 held no wire delay (their parasitics were not read back)
@@ -536,7 +567,11 @@ targets builds release 1.0's level, with the prefix `compact-` (or `LEVEL=ssw_en
 compact derivative's, whose results go to `build/compact/`, with the prefix `spare-` the spare base's
 (`build/spare/`), with the prefix `fast-` the speed grade's (`build/fast/`), and with the prefix `hc-`
 the high-capacity derivative's (`build/hc/`). `make spare-spare-report` writes the spare report, `make spare-eco-record` the
-metal-only change's record, and `make spare-grid-eco-trial` the trial of the grid's reach.
+metal-only change's record, and `make spare-grid-eco-trial` the trial of the grid's reach. A metal-only
+level's `eco-trial`, `eco-grid-trial` and `eco-room-trial` time its change after global route on its own
+mapping, with the room set barred and with the grid barred (for example `make
+spare-eco-b-eco-room-trial`), and `make LEVEL=ssw_engine_spare_eco_b_room eco-layout eco-record` routes
+release 1.5's fix on the head-skew room as a trial level.
 `make spare-eco-antenna-trial` mends two antenna faults built on the routed spare base with spare diodes,
 and `make spare-eco-antenna-bad` checks that the diode step refuses them with a reach of 5 um. `make fast-census` times the speed grade's
 routed layout at 7.5 ns and sorts every endpoint by class, `make fast-census-release-1-0` does the same
