@@ -587,15 +587,15 @@ cycle for cycle, `make restart-bench-bad` runs revision B's testbench on release
 example `make b-eco-layout` or `make spare-eco-b-eco-record`. `make congestion` sums the global router's
 report over the level's judged areas.
 
-CI (.ci/run, which calls `make ci`) passed in a fresh clone at commit 84ab7a7, with release 1.5's
-three levels recorded, with an empty HOME: `ci: 51 of 51 steps passed, 0 failed`, in 14 min 21 s; a
-run at 095726b, with the same steps, had passed in 15 min 5 s. After release 1.4's release run the
+CI (.ci/run, which calls `make ci`) passed in a fresh clone at commit 0cd6908, after release 1.5's
+release run, with an empty HOME: `ci: 51 of 51 steps passed, 0 failed`, in 14 min 52 s. Before the
+release run it had passed at 84ab7a7 in 14 min 21 s and at 095726b in 15 min 5 s, with the same steps. After release 1.4's release run the
 suite had 40 steps and passed at 5b539a6 in 15 min 22 s; a run at 0b201f5 had failed the two
 differential bench steps (38 of 40), because the bench's source script refused a build folder inside
 the checkout, which CI has, and 5b539a6 fixed that. At release 1.4's commit 77d3cf6 the suite had 38
 steps, which passed at 9390ff1 in 17 min 48 s, and at release 1.3's commit e9c446c it gave `ci: 30 of
 30 steps passed, 0 failed` in 13 min 47 s. The later commits change only
-the README, doc/ and runs/.
+the README.
 
 The project needs the installed sign-off command `signoff`, which is the project's sign-off: only its
 SIGNOFF PASS counts as signed off. Synthesis, the router, the simulator and the equivalence checker are
