@@ -53,10 +53,12 @@ module ssw_cmd_rx (
     input  wire        pes_overflow,
     input  wire        sts_overflow,
     output wire        flags_clear,
+    output wire        pes_overflow_set,
 
     output reg         cmd_sts_valid,
     output wire [31:0] cmd_sts_word,
-    input  wire        cmd_sts_taken
+    input  wire        cmd_sts_taken,
+    input  wire        cmd_sts_dropped
 );
 
     localparam [3:0] OP_NOP       = 4'h0;
@@ -499,5 +501,10 @@ module ssw_cmd_rx (
     end
 
     assign cmd_sts_word = {status_flags ? KIND_FLAGS : KIND_CMD_ERROR, 1'b0, status_code, 8'd0, status_field};
+
+    // The flags are cleared when FLAGS executes, so a FLAGS word that the
+    // status FIFO drops sets again the flags that it carried. The drop itself
+    // sets the status overflow.
+    assign pes_overflow_set = cmd_sts_dropped & status_flags & status_field[0];
 
 endmodule

@@ -10,10 +10,12 @@ module ssw_stream_fifo #(
   input  wire [SOURCES-1:0]       push_valid,
   input  wire [SOURCES*WIDTH-1:0] push_data,
   output wire [SOURCES-1:0]       push_taken,
+  output wire [SOURCES-1:0]       push_dropped,
   output reg  [WIDTH-1:0]         out_data,
   output reg                      out_valid,
   input  wire                     out_ready,
   output reg                      overflow,
+  input  wire                     overflow_set,
   input  wire                     overflow_clear
 );
 
@@ -69,6 +71,7 @@ module ssw_stream_fifo #(
   assign full = out_valid & (stored == ENTRIES[CBITS-1:0]);
   assign accept = push_any & ~full;
   assign drop = push_any & full;
+  assign push_dropped = grant & {SOURCES{full}};
 
   assign out_load = ~out_valid | out_ready;
   assign from_storage = out_load & ~storage_empty;
@@ -138,11 +141,11 @@ module ssw_stream_fifo #(
     end
   end
 
-  // sticky overflow, a drop wins over the clear
+  // sticky overflow, a drop or a set wins over the clear
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       overflow <= 1'b0;
-    end else if (drop) begin
+    end else if (drop | overflow_set) begin
       overflow <= 1'b1;
     end else if (overflow_clear) begin
       overflow <= 1'b0;

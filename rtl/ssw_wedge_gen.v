@@ -79,6 +79,8 @@ reg        prefetch_buf;
 reg [11:0] prefetch_len;
 reg [2:0]  prefetch_step;
 reg [63:0] prefetch_word;
+reg        prefetch_late;
+wire       prefetch_read;
 
 always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -87,7 +89,7 @@ always @(posedge clk or negedge rst_n) begin
         prefetch_step <= 3'd0;
         prefetch_word <= 64'd0;
     end else begin
-        prefetch_step <= {prefetch_step[1:0], mark};
+        prefetch_step <= {prefetch_step[1:0], prefetch_read};
         if (mark) begin
             prefetch_buf <= next_active;
             prefetch_len <= next_active ? pattern_len1 : pattern_len0;
@@ -153,9 +155,26 @@ always @(posedge clk or negedge rst_n) begin
 end
 
 // pattern ports
-// the mark read goes first when both fall on one buffer, and legal pattern lengths end before the mark
-wire prefetch0 = mark & ~next_active;
-wire prefetch1 = mark & next_active;
+// A pattern can still run at the mark once the timer steps by 2, so the
+// writer's read-ahead keeps the port when both reads fall on one buffer, and
+// the prefetch follows in the next cycle. The next wedge start is at least 6
+// cycles after the mark, and the writer reads a buffer at most once in 8.
+wire prefetch_clash = mark & fetch & (fetch_buf == next_active);
+assign prefetch_read = (mark & ~prefetch_clash) | prefetch_late;
+wire prefetch_read_buf = prefetch_late ? prefetch_buf : next_active;
+
+always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+        prefetch_late <= 1'b0;
+    else
+        prefetch_late <= prefetch_clash;
+end
+
+prefetch_alone: assert property (@(posedge clk) disable iff (!rst_n)
+    prefetch_late |-> !(fetch && fetch_buf == prefetch_buf));
+
+wire prefetch0 = prefetch_read & ~prefetch_read_buf;
+wire prefetch1 = prefetch_read & prefetch_read_buf;
 
 assign pat0_en = prefetch0 | (fetch & ~fetch_buf);
 assign pat0_addr = prefetch0 ? 8'd0 : fetch_address;

@@ -438,6 +438,8 @@ module ssw_engine #(
     wire        pes_overflow;
     wire        sts_overflow;
     wire        flags_clear;
+    wire        pes_overflow_set;
+    wire        cmd_sts_dropped;
     wire        cmd_sts_valid;
     wire [31:0] cmd_sts_word;
     wire        cmd_sts_taken;
@@ -490,14 +492,18 @@ module ssw_engine #(
         .pes_overflow        (pes_overflow),
         .sts_overflow        (sts_overflow),
         .flags_clear         (flags_clear),
+        .pes_overflow_set    (pes_overflow_set),
         .cmd_sts_valid       (cmd_sts_valid),
         .cmd_sts_word        (cmd_sts_word),
-        .cmd_sts_taken       (cmd_sts_taken)
+        .cmd_sts_taken       (cmd_sts_taken),
+        .cmd_sts_dropped     (cmd_sts_dropped)
     );
 
     // position error stream
     /* verilator lint_off UNUSEDSIGNAL */
     wire pes_taken;
+    wire pes_dropped;
+    wire [2:0] sts_dropped_other;
     /* verilator lint_on UNUSEDSIGNAL */
 
     ssw_stream_fifo #(
@@ -512,10 +518,12 @@ module ssw_engine #(
         .push_valid     (pes_push),
         .push_data      (pes_word),
         .push_taken     (pes_taken),
+        .push_dropped   (pes_dropped),
         .out_data       (pes_data),
         .out_valid      (pes_valid),
         .out_ready      (pes_ready),
         .overflow       (pes_overflow),
+        .overflow_set   (pes_overflow_set),
         .overflow_clear (flags_clear)
     );
 
@@ -532,10 +540,12 @@ module ssw_engine #(
         .push_valid     ({cmd_sts_valid, swap_done_valid, skip_valid, xing_valid}),
         .push_data      ({cmd_sts_word, swap_done_word, skip_word, xing_word}),
         .push_taken     ({cmd_sts_taken, swap_done_taken, skip_taken, xing_taken}),
+        .push_dropped   ({cmd_sts_dropped, sts_dropped_other}),
         .out_data       (sts_data),
         .out_valid      (sts_valid),
         .out_ready      (sts_ready),
         .overflow       (sts_overflow),
+        .overflow_set   (1'b0),
         .overflow_clear (flags_clear)
     );
 
