@@ -132,7 +132,7 @@ CI_STEPS := ci-sources place equivalence ci-early check-floorplan check-floorpla
     hc-ci-sources hc-place hc-equivalence hc-ci-early hc-check-floorplan hc-check-floorplan-bad \
     hc-deep-reads-placed hc-deep-reads-bad hc-diff hc-diff-bad \
     check-patches check-patches-bad b-eco-src b-ci-sources eco-b-eco-src eco-b-bench \
-    restart-bench-bad restart-assert-bad restart-locked-bench restart-diff restart-diff-bad
+    restart-bench-bad restart-assert-bad
 
 ci:
 	@passed=0; failed=0; missed=""; \
@@ -153,9 +153,8 @@ ci-early: early
 # every level from the sources to GDS, the sign-off command and the own
 # checks: release 1.0's two revisions, the compact derivative's two, the
 # spare-cell base and its metal-only revision, the speed grade's two, then
-# the high-capacity derivative's two, then release 1.5's three revisions on
-# their built parents (the spare one after ssw_engine_eco_b, whose sources
-# and synthesis it shares)
+# the high-capacity derivative's two, then release 1.5's three names, each
+# on its parent's layout
 SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) LEVEL=ssw_engine signoff-level

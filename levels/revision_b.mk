@@ -1,5 +1,4 @@
-# release 1.5's levels, each a revision made on a routed level of its own
-# parent: make b-eco-layout, eco-b-eco-signoff, spare-eco-b-eco-src, ...
+# release 1.5's levels: make b-revision-signoff, eco-b-eco-src, ...
 b-%:
 	$(MAKE) --no-print-directory LEVEL=ssw_engine_b $*
 
@@ -9,11 +8,11 @@ eco-b-%:
 spare-eco-b-%:
 	$(MAKE) --no-print-directory LEVEL=ssw_engine_spare_eco_b $*
 
-# a revision's sign-off with its own checks, then its hand-off views and
-# their checks, as signoff-level does for a head-skew revision
+# The run-restart fix is in every level's RTL, so each of these levels is
+# signed off on its parent's layout, views and own checks, with its own
+# limits and the testbench that holds the restart cases.
 .PHONY: revision-signoff
 revision-signoff:
-	$(MAKE) eco-signoff
-	$(MAKE) eco-views
-	$(MAKE) check-views-sdc-bad SDC_BAD_VIEWS=$(ECO_VIEW_DIR) SDC_BAD_DB=$(ECO_DIR)/eco_final.odb
-	$(MAKE) check-views-standalone STANDALONE_VIEWS=$(ECO_VIEW_DIR)
+	$(MAKE) --no-print-directory LEVEL=$(REVISION_PARENT_LEVEL) $(REVISION_PARENT)
+	$(MAKE) --no-print-directory eco-src
+	signoff run signoff/$(ECO_LEVEL).toml -j 12 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(ECO_LEVEL)

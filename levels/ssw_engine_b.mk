@@ -1,17 +1,12 @@
-# release 1.5: ssw_engine_b, release 1.0's base with the run-restart fix, a
-# functional change on the routed ssw_engine database
+# ssw_engine_b: release 1.5's name for release 1.0's base with the run-restart
+# fix, which every level's RTL now carries, so its layout is ssw_engine's and
+# only its testbench differs: the locked one with the restart cases
 include levels/ssw_engine.mk
 
 ECO_LEVEL := ssw_engine_b
-# the Makefile would put the revision in its parent level's eco folder,
-# which holds a released revision
 override ECO_DIR := $(BUILD)/b
 override NEGATIVE := $(BUILD)/b/negative
 ECO_SRC := $(BUILD)/b/src
-ECO_SYNTH_DIR := $(BUILD)/b/synth
-ECO_PATCH := eco/run_restart.patch
-ECO_REGISTERS := u_scheduler.pair_valid*
-ECO_CELL_PREFIX := eco_restart_
-
-# the revision's own check after its sign-off: the change record
-ECO_CHECKS := eco-change-record
+ECO_PATCH := tests/restart_cases.patch
+REVISION_PARENT := finish netlists
+REVISION_PARENT_LEVEL := ssw_engine

@@ -127,8 +127,11 @@ package ssw_model_pkg;
     return (bigger >> 1) + (bigger >> 2) + (smaller >> 1) + (smaller >> 3) + (smaller >> 4);
   endfunction
 
+  // RESTART_RULE drops a spiral when run falls between its pair's map read
+  // and its decision. Cleared, it models a scheduler without the run term at
+  // the pair valid.
   class ssw_model #(int SPIRAL_BITS = 10, int WEDGE_BITS = 9, int PITCH_BITS = 13,
-                    int SPIRALS = 1 << SPIRAL_BITS, int WEDGES = 1 << WEDGE_BITS);
+                    int SPIRALS = 1 << SPIRAL_BITS, int WEDGES = 1 << WEDGE_BITS, bit RESTART_RULE = 1);
     int errors;
     int hazards;
     int verbose;
@@ -169,6 +172,8 @@ package ssw_model_pkg;
     int start_q_wedge;
     longint run_rise_cycle;
     longint run_fall_cycle;
+    bit next_edge_valid;
+    bit next_edge_rise;
 
     bit active;
     int pat_len [2];
@@ -188,6 +193,14 @@ package ssw_model_pkg;
     window_t windows [$];
     window_t recent [$];
     longint busy_until [8];
+
+    // map pair between its read and its decisions
+    bit pair_in_flight;
+    longint pair_read;
+    longint pair_wedge_start;
+    int pair_wedge;
+    int pair_spiral;
+    bit pair_run;
 
     crossing_t crossings [$];
     int prev_wedge;
@@ -226,6 +239,7 @@ package ssw_model_pkg;
     bit started;
 
     window_t armed_log [$];
+    status_t skipped_log [$];
     longint wedge_log [$];
     int wedge_index_log [$];
     longint mark_log [$];
@@ -334,6 +348,8 @@ package ssw_model_pkg;
       bist_fail_reg = 0;
       bist_en_hist = '{0, 0};
       mismatch_at.delete();
+      next_edge_valid = 0;
+      pair_in_flight = 0;
     endfunction
 
     // memory access
@@ -363,6 +379,7 @@ package ssw_model_pkg;
       entry.word = word;
       entry.cycle = now;
       entry.maybe = 0;
+      if (source == 1) skipped_log.push_back(entry);
       sts_offer[source].push_back(entry);
       if (status_unresolved() >= 13) sts_overflow = 1;
     endfunction
@@ -382,6 +399,8 @@ package ssw_model_pkg;
           if (sts_held >= 6) entry.maybe = 1;
           if (sts_held >= 8) begin
             if (sts_overflow == 0) sts_overflow = 2;
+            // a dropped FLAGS word leaves set the flags that it carried
+            if (s == 3 && entry.word[31:28] == 4'h5 && entry.word[0]) pes_overflow = 1;
           end else begin
             sts_held++;
           end
@@ -527,6 +546,15 @@ package ssw_model_pkg;
       case (address)
         8'h00: begin
           cfg_learn = data[1];
+          // with a stop and a restart back to back, the second edge waits
+          // until the first has shown on the phase code
+          if (RESTART_RULE && data[0] != cfg_run && (pending_rise || pending_fall)) begin
+            if (next_edge_valid) hazard("third run change before the first reached the phase code");
+            next_edge_valid = 1;
+            next_edge_rise = data[0];
+            cfg_run = data[0];
+            return;
+          end
           if (data[0] && !cfg_run) begin
             pending_rise = 1;
             pending_fall = 0;
@@ -799,6 +827,49 @@ package ssw_model_pkg;
         spirals_checked[int'(word[25:0] >> (26 - SPIRAL_BITS)) % SPIRALS] = 1;
         wedges_checked[int'(word[25:0] >> (26 - SPIRAL_BITS - WEDGE_BITS)) % WEDGES] = 1;
       end
+    endfunction
+
+    // restart rule: the pair read in R has its first spiral decided in R+5
+    // and its second in R+6
+    function void read_pair(longint wedge_start, int wedge);
+      if (!run) begin
+        count("read_without_run");
+        return;
+      end
+      pair_in_flight = 1;
+      pair_read = now;
+      pair_wedge_start = wedge_start;
+      pair_wedge = wedge;
+      pair_spiral = spiral;
+      pair_run = 1;
+      spiral = (spiral + 2) % SPIRALS;
+    endfunction
+
+    function void decide_pair();
+      int current;
+      if (!pair_in_flight || now == pair_read) return;
+      pair_run = pair_run & run;
+      if (now == pair_read + 5 && !pair_run) begin
+        pair_in_flight = 0;
+        count("restart_pair_dropped");
+        return;
+      end
+      if (now != pair_read + 6) return;
+      pair_in_flight = 0;
+
+      // The start event takes its index from spiral, which has moved on since
+      // the read or been reloaded by a restart, so the pair's index stands in.
+      current = spiral;
+      spiral = pair_spiral;
+      if (pair_run) begin
+        if (SPIRALS == 1024) wedge_start_event(pair_wedge_start, pair_wedge);
+        else wide_start_event(pair_wedge_start, pair_wedge);
+      end else begin
+        while (recent.size() != 0 && recent[0].last < pair_wedge_start - 40) void'(recent.pop_front());
+        arm(pair_spiral, pair_wedge_start, pair_wedge);
+        count("restart_second_dropped");
+      end
+      spiral = current;
     endfunction
 
     // demodulator
@@ -1074,6 +1145,12 @@ package ssw_model_pkg;
           pending_fall = 0;
         end
       end
+      if (next_edge_valid && !pending_rise && !pending_fall) begin
+        pending_rise = next_edge_rise;
+        pending_fall = !next_edge_rise;
+        pending_since = now;
+        next_edge_valid = 0;
+      end
 
       // wedge generator and scheduler events
       if (mark_q_at == now) begin
@@ -1099,9 +1176,11 @@ package ssw_model_pkg;
         last_wedge_start = now - 1;
         wedges_seen++;
         if (latched_len == 0) count("wedge_without_pattern");
-        if (SPIRALS == 1024) wedge_start_event(now - 1, start_q_wedge);
+        if (RESTART_RULE) read_pair(now - 1, start_q_wedge);
+        else if (SPIRALS == 1024) wedge_start_event(now - 1, start_q_wedge);
         else wide_start_event(now - 1, start_q_wedge);
       end
+      if (RESTART_RULE) decide_pair();
 
       demodulate(p);
 

@@ -4,14 +4,14 @@ design = "eco/b_design.json"
 patience = 3
 
 [files]
-synth = "build/b/synth/ssw_engine.v"
-def = "build/b/final.def"
-gds = "build/b/ssw_engine_eco.gds"
+synth = "build/synth/ssw_engine.v"
+def = "build/flow/final.def"
+gds = "build/flow/ssw_engine.gds"
 
 [frozen]
 start = "build/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-reason = "The base revision's floorplan, macros, pins and clock tree are frozen for the run-restart fix, which adds no flop."
+reason = "The run-restart fix is in every level's RTL, so this level is ssw_engine's layout: nothing may differ from it."
 
 # the late change may move at most 300 of the base revision's cells
 [[goal]]

@@ -4,14 +4,14 @@ design = "eco/eco_b_design.json"
 patience = 3
 
 [files]
-synth = "build/eco_b/synth/ssw_engine.v"
-def = "build/eco_b/final.def"
-gds = "build/eco_b/ssw_engine_eco.gds"
+synth = "build/eco/synth/ssw_engine.v"
+def = "build/eco/final.def"
+gds = "build/eco/ssw_engine_eco.gds"
 
 [frozen]
 start = "build/eco/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-reason = "The head-skew revision's floorplan, macros, pins and clock tree are frozen for the run-restart fix, which adds no flop."
+reason = "The run-restart fix is in every level's RTL, so this level is ssw_engine_eco's layout: nothing may differ from it."
 
 # the late change may move at most 300 of the base revision's cells
 [[goal]]

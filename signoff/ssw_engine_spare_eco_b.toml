@@ -4,9 +4,9 @@ design = "eco/spare_eco_b_design.json"
 patience = 3
 
 [files]
-synth = "build/eco_b/synth/ssw_engine.v"
-def = "build/spare/eco_b/final.def"
-gds = "build/spare/eco_b/ssw_engine_eco.gds"
+synth = "build/eco/synth/ssw_engine.v"
+def = "build/spare/eco/final.def"
+gds = "build/spare/eco/ssw_engine_eco.gds"
 
 [frozen]
 start = "build/spare/eco/final.def"

@@ -17,20 +17,20 @@ check-patches:
 	$(call apply_patches,$(PATCH_CHECK_DIR)/eco,rtl tb model doc constraints,eco/head_skew.patch)
 	$(call apply_patches,$(PATCH_CHECK_DIR)/fast_eco,rtl fast tb model doc constraints,eco/head_skew.patch)
 	$(call apply_patches,$(PATCH_CHECK_DIR)/hc_eco,rtl hc tb model doc constraints,eco/hc_head_skew.patch)
-	$(call apply_patches,$(PATCH_CHECK_DIR)/b,rtl tb model doc constraints,eco/run_restart.patch)
-	$(call apply_patches,$(PATCH_CHECK_DIR)/eco_b,rtl tb model doc constraints,eco/head_skew.patch eco/run_restart.patch)
+	$(call apply_patches,$(PATCH_CHECK_DIR)/b,rtl tb model doc constraints,tests/restart_cases.patch)
+	$(call apply_patches,$(PATCH_CHECK_DIR)/eco_b,rtl tb model doc constraints,eco/head_skew.patch tests/restart_cases.patch)
 	@echo "check-patches: 5 sets of sources patched with no fuzz"
 
-# the run-restart patch with one context line changed applies only with
+# the restart cases' patch with one context line changed applies only with
 # fuzz, so the check must refuse it
 check-patches-bad:
 	rm -rf $(PATCH_CHECK_DIR)/negative
 	mkdir -p $(PATCH_CHECK_DIR)/negative
-	sed -e '0,/^ reg \[29:0\] second_entry;$$/s//  reg [29:0] second_entry;/' eco/run_restart.patch \
+	sed -e '0,/^   real period_ns;$$/s//    real period_ns;/' tests/restart_cases.patch \
 	    > $(PATCH_CHECK_DIR)/negative/shifted_context.patch
-	! cmp -s eco/run_restart.patch $(PATCH_CHECK_DIR)/negative/shifted_context.patch
+	! cmp -s tests/restart_cases.patch $(PATCH_CHECK_DIR)/negative/shifted_context.patch
 	rm -rf $(PATCH_CHECK_DIR)/negative/loose && mkdir -p $(PATCH_CHECK_DIR)/negative/loose && \
-	    cp -r rtl $(PATCH_CHECK_DIR)/negative/loose/ && \
+	    cp -r tb $(PATCH_CHECK_DIR)/negative/loose/ && \
 	    patch -p1 -d $(PATCH_CHECK_DIR)/negative/loose < $(PATCH_CHECK_DIR)/negative/shifted_context.patch \
 	    | grep -q "with fuzz"
 	! ( $(call apply_patches,$(PATCH_CHECK_DIR)/negative/strict,rtl tb model doc constraints,$(PATCH_CHECK_DIR)/negative/shifted_context.patch) ) \

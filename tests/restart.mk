@@ -2,9 +2,11 @@ RESTART_DIR := $(BUILD)/b_bench
 RESTART_SRC := $(BUILD)/b/src
 RESTART_RTL := $(patsubst rtl/%,$(RESTART_SRC)/rtl/%,$(filter-out rtl/ssw_scheduler.v,$(wildcard rtl/*.v)))
 RESTART_SCHEDULER ?= $(RESTART_SRC)/rtl/ssw_scheduler.v
-RESTART_RELEASE_SCHEDULER ?= rtl/ssw_scheduler.v
+# the scheduler without the run term at the pair valid
+RESTART_UNMENDED := $(RESTART_DIR)/unmended
+RESTART_RELEASE_SCHEDULER ?= $(RESTART_UNMENDED)/rtl/ssw_scheduler.v
 
-# the cases that release 1.0's scheduler gets wrong under the rule
+# the cases that a scheduler without the run term gets wrong under the rule
 RESTART_RELEASE_WRONG := 'offset 1 stop 4 pair armed' 'offset 1 stop 5 pair armed' 'offset 2 stop 4 pair armed' \
     'offset 1 stop 4 pair skipped' 'offset 1 stop 5 pair skipped' 'offset 2 stop 4 pair skipped'
 
@@ -12,6 +14,9 @@ RESTART_RELEASE_WRONG := 'offset 1 stop 4 pair armed' 'offset 1 stop 5 pair arme
 
 restart-src:
 	$(MAKE) --no-print-directory LEVEL=ssw_engine_b eco-src
+	rm -rf $(RESTART_UNMENDED) && mkdir -p $(RESTART_UNMENDED) && cp -r rtl hc $(RESTART_UNMENDED)/
+	patch --fuzz=0 -p1 -d $(RESTART_UNMENDED) < tests/unmended/restart.patch > $(RESTART_UNMENDED)/patch.log
+	! grep -i fuzz $(RESTART_UNMENDED)/patch.log
 
 # the released testbench and model, unpatched, on revision B's RTL, every run
 # of the level's bench
@@ -42,8 +47,8 @@ restart-locked-bench: restart-src
 	if [ $$failed -ne 0 ]; then echo "RESTART LOCKED BENCH FAIL: $$failed of $$runs runs failed"; exit 1; fi; \
 	echo "RESTART LOCKED BENCH PASS: $$runs of $$runs runs of the released testbench pass on revision B's RTL"
 
-# revision B's testbench and model on release 1.0's scheduler must fail at
-# exactly the cases that release 1.0 gets wrong, and pass the others
+# the restart cases on the scheduler without the run term must fail at
+# exactly the cases that it gets wrong, and pass the others
 RESTART_BAD_DIR := $(RESTART_DIR)/negative/bench
 RESTART_BAD_LOG := $(RESTART_BAD_DIR)/map.log
 
@@ -59,7 +64,7 @@ restart-bench-bad: restart-src
 	sed -n 's/^RESTART \(.*\): MISMATCH .*/\1/p' $(RESTART_BAD_LOG) | sort > $(RESTART_BAD_DIR)/mismatched.txt
 	diff $(RESTART_BAD_DIR)/expected.txt $(RESTART_BAD_DIR)/mismatched.txt
 	grep '^RESTART .*: MISMATCH' $(RESTART_BAD_LOG)
-	@echo "revision B's testbench fails release 1.0's scheduler at exactly its $$(wc -l < $(RESTART_BAD_DIR)/expected.txt) wrong cases of 42"
+	@echo "the restart cases fail the scheduler without the run term at exactly its $$(wc -l < $(RESTART_BAD_DIR)/expected.txt) wrong cases of 42"
 
 # the scheduler's stop_length assertion: quiet on a stop of run of 3 cycles,
 # firing on one of 2
