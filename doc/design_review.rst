@@ -628,7 +628,7 @@ bench that compares the derivative with release 1.0 (make hc-diff).
        so a bench built on it would agree.
      - high
      - PITCH has 12 bits in the derivative (1 to 4,095), and 2,047 x 4,095 +
-       2,864 stays below 2^23. The RTL ignores bit 12 of a PITCH write.
+       5,683 stays below 2^23. The RTL ignores bit 12 of a PITCH write.
      - the derivative's testbench, run +test=map: a crossing at spiral 2,047
        with PITCH 4,095, with the state loaded near that position so that the
        innovation does not saturate, compared with the model
@@ -709,32 +709,33 @@ bench that compares the derivative with release 1.0 (make hc-diff).
        u_pat0's target at 419 to 421 um
    * - T3
      - When run falls and rises again inside the six cycles between a
-       wedge's map read and its arming decision, the scheduler still arms or
-       reports the pair that it read before the fall. The interface's row
-       "run falls between a wedge's map read and its arming decision" says
-       that neither spiral of the pair is armed or reported. Release 1.0's
-       scheduler does the same, so every level has it. It takes a stop and
-       a start of the run within six cycles.
+       wedge's map read and its arming decision, a scheduler that looks at
+       run only in its decisions still arms or reports the pair that it read
+       before the fall. The interface's row "run falls between a wedge's map
+       read and the first spiral's decision" says that neither spiral of the
+       pair is armed or reported. It takes a stop and a start of the run
+       within six cycles.
      - low
-     - Fixed in release 1.5's three levels (section Run-restart fix). The
-       ten earlier levels still carry it, as the integration notes' erratum
-       lists, with the workaround of holding run at 0 for at least 6 cycles.
-     - make hc-diff counts the case on both levels of the derivative (seeds
-       1 to 100: 233 spirals armed after a fall and rise, the same on both);
-       revision B's testbench and the differential run of section
-       Run-restart fix
+     - The scheduler of every level samples run into the pair valid in R+3
+       (section Run-restart fix), so no delivered level carries it and
+       firmware needs no workaround.
+     - make hc-diff, which reaches the case on both levels of the
+       derivative; revision B's testbench and the differential run of
+       section Run-restart fix
 
 Run-restart fix
 ===============
 
-The plan of release 1.5's three levels, ssw_engine_b, ssw_engine_eco_b and
-ssw_engine_spare_eco_b, which fix T3, was reviewed against the requirements,
-the released scheduler, command unit and configuration RTL, the
-specification, interface, model, testbench, head-skew patch, ECO and
-metal-only scripts, the spare records and sign-off's rules on benches and
-figures. The change in the scheduler was found correct cycle by cycle. Three
-faults in the verification and one in the build were shown, and each is
-fixed in the plan.
+The run term on the pair valid, which fixes T3, stands in the RTL of every
+level, so no delivered level carries T3. Release 1.5's levels ssw_engine_b,
+ssw_engine_eco_b and ssw_engine_spare_eco_b keep their names, and their
+layouts are built from the same RTL as their parents. The plan of the term
+and of those three levels was reviewed against the requirements, the
+released scheduler, command unit and configuration RTL, the specification,
+interface, model, testbench, head-skew patch, ECO and metal-only scripts, the
+spare records and sign-off's rules on benches and figures. The change in the
+scheduler was found correct cycle by cycle. Three faults in the verification
+and one in the build were shown, and each is fixed in the plan.
 
 .. list-table::
    :header-rows: 1
@@ -761,9 +762,10 @@ fixed in the plan.
        ssw_engine_b and 12 with +test=skew on the head-skew levels
    * - F2
      - Two CTRL writes back to back hold run at 0 for at least 4 cycles.
-       Release 1.0 then breaks the rule only for a fall in R+1 with a stop
-       of 4 or 5 cycles and in R+2 with a stop of 4, so a figure of 6
-       offsets would be met by four offsets that pass on release 1.0 too.
+       A scheduler without the term then breaks the rule only for a fall in
+       R+1 with a stop of 4 or 5 cycles and in R+2 with a stop of 4, so a
+       figure of 6 offsets would be met by four offsets that pass without
+       the term too.
        AND terms on all five valid registers of the pair in flight would
        each be redundant at the ports given the others, and a mutant in any
        one would survive.
@@ -772,9 +774,9 @@ fixed in the plan.
        covers every stop of 3 cycles or more. The specification derives the
        4-cycle minimum, and an assertion in the scheduler flags a shorter
        stop.
-     - make restart-bench-bad: revision B's testbench on release 1.0's
-       scheduler fails at exactly those three cases on an armed and on a
-       skipped pair, 6 of its 42 cases, and passes the rest; make
+     - make restart-bench-bad: revision B's testbench on a scheduler
+       without the term fails at exactly those three cases on an armed and
+       on a skipped pair, 6 of its 42 cases, and passes the rest; make
        restart-assert-bad (a stop of 2 cycles fires the assertion, one of 3
        does not); sign-off's mutant draw on revision B's sources (30 of 30
        caught, 20 of 20 in control logic); make restart-diff-record, whose

@@ -6,8 +6,8 @@ These notes go with release 1.0 of the block, with release 1.1, which adds
 the compact derivative, with release 1.2, which adds the spare-cell base
 and its metal-only head-skew revision, with release 1.3, which adds the
 133 MHz speed grade, with release 1.4, which adds the high-capacity
-derivative, and with release 1.5, which adds three levels with the run-restart
-fix; each has its own section at the end (see the README for
+derivative, and with release 1.5, which adds the three run-restart levels;
+each has its own section at the end (see the README for
 the commits and runs that made them). The ssw_engine is a flat hard block of the SoC, one for each actuator, on IHP
 SG13G2. Its die is 1,922.88 x 1,281.42 um, it has one clock port and one
 supply pair, and it uses every layer up to TopMetal1. The SoC may route over
@@ -257,7 +257,10 @@ two-stage synchronizer and two further stages for the core reset. With
 test_mode high the synchronizer is bypassed and rst_core_n drives the flops'
 resets directly. The pin has no input delay. Its paths are bounded to 5.0 ns
 from the pin with no hold check, so the SoC must deliver it as a clean level
-to the pin. The cycle of each event after reset is given in the ssw_engine
+to the pin. Its assertion clears cmd_ready, wr_gate, pes_valid, sts_valid and
+bist_fail at once, out of step with clk_core, so the SoC asserts rst_core_n
+from a clk_core register, or resets the partners of these ports together with
+the engine. The cycle of each event after reset is given in the ssw_engine
 interface, section Reset.
 
 Scan
@@ -746,41 +749,24 @@ Each timing view is written in a session of its own corner.
 Run-restart erratum
 ===================
 
-A stop and a quick restart of the engine can arm a spiral from the map read
-of the run that was stopped. The restart has already set the wedge timer to
-0 and reloaded START_SPIRAL, so the window opens against a wedge that no
-longer exists, and the estimator can write that wedge's state and runout
-from what the channel measures. The ssw_engine specification gives the rule
-that the block must keep in section Scheduler, subsection Run stops with a
-pair in flight, and the ssw_engine interface restates it per spiral.
+A spiral must not be armed or reported from the map read of a run that was
+stopped and started again. The restart sets the wedge timer to 0 and reloads
+START_SPIRAL, and the spiral's window would open against a wedge that no
+longer exists. The ssw_engine specification gives the rule in section Scheduler, subsection
+Run stops with a pair in flight, and the ssw_engine interface restates it per
+spiral.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - Levels
-     - Behaviour
-   * - ssw_engine, ssw_engine_eco, ssw_engine_compact, ssw_engine_compact_eco,
-       ssw_engine_spare, ssw_engine_spare_eco, ssw_engine_fast,
-       ssw_engine_fast_eco, ssw_engine_hc, ssw_engine_hc_eco
-     - Carry the erratum. Run is looked at only in the decision cycles, so a
-       stop of 4 or 5 cycles that starts in the cycle after a map read, or a
-       stop of 4 cycles that starts in the second cycle after it, leaves a
-       spiral of that pair armed or reported.
-   * - ssw_engine_b, ssw_engine_eco_b, ssw_engine_spare_eco_b
-     - Fixed. A spiral is armed or reported only if run stays 1 from its
-       pair's map read to its decision.
-
-Firmware on the levels that carry the erratum holds run at 0 for at least 6
-cycles whenever it stops the engine. A stop of that length covers the second
-decision of any pair read before it, so every level then behaves alike. The
-command stream cannot make a stop shorter than 4 cycles.
+No delivered level carries the erratum. The RTL of every level samples run
+into the pair valid in the third cycle after the map read, in addition to the
+decisions, so a spiral is armed or reported only if run stays 1 from its
+pair's map read to its decision. Firmware needs no workaround and may stop
+the engine for any length that the command stream makes.
 
 Run-restart revisions
 =====================
 
 Release 1.5 adds ssw_engine_b, ssw_engine_eco_b and ssw_engine_spare_eco_b.
-Each is its parent with the run-restart fix and keeps the parent's outline,
+Each is built from the same RTL as its parent and keeps the parent's outline,
 macros, pins, supply grid, clock tree, scan chains and modes, so the parent's
 sections of these notes hold for it.
 

@@ -293,7 +293,8 @@ A packet is a header followed by count payload words. The parser spends at
 least 3 cycles on every header (header, check and execute), and one more when
 the header emits a status word. It takes at most one payload word a cycle.
 Load words wait in a queue of two in the command unit until their macro's port
-is free, and the parser takes no payload word while the queue is full.
+is free. While the queue holds two words the parser takes no word that
+completes a load, and it still takes the low half of a 64-bit load word.
 
 Words are executed in stream order, with one exception. CFG_WRITE never
 waits, so a register write can take effect before a load word of an earlier
@@ -403,10 +404,12 @@ and the first that applies is reported.
 
 The parser counts the consecutive cycles in which it waits for a payload word
 with the skid buffer empty, and restarts the count when a word arrives. A
-packet whose last word was on the pin in cycle c, with no word after it, is
-abandoned in cycle c+258, and its CMD_ERROR word (code 4, with the packet's
-header) is offered to the status stream from cycle c+259. The words already
-written stay written, and the parser returns to waiting for a header.
+packet is abandoned in the 256th consecutive cycle of that wait, and its
+CMD_ERROR word (code 4, with the packet's header) is offered to the status
+stream from the next cycle. A packet whose last word was on the pin in cycle c
+and found the parser already waiting for it, with no word after it, is
+abandoned in cycle c+258. The words already written stay written, and the
+parser returns to waiting for a header.
 
 While its CMD_ERROR or FLAGS word waits to enter the status FIFO, the command
 unit parses nothing further.
@@ -472,13 +475,14 @@ an error. A write takes effect in the cycle after the parser executes it.
      -
      -
 
-In the first cycle in which run is 1 the phase accumulator already advances
-and the wedge timer is loaded with 0. The first wedge start after run rises is
-wedge 0. Register 0x09 holds the head skew in bits [7:0], signed, in the
+In the first cycle in which run is 1 the phase accumulator already advances.
+The wedge timer does not advance in that cycle and takes 0 at its end. The
+first wedge start after run rises is wedge 0. Register 0x09 holds the head skew in bits [7:0], signed, in the
 head-skew revision. The base revision leaves it reserved and ignores it: a
 write has no effect and reports no error.
 
-Values outside the stated ranges of WEDGE_LEN and NUM_WEDGES are not supported.
+Values outside the stated ranges of WEDGE_LEN and NUM_WEDGES are not supported,
+and both are written only while run is 0.
 A legal map keeps max(start, 16) + len at most 32,767, and a legal pattern is
 at most WEDGE_LEN - 32 bytes long.
 
@@ -696,7 +700,7 @@ macros use bist_addr[7:0].
    * - 6
      - u_pat1
    * - 7
-     - none
+     - none: no access, and reads compare nothing
 
 .. list-table:: Timing from the bist pins (request on the pins in cycle t)
    :header-rows: 1
@@ -744,13 +748,15 @@ Where requests meet
        state read follows the write reads the loaded word.
    * - PAT_LOAD, PAT_LEN or SWAP while a swap is pending
      - The command waits, with the parser stopped, until the swap has taken
-       effect, and every word behind it waits too.
+       effect, and every word behind it waits too. The command executes in
+       the cycle after the swap has taken effect.
    * - SWAP with run at 0
      - The swap takes effect at once and SWAP_DONE is sent. A pending swap
        also takes effect at once when run falls.
    * - SWAP and load words already queued
      - The SWAP waits until every load word already queued in the command
-       unit has been written, so no pattern word lands in the buffer that
+       unit has been issued to its macro, and executes in the cycle after the
+       last of them is issued, so no pattern word lands in the buffer that
        goes live.
    * - SWAP with run at 1
      - The swap takes effect at the next prefetch mark, when the wedge timer
@@ -758,11 +764,14 @@ Where requests meet
        the same cycle as a prefetch mark becomes pending and takes effect at
        the following mark.
    * - PAT_LOAD and the writer's reads
-     - A load goes only to the inactive buffer. A pattern longer than
-       WEDGE_LEN - 16 bytes is still being sent when a swap at the prefetch
-       mark makes its buffer inactive, and bytes sent after a load to that
-       buffer are unspecified. The host keeps every pattern at most
-       WEDGE_LEN - 32 bytes long.
+     - A load goes only to the inactive buffer. A pattern can still be sent
+       after a swap at the prefetch mark has made its buffer inactive, until
+       it ends or the next wedge start stops it, and bytes sent after a load
+       to that buffer are unspecified.
+   * - prefetch read at the mark and the writer's read-ahead on one pattern
+       buffer in one cycle
+     - The read-ahead is served and the prefetch read follows in the next
+       cycle. The NRZ bytes follow section Write path in every case.
    * - next wedge start before the pattern ends
      - The old pattern stops and the new one starts. No byte of the old
        pattern is sent from cycle W+4 on.
@@ -780,8 +789,9 @@ Where requests meet
      - The word is dropped and sets the overflow flag of its stream.
    * - FLAGS while a FIFO overflows in the same cycle
      - Whether that drop is reported in the FLAGS word or left set after the
-       clear is free. A FLAGS word that finds the status FIFO full is dropped
-       and sets the status overflow flag.
+       clear is free. A FLAGS word that finds the status FIFO full is dropped,
+       sets the status overflow flag and leaves set the flags that it
+       carried.
    * - status words from several sources
      - One enters per cycle, by priority. Words of different sources produced
        within 4 cycles of each other may leave in either order. The order of
@@ -800,9 +810,7 @@ Where requests meet
    * - run falls between a wedge's map read and the first spiral's decision
      - The pair is read in W+1 and its first spiral is decided in W+6. A fall
        of run in any of W+2 to W+6 drops both spirals: neither is armed or
-       reported as SKIPPED, even when run is 1 again at the decisions. Levels
-       made before release 1.5 differ, as the ssw_engine integration notes
-       give in section Run-restart erratum.
+       reported as SKIPPED, even when run is 1 again at the decisions.
    * - run falls in the cycle of the second spiral's decision
      - The second spiral is decided in W+7. A fall of run in W+7 drops the
        second spiral alone, and the first, decided in W+6, is armed or

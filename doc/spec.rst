@@ -4,10 +4,10 @@ ssw_engine specification
 
 The spiral self-servo-write engine follows the pre-written spirals of one
 actuator and writes the product servo wedges. The SoC carries one engine per
-actuator. The engine is a flat block on IHP SG13G2 with 31,782 standard cells
-and seven single-port SRAM macros, clocked by clk_core at 117.5 MHz (8.51 ns).
-Samples from the read channel enter on the west edge and the write path leaves
-on the east edge, and the floorplan follows that data flow.
+actuator. The engine is a flat block of standard cells and seven single-port
+SRAM macros on IHP SG13G2 (section Units), clocked by clk_core at 117.5 MHz
+(8.51 ns). Samples from the read channel enter on the west edge and the write
+path leaves on the east edge, and the floorplan follows that data flow.
 
 The top module and the base sign-off level are both named ssw_engine. The
 revision with head-skew compensation is the level ssw_engine_eco, with the same
@@ -60,7 +60,9 @@ The magnitude is integrated over the window as in the noncoherent integrator
 of section IV.E of the same report. The early sum Esum covers beats k below
 len/2 (rounded down) and the late sum Lsum covers the rest. The crossing is
 qualified (pos_valid) when Esum + Lsum is at least THRESH, and diff = Esum -
-Lsum is its position measurement. Both sums are 16 bits wide.
+Lsum is its position measurement. The block departs here from section IV.F of
+the same report, which alarms only where the sum exceeds the threshold, and a
+sum equal to THRESH qualifies. Both sums are 16 bits wide.
 
 Sample n = 8k + i of the window has the sign bit sgn(n), 1 when negative. The
 sync mark matches at n (n at least 15) when sgn(n-15) to sgn(n) equal SYNC_MARK
@@ -95,8 +97,9 @@ end is E = W + start' + len - 1. The spiral is skipped with reason 1 when E
 lies less than 12 cycles from the end of any window that is armed or open, or
 that ended less than 12 cycles ago. Otherwise it is skipped with reason 0 when
 no channel is idle, and else the lowest-numbered idle channel is armed. A
-channel is busy from arming until its result leaves in cycle 6. With run at 0
-no map read or arming takes place, and armed windows still complete.
+channel is busy from arming until its result leaves in cycle 6, and idle from
+cycle 7. With run at 0 no map read or arming takes place, and armed windows
+still complete.
 
 Run stops with a pair in flight
 -------------------------------
@@ -152,15 +155,6 @@ both decisions, and one that starts in R+6 covers the second, which the
 decisions' own look at run drops. One sampling point is enough for every
 stop of 3 cycles or more, and an assertion in the scheduler (stop_length)
 flags a shorter stop, which the command unit cannot make.
-
-Levels made before release 1.5 look at run only in the decision cycles, so a
-stop that has ended by then leaves its spiral armed or reported. With stops
-of 4 cycles or more this happens for a stop of 4 or 5 cycles that starts in
-R+1, and for a stop of 4 cycles that starts in R+2. Firmware avoids it on
-those levels by holding run at 0 for at least 6 cycles: a stop that starts in
-R+1 then covers R+6, and one that starts later covers it too or comes after
-the pair. The levels and the workaround are listed in the ssw_engine
-integration notes, section Run-restart erratum.
 
 Estimator
 =========
@@ -271,10 +265,13 @@ the swap takes effect.
 
 At each prefetch mark, after any pending swap, word 0 of the active buffer is
 read into the prefetch register and that buffer's length is latched for the
-coming wedge. The macro access is therefore outside the wedge path. From the
-wedge start event the writer sends the prefetched word and reads each further
-word at least 3 cycles before it is needed. A wedge start that arrives before
-the pattern ends stops it and starts the new one.
+coming wedge. When the writer's read-ahead takes the same buffer's port in
+that cycle, the read-ahead is served and the prefetch read follows in the next
+cycle, in time for the wedge start. The macro access is therefore outside
+the wedge path. From the wedge start event the writer sends the prefetched
+word and reads each further word at least 3 cycles before it is needed. A
+wedge start that arrives before the pattern ends stops it and starts the new
+one.
 
 Pipelines
 =========
@@ -365,12 +362,11 @@ Units
 =====
 
 Each module is in its own file under rtl/. The cell counts below come from a
-synthesis that keeps the module borders, 26,800 cells in total. The first full
-pass adds the scan swap, the clock tree, hold and timing repair and antenna
-diodes, and has 31,397 standard cells. The signed-off layout has 31,782, since
-each constant macro pin now has a tie cell of its own (1,158 cells, which
-replace the buffer trees of two shared tie nets) and every clock leaf keeps
-one sink free for the head-skew revision.
+synthesis that keeps the module borders. In release 1.0's release run the flat
+synthesis gives 26,136 cells, and the released layout has 31,670 placed
+standard cells. The layout adds the scan swap, the clock tree, hold and timing
+repair, antenna diodes and a tie cell for each of the 1,158 constant macro
+pins, and every clock leaf keeps one sink free for the head-skew revision.
 
 .. list-table::
    :header-rows: 1
@@ -419,10 +415,10 @@ one sink free for the head-skew revision.
 
 Note that the estimator is larger and the channels are smaller than the plan
 estimated (4,000 and 3,750 cells each). A channel comes to about 1,840 cells,
-so NUM_CHANNELS stays at 4. Four channels give 31,782 placed cells with the
-tree, repair and tie cells, the nearest count to the planned 31,000, and five
-would give about 33,600. Three channels would miss the four crossings in
-flight that the specification requires. The 4,779 scan flops (sg13g2_sdfrbpq_1, 63.5 um2) take about
+so NUM_CHANNELS stays at 4. Four channels give the placed count of the
+released layout above, the nearest to the planned 31,000, and five would give
+about 33,500. Three channels would miss the four crossings in flight that the
+specification requires. The 4,779 scan flops (sg13g2_sdfrbpq_1, 63.5 um2) take about
 300,000 um2, 55% of the standard-cell area.
 
 Memories
@@ -920,8 +916,8 @@ as before, now after at most 1,024 wedges.
 
 PITCH has one bit less than in release 1.0 so that the measured position still
 fits the 24-bit position state. The largest measurement is 2,047 x 4,095 +
-2,864 = 8,385,329, where 2,864 is the largest diff/4 of a legal window, and it
-lies below 2^23 = 8,388,608. p_meas keeps its signed 26 bits and every state
+5,683 = 8,388,148, where 5,683 is the largest diff/4 of a legal window (an
+early sum of 127 beats of at most 179), and it lies below 2^23 = 8,388,608. p_meas keeps its signed 26 bits and every state
 and runout word keeps its layout. A finer pitch spans the same stroke in the
 same position units, so the estimator's gains and shifts keep their meaning.
 
@@ -1059,22 +1055,16 @@ routed database.
 Run-restart revisions
 =====================
 
-Release 1.5 applies the rule of section Scheduler, subsection Run stops with
-a pair in flight, to three routed levels. ssw_engine_b is release 1.0's base
-with the fix, and ssw_engine_eco_b is release 1.0's head-skew revision with
-it. Both are functional changes on their parent's routed database, with the
-floorplan, macros, pins and clock tree frozen. ssw_engine_spare_eco_b is the
-spare line's head-skew revision with the fix made in metal only, from a
-NOR2 and an inverter of the spare grid near the scheduler.
+The scheduler of every level keeps the rule of section Scheduler, subsection
+Run stops with a pair in flight. Release 1.5's levels ssw_engine_b,
+ssw_engine_eco_b and ssw_engine_spare_eco_b keep their names, and their
+layouts are built from the same RTL as their parents ssw_engine,
+ssw_engine_eco and ssw_engine_spare_eco.
 
-The change is one AND term with run on the D input of the pair valid, an
+The rule takes one AND term with run on the D input of the pair valid, an
 existing flop, and adds no flop. Terms on the other valid registers of the
 pair in flight would change nothing at the ports, given this one and the
-decisions, so they are left out. The fix is kept as a patch of the RTL, the
-reference model and the testbench, which make applies to a copy of the
-sources after the head-skew patch where the level has one. The model holds
-the rule as an option that is off by default, so the released testbench runs
-on it unchanged, and revision B's testbench turns it on.
+decisions, so they are left out.
 
 References
 ==========
