@@ -28,6 +28,7 @@ include tests/patches.mk
 -include tests/restart.mk
 -include tests/restart_diff.mk
 -include levels/revision_b.mk
+-include tests/faults.mk
 
 .DEFAULT_GOAL := finish
 
@@ -132,7 +133,7 @@ CI_STEPS := ci-sources place equivalence ci-early check-floorplan check-floorpla
     hc-ci-sources hc-place hc-equivalence hc-ci-early hc-check-floorplan hc-check-floorplan-bad \
     hc-deep-reads-placed hc-deep-reads-bad hc-diff hc-diff-bad \
     check-patches check-patches-bad b-eco-src b-ci-sources eco-b-eco-src eco-b-bench \
-    restart-bench-bad restart-assert-bad
+    restart-bench-bad restart-assert-bad faults-bench faults-bench-bad
 
 ci:
 	@passed=0; failed=0; missed=""; \
@@ -203,7 +204,7 @@ release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/netlist $(BUILD)/signoff $(BUILD)/negative \
+	rm -rf $(BUILD)/synth $(BUILD)/faults $(BUILD)/flow $(BUILD)/netlist $(BUILD)/signoff $(BUILD)/negative \
 	    $(BUILD)/equiv_run $(BUILD)/tests $(BUILD)/eco $(BUILD)/views $(BUILD)/compact $(BUILD)/spare \
 	    $(BUILD)/fast $(BUILD)/hc $(BUILD)/b $(BUILD)/eco_b $(BUILD)/b_bench $(BUILD)/b_diff $(BUILD)/patches
 
