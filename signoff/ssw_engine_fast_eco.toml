@@ -19,6 +19,14 @@ reason = "The base revision's floorplan, macros, pins and clock tree are frozen 
 figure = "cells_moved"
 max = 300
 
+# the directed cases of the prefetch clash, the dropped FLAGS word and the
+# stop of run after a map read
+[[extra_bench]]
+top = "faults_tb"
+files = ["tests/faults_tb.sv"]
+plusargs = ["+test=prefetch_a", "+test=prefetch_b", "+test=flags_drop", "+test=restart"]
+
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ssw_engine_fast.sdc", "constraints/ssw_engine.sdc"]

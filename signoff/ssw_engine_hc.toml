@@ -7,6 +7,15 @@ synth = "build/hc/synth/ssw_engine.v"
 def = "build/hc/flow/final.def"
 gds = "build/hc/flow/ssw_engine.gds"
 
+# the directed cases of the prefetch clash, the dropped FLAGS word and the
+# stop of run after a map read
+[[extra_bench]]
+top = "faults_tb"
+files = ["tests/faults_tb.sv"]
+plusargs = ["+test=prefetch_a", "+test=prefetch_b", "+test=flags_drop", "+test=restart"]
+defines = ["HC"]
+
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ssw_engine.sdc"]

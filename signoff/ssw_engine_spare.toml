@@ -8,6 +8,14 @@ synth = "build/synth/ssw_engine.v"
 def = "build/spare/flow/final.def"
 gds = "build/spare/flow/ssw_engine.gds"
 
+# the directed cases of the prefetch clash, the dropped FLAGS word and the
+# stop of run after a map read
+[[extra_bench]]
+top = "faults_tb"
+files = ["tests/faults_tb.sv"]
+plusargs = ["+test=prefetch_a", "+test=prefetch_b", "+test=flags_drop", "+test=restart"]
+
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ssw_engine.sdc"]

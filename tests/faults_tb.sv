@@ -66,10 +66,13 @@ module faults_tb;
     verdict_given = 1'b1;
     if (failures == 0) begin
       $display("FAULTS PASS %s", test_name);
+      $display("BENCH PASS");
       $finish;
+    end else begin
+      $display("FAULTS FAIL %s: %s", test_name, first_failure);
+      $display("BENCH FAIL");
+      $fatal(1, "%0d checks failed", failures);
     end
-    $display("FAULTS FAIL %s: %s", test_name, first_failure);
-    $fatal(1, "%0d checks failed", failures);
   endtask
 
   final if (!verdict_given) $display("FAULTS FAIL %s: the run ended without a verdict", test_name);
