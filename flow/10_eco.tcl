@@ -22,7 +22,7 @@ source tools/routed_repair.tcl
 # their nets and those of the pins beside them are routed again, and a route
 # that stays dirty stops the stage
 source flow/route_clear.tcl
-route_clear $out $bottom $top $route_seed 2.0 2
+route_clear $out $bottom $top $route_seed 2.0 4
 
 extract_parasitics -ext_model_file $extraction_rules
 # the timer sees the extracted wires once they are read back
