@@ -752,14 +752,13 @@ and one in the build were shown, and each is fixed in the plan.
        an unknown test and writes random values to the skew register in the
        streams run, which the patched model flags as a hazard.
      - high
-     - Revision B's testbench is the copied testbench with the fix's patch
-       applied, after the head-skew patch on the head-skew levels. The fix's
-       hunks keep clear of the head-skew patch's context, and every patch
-       applies with no fuzz.
+     - The restart cases are a patch of the copied testbench, applied after
+       the head-skew patch on the head-skew levels. Its hunks keep clear of
+       the head-skew patch's context, and every patch applies with no fuzz.
      - make check-patches (five sets of sources patched with no fuzz) and
        check-patches-bad (a patch that needs fuzz is refused); sign-off's
-       design and bench checks on revision B's sources, 11 runs on
-       ssw_engine_b and 12 with +test=skew on the head-skew levels
+       design and bench checks on the sources of release 1.5's levels, 11
+       runs on ssw_engine_b and 12 with +test=skew on the head-skew levels
    * - F2
      - Two CTRL writes back to back hold run at 0 for at least 4 cycles.
        A scheduler without the term then breaks the rule only for a fall in
@@ -774,14 +773,13 @@ and one in the build were shown, and each is fixed in the plan.
        covers every stop of 3 cycles or more. The specification derives the
        4-cycle minimum, and an assertion in the scheduler flags a shorter
        stop.
-     - make restart-bench-bad: revision B's testbench on a scheduler
-       without the term fails at exactly those three cases on an armed and
-       on a skipped pair, 6 of its 42 cases, and passes the rest; make
-       restart-assert-bad (a stop of 2 cycles fires the assertion, one of 3
-       does not); sign-off's mutant draw on revision B's sources (30 of 30
-       caught, 20 of 20 in control logic); make restart-diff-record, whose
-       first difference on each of 100 seeds with stops of 4 and 5 cycles is
-       one of those three cases (runs/13_restart.rst)
+     - make restart-bench-bad: the restart cases on a scheduler without the
+       term fail at exactly those three cases on an armed and on a skipped
+       pair, 6 of the 42 cases, and pass the rest; make restart-assert-bad
+       (a stop of 2 cycles fires the assertion, one of 3 does not); the
+       directed case of make faults-bench, which fails on every level's
+       scheduler without the term (make faults-bench-bad); sign-off's mutant
+       draw on the sources of release 1.5's levels
    * - F3
      - Sign-off takes a figure from the workload run, else from the first
        run that prints it. Restart cases spread over several runs, or a
@@ -796,7 +794,7 @@ and one in the build were shown, and each is fixed in the plan.
      - The ECO make rules fix the changed registers to the head-skew
        revision's map address, swap select and skew registers.
      - low
-     - Each level's make file gives the ECO stage its own changed registers,
-       u_scheduler.pair_valid for the three levels of release 1.5.
-     - the change record of each level, which names the changed flop with
-       its slack at slow and fast
+     - The term is in every level's RTL, so no ECO makes it, and each head-skew
+       revision's ECO keeps its own changed registers.
+     - the change record of each head-skew revision, which names the changed
+       flops with their slack at slow and fast

@@ -766,9 +766,8 @@ Run-restart revisions
 =====================
 
 Release 1.5 adds ssw_engine_b, ssw_engine_eco_b and ssw_engine_spare_eco_b.
-Each is built from the same RTL as its parent and keeps the parent's outline,
-macros, pins, supply grid, clock tree, scan chains and modes, so the parent's
-sections of these notes hold for it.
+Each is built from the same RTL as its parent and is its parent's layout, so
+the parent's sections of these notes and its views hold for it.
 
 .. list-table::
    :header-rows: 1
@@ -779,14 +778,10 @@ sections of these notes hold for it.
      - Views
    * - ssw_engine_b
      - ssw_engine
-     - ``make b-eco-views``, build/b/views/
+     - ``make views``, build/views/
    * - ssw_engine_eco_b
      - ssw_engine_eco
-     - ``make eco-b-eco-views``, build/eco_b/views/
+     - ``make eco-views``, build/eco/views/
    * - ssw_engine_spare_eco_b
      - ssw_engine_spare_eco
-     - ``make spare-eco-b-eco-views``, build/spare/eco_b/views/
-
-The views have the file names of section Views, and each timing view is
-written in a session of its own corner. ssw_engine_spare_eco_b changes no
-base layer against its parent, so it needs new metal masks only.
+     - ``make spare-eco-views``, build/spare/eco/views/
