@@ -22,6 +22,9 @@ source tools/routed_repair.tcl
 # their nets and those of the pins beside them are routed again, and a route
 # that stays dirty stops the stage
 source flow/route_clear.tcl
+if {[info exists route_pad_cells]} {
+    route_pad $route_pad_cells $bottom $top $route_seed
+}
 route_clear $out $bottom $top $route_seed 2.0 4
 
 extract_parasitics -ext_model_file $extraction_rules

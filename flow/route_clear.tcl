@@ -57,3 +57,53 @@ proc route_clear {out bottom top seed window rounds} {
         error "route clear: $left violations left after $rounds rounds, see $out/route_clear_last.rpt"
     }
 }
+
+# Cells named in the settings are moved off their neighbours: each is padded
+# by a site on both sides and legalised with every other cell locked. The
+# cell's signal nets, and those of its neighbours' pins within a micron of it,
+# are routed again.
+proc route_pad {cells bottom top seed} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set nets [dict create]
+    set status [dict create]
+    foreach name $cells {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} { error "route pad: no cell $name" }
+        set box [$inst getBBox]
+        set x0 [expr {[$box xMin] - $dbu}]
+        set x1 [expr {[$box xMax] + $dbu}]
+        foreach other [$block getInsts] {
+            set near [$other getBBox]
+            if {[$near xMax] < $x0 || [$near xMin] > $x1} continue
+            if {[$near yMax] <= [$box yMin] || [$near yMin] >= [$box yMax]} continue
+            foreach iterm [$other getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+                set pin [$iterm getBBox]
+                if {[$pin xMax] < $x0 || [$pin xMin] > $x1} continue
+                dict set nets [$net getName] 1
+            }
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {[$inst getName] in $cells || [$inst getPlacementStatus] ne "PLACED"} continue
+        dict set status [$inst getName] 1
+        $inst setPlacementStatus LOCKED
+    }
+    set_placement_padding -instances [get_cells $cells] -left 1 -right 1
+    detailed_placement
+    dict for {name _} $status { [$block findInst $name] setPlacementStatus PLACED }
+    foreach name $cells {
+        lassign [[$block findInst $name] getLocation] x y
+        puts "route pad: $name moved to $x $y"
+    }
+    global_route -start_incremental
+    foreach name [dict keys $nets] {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental
+    puts "route pad: routing again [dict size $nets] nets: [lsort [dict keys $nets]]"
+    detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -or_seed $seed
+}

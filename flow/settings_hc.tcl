@@ -101,5 +101,10 @@ set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP
 set routed_hold_margin 0.05
 set antenna_margin 10
 
+# The router's pin patches on u_rro.rdata[12]'s Q, at the flop's edge, leave
+# a Metal1 spacing fault beside the abutting tie cell that sign-off's tiled
+# check finds and the router's own check passes, so the tie cell is moved.
+set route_pad_cells {macro_tie_855}
+
 # finish
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
