@@ -31,6 +31,21 @@ if {[info exists macro_clock_advance]} {
     advance_macro_clocks $macro_clock_advance
 }
 
+# port buffers
+# where the settings ask for it, the buffer at each port is kept out of the
+# repair, which can take one away from a tight scan input and leave the port
+# meeting logic directly
+if {[info exists keep_port_buffers]} {
+    foreach term [[ord::get_db_block] getBTerms] {
+        set net [$term getNet]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] getName] in $port_buffer_masters} { $inst setDoNotTouch 1 }
+        }
+    }
+}
+
 # timing repair
 # repair meets each endpoint's hold requirement from the Liberty, the SRAM
 # inputs' 1 ns at slow included; hold_margin only adds to that requirement

@@ -76,11 +76,19 @@ set slew_margin 15
 set cap_margin 15
 set route_seed 1
 
+# The repair after the clock tree took the buffer off scan_in[7], which then
+# met a flop directly, so each port's buffer is kept out of it.
+set keep_port_buffers 1
+set port_buffer_masters {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
 # routed repair
 # extraction by the rules that sign-off uses
 set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set routed_hold_margin 0.05
 set antenna_margin 10
+# u_sts_fifo.out_data[9] runs round the macro stack to its pin, and only the
+# routed repair sees its load (306 fF at sign-off's slow corner against 300)
+set routed_any_gain 1
 
 # finish
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

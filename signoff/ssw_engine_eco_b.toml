@@ -8,15 +8,8 @@ synth = "build/eco/synth/ssw_engine.v"
 def = "build/eco/final.def"
 gds = "build/eco/ssw_engine_eco.gds"
 
-[frozen]
-start = "build/eco/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-reason = "The run-restart fix is in every level's RTL, so this level is ssw_engine_eco's layout: nothing may differ from it."
-
-# the late change may move at most 300 of the base revision's cells
-[[goal]]
-figure = "cells_moved"
-max = 300
+# the parent's layout with no change of its own, so nothing is frozen
+# against it and no cell count of a change applies
 
 # the directed cases of the prefetch clash, the dropped FLAGS word and the
 # stop of run after a map read

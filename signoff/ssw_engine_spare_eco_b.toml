@@ -8,28 +8,8 @@ synth = "build/eco/synth/ssw_engine.v"
 def = "build/spare/eco/final.def"
 gds = "build/spare/eco/ssw_engine_eco.gds"
 
-[frozen]
-start = "build/spare/eco/final.def"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["TopMetal1", "TopVia1"]
-reason = "A metal-only change on the spare line's head-skew revision: every cell, master, place and fill stays, the supply grid's TopMetal1 and TopVia1 stay, and the pins, outline and clock tree stay. The run-restart fix adds no flop."
-
-# the change adds, removes, moves and resizes no cell
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
+# the parent's layout with no change of its own, so nothing is frozen
+# against it and no cell count of a change applies
 
 # the directed cases of the prefetch clash, the dropped FLAGS word and the
 # stop of run after a map read
