@@ -63,7 +63,8 @@ set spare_group_rows 4
 set spare_reach 140.0
 
 # the room set: the head-skew patch on the spare mix (on the bases built, inv
-# 43 to 44, nand2 26 to 34, nor2 19, xnor2 13, aoi21 20, oai21 24 and 8 flops,
+# 42 to 44, nand2 25 to 34, nor2 19 to 25, xnor2 13 to 14, aoi21 19 to 20,
+# oai21 24 and 8 flops,
 # as the synthesised cones differ a little with the base's repair) and at
 # least 30% more of each kind, which the change record checks against the
 # mapping's needs and the spares it takes, with delay cells for hold, buffers
@@ -80,7 +81,7 @@ set spare_room_anchors {
     head_skew {u_map_even.macro_addr* u_map_odd.macro_addr* u_scheduler.spiral*}
 }
 set spare_room_block_width 60.0
-set spare_room_set {inv 60 nand2 48 nor2 28 xnor2 20 aoi21 28 oai21 34 flop 12 mux2 2 buf4 12 delay 8 diode 16}
+set spare_room_set {inv 60 nand2 48 nor2 33 xnor2 20 aoi21 28 oai21 34 flop 12 mux2 2 buf4 12 delay 8 diode 16}
 
 # every spare input is tied: resets and the NAND2 inputs high, the rest and
 # the diodes low, at most seven pins a tie net, five ties a group

@@ -17,7 +17,7 @@ layers = ["TopMetal1", "TopVia1"]
 # the mapping; sign-off's frozen check fails where the two differ.
 except = ["spare_room_head_skew_flop_0", "spare_room_head_skew_flop_1", "spare_room_head_skew_flop_10",
           "spare_room_head_skew_flop_2", "spare_room_head_skew_flop_3", "spare_room_head_skew_flop_4",
-          "spare_room_head_skew_flop_5", "spare_room_head_skew_flop_7"]
+          "spare_room_head_skew_flop_6", "spare_room_head_skew_flop_7"]
 reason = "A metal-only change on the spare base: every cell, master, place and fill stays, the supply grid's TopMetal1 and TopVia1 stay, and the pins, outline and clock tree stay. The spare flops that become the skew register are new sinks on existing clock leaves."
 
 # the change adds, removes, moves and resizes no cell
