@@ -362,9 +362,9 @@ Units
 =====
 
 Each module is in its own file under rtl/. The cell counts below come from a
-synthesis that keeps the module borders. In release 1.0's release run the flat
-synthesis gives 26,136 cells, and the released layout has 31,670 placed
-standard cells. The layout adds the scan swap, the clock tree, hold and timing
+synthesis that keeps the module borders. In release 1.6's record run the flat
+synthesis gives 26,008 cells, and the layout has 31,573 placed standard
+cells. The layout adds the scan swap, the clock tree, hold and timing
 repair, antenna diodes and a tie cell for each of the 1,158 constant macro
 pins, and every clock leaf keeps one sink free for the head-skew revision.
 
@@ -416,9 +416,9 @@ pins, and every clock leaf keeps one sink free for the head-skew revision.
 Note that the estimator is larger and the channels are smaller than the plan
 estimated (4,000 and 3,750 cells each). A channel comes to about 1,840 cells,
 so NUM_CHANNELS stays at 4. Four channels give the placed count of the
-released layout above, the nearest to the planned 31,000, and five would give
-about 33,500. Three channels would miss the four crossings in flight that the
-specification requires. The 4,779 scan flops (sg13g2_sdfrbpq_1, 63.5 um2) take about
+layout above, the nearest to the planned 31,000, and five would give about
+33,400. Three channels would miss the four crossings in flight that the
+specification requires. The 4,780 scan flops (sg13g2_sdfrbpq_1, 63.5 um2) take about
 300,000 um2, 55% of the standard-cell area.
 
 Memories

@@ -591,3 +591,153 @@ extraction; the others are sign-off's.
      - not routed
      - as the spare levels
      - as the spare levels
+   * - 15_faults, ssw_engine (record run)
+     - b6fd2fc
+     - GDS, SIGNOFF PASS
+     - +1.088
+     - 0
+     - +0.026
+     - not read
+     - 0
+     - 552,256
+     - 52.10%
+   * - 15_faults, ssw_engine_eco (record run)
+     - b6fd2fc
+     - GDS, SIGNOFF PASS
+     - +1.088
+     - 0
+     - +0.026
+     - not read
+     - 0
+     - 553,528
+     - 52.15%
+   * - 15_faults, ssw_engine_compact (record run)
+     - cf90058
+     - GDS, SIGNOFF PASS
+     - +0.684
+     - 0
+     - +0.032
+     - not read
+     - 0
+     - 555,137
+     - 67.99%
+   * - 15_faults, ssw_engine_compact_eco (record run)
+     - cf90058
+     - GDS, SIGNOFF PASS
+     - +0.689
+     - 0
+     - +0.032
+     - not read
+     - 0
+     - 556,442
+     - 68.06%
+   * - 15_faults, ssw_engine_spare (record run)
+     - 2fdef0e
+     - GDS, SIGNOFF PASS
+     - +0.991
+     - 0
+     - +0.033
+     - not read
+     - 0
+     - 569,030
+     - 52.80%
+   * - 15_faults, ssw_engine_spare_eco (record run)
+     - 2fdef0e
+     - GDS, SIGNOFF PASS
+     - +0.988
+     - 0
+     - +0.033
+     - not read
+     - 0
+     - 569,030
+     - 52.80%
+   * - 15_faults, ssw_engine_fast (record run)
+     - 6c63f46
+     - GDS, SIGNOFF PASS
+     - +0.313
+     - 0
+     - +0.048
+     - not read
+     - 0
+     - 549,351
+     - 51.98%
+   * - 15_faults, ssw_engine_fast_eco (record run)
+     - 6c63f46
+     - GDS, SIGNOFF PASS
+     - +0.313
+     - 0
+     - +0.049
+     - not read
+     - 0
+     - 550,616
+     - 52.03%
+   * - 15_faults, ssw_engine_hc (record run)
+     - 6c63f46
+     - GDS, SIGNOFF PASS
+     - +0.710
+     - 0
+     - +0.049
+     - not read
+     - 0
+     - 550,072
+     - 51.92%
+   * - 15_faults, ssw_engine_hc_eco (record run)
+     - 6c63f46
+     - GDS, SIGNOFF PASS
+     - +0.710
+     - 0
+     - +0.049
+     - not read
+     - 0
+     - 551,351
+     - 51.96%
+   * - 15_faults, ssw_engine_b (record run)
+     - cf90058
+     - GDS, SIGNOFF PASS
+     - +1.088
+     - 0
+     - +0.026
+     - not read
+     - 0
+     - 552,256
+     - 52.10%
+   * - 15_faults, ssw_engine_eco_b (record run)
+     - cf90058
+     - GDS, SIGNOFF PASS
+     - +1.088
+     - 0
+     - +0.026
+     - not read
+     - 0
+     - 553,528
+     - 52.15%
+   * - 15_faults, ssw_engine_spare_eco_b (record run)
+     - 2fdef0e
+     - GDS, SIGNOFF PASS
+     - +0.988
+     - 0
+     - +0.033
+     - not read
+     - 0
+     - 569,030
+     - 52.80%
+   * - 15_faults, first record runs of ssw_engine_hc and ssw_engine_compact
+     - b6fd2fc
+     - GDS, SIGNOFF FAIL (routing on the derivative; electrical on the compact base)
+     - as their later runs
+     - 0
+     - as their later runs
+     - not read
+     - hc: 1 (sign-off's tiled route check)
+     - not read
+     - not read
+   * - 15_faults, first spare base routing (two rounds of route clearing)
+     - ae7ad5c
+     - routed stage stopped with 1 short
+     - not read
+     - not read
+     - not read
+     - not read
+     - 1 (router)
+     - not read
+     - not read

@@ -17,26 +17,112 @@ adds the high-capacity derivative, `ssw_engine_hc` and its head-skew revision `s
 spirals and 1,024 wedges on 1,024-word map, state and runout macros, at release 1.0's clock, in its own
 outline. Release 1.5 fixes a restart fault of the scheduler on three levels, `ssw_engine_b`,
 `ssw_engine_eco_b` and `ssw_engine_spare_eco_b`, as functional changes on released routed databases,
-the last in metal only.
+the last in metal only. Release 1.6 mends three faults of the RTL in every level and lays every level
+out again from the mended sources.
 
 <img src="doc/layout.png" width="560" alt="routed ssw_engine block">
 
-The routed base revision of release 1.0 (supply nets hidden), drawn by `make doc/layout.png` from the
-layout of the run that recorded its figures (commit 3ce989c; every later release run's DEF is the same
-byte for byte). The compact base is drawn the same way by `make compact-picture` in
-[doc/layout_compact.png](doc/layout_compact.png), from a layout whose DEF is that of release 1.1's
-release run byte for byte.
-The spare base is drawn by `make spare-picture` in [doc/layout_spare.png](doc/layout_spare.png), and its
-macros and spares alone in [doc/layout_spare_cells.png](doc/layout_spare_cells.png). Both come from the
-layout of commit 4420f54, whose final DEF is that of release 1.2's record run byte for byte
-(SHA-256 4caf423ea630...).
-The speed grade's base is drawn by `make fast-picture` in [doc/layout_fast.png](doc/layout_fast.png),
-from the layout of its record run (build C, final DEF SHA-256 3fff519b4941...).
-The high-capacity derivative's base is drawn by `make hc-picture` in [doc/layout_hc.png](doc/layout_hc.png),
-from the layout of its record run (build D, runs/11_hc.rst), whose final DEF is that of release 1.4's
-release run byte for byte (SHA-256 77d15b917f81...).
+The routed base revision (supply nets hidden), drawn by `make doc/layout.png` from the layout of release
+1.6's record run (final DEF SHA-256 9414a673c6c0...). The other bases are drawn the same way from the
+layouts of their release 1.6 record runs: the compact base by `make compact-picture` in
+[doc/layout_compact.png](doc/layout_compact.png) (58500ac04184...), the spare base by `make spare-picture`
+in [doc/layout_spare.png](doc/layout_spare.png), with its macros and spares alone in
+[doc/layout_spare_cells.png](doc/layout_spare_cells.png) (00d0efdf1f4f...), the speed grade's base by
+`make fast-picture` in [doc/layout_fast.png](doc/layout_fast.png) (6c3db83554e0...), and the
+high-capacity derivative's base by `make hc-picture` in [doc/layout_hc.png](doc/layout_hc.png)
+(3911817b0b4d...).
+
+## Release 1.6
+
+Release 1.6 mends three faults that every level's RTL carried, found at the ports of released levels:
+
+- **Prefetch against the writer's read-ahead.** When the wedge generator's prefetch read at the mark
+  and the writer's read-ahead fell on one pattern buffer in one cycle, both took the macro's port at
+  address 0, and NRZ bytes with wr_gate high came from word 0. A pattern of legal length can run past
+  the mark once FREQ makes the wedge timer step by 2. The read-ahead now keeps the port and the
+  prefetch read follows in the next cycle, at least 5 cycles before the next wedge start needs it.
+- **A dropped FLAGS word.** The command unit clears the sticky flags when it executes FLAGS. A FLAGS
+  word that then found the status FIFO full was dropped, and the flags that it carried were lost. The
+  drop now sets them again (the interface's row "FLAGS while a FIFO overflows in the same cycle").
+- **The run-restart erratum.** The ten levels of releases 1.0 to 1.4 could arm a spiral after a stop
+  of 4 or 5 cycles that ended before its decision (design review T3). Release 1.5's run term on the
+  scheduler's pair valid is now in the RTL of every level, release 1.0's and the high-capacity
+  derivative's alike.
+
+The latencies that the interface states are kept: 4 cycles from wedge start to the first NRZ byte and
+18 cycles from window end to phase code. The mends add one flop (the deferred prefetch) and a few
+gates. Every level was built again from the sources to GDS by the same stage scripts, and each head-skew
+revision by its ECO or metal-only script on the new base. Release 1.5's three names keep their limits
+and their testbench with the restart cases, and are now signed off on their parents' layouts, since
+the fix that they carried is in every level. Three layouts needed a fix at the routed stage, each
+confined to its level by its settings: the spare base's route clearing takes up to four rounds (a tie
+net's short at u_map_even's pins cleared in the third), the high-capacity base moves one tie cell off a
+deep read register's Q pin (a Metal1 spacing fault that only sign-off's tiled check saw), and the compact
+base keeps its port buffers out of the repair after the clock tree and keeps a routed repair round that
+mends one load limit (runs/15_faults.rst).
+
+`make faults-bench` drives the engine at its ports with the inputs that show each fault and checks the
+outputs against the interface, on release 1.0's, the speed grade's and the high-capacity sources (12
+runs); `make faults-bench-bad` takes each mend back (tests/unmended/) and sees each of its cases fail
+(8 runs). Every level's sign-off names these cases as an extra bench, so that coverage and mutants
+count them. The restart cases of release 1.5's testbench are tests/restart_cases.patch, and fail the
+scheduler without the run term at exactly its six wrong cases (`make restart-bench-bad`).
+
+Record runs, with the kit's extra DRC rules, by `make signoff-level` and `revision-signoff` with
+`SIGNOFF_FLAGS=--record`, each line of levels in a clean clone: ssw_engine and ssw_engine_eco at commit
+b6fd2fc, the speed grade and the derivative at 6c63f46, the compact levels and release 1.5's
+ssw_engine_b and ssw_engine_eco_b at cf90058, and the spare levels at 2fdef0e (runs/15_faults.rst).
+The commits between them change only other levels' settings and stages that those levels do not set;
+at cf90058 the final DEFs of ssw_engine, ssw_engine_eco, ssw_engine_fast and ssw_engine_hc came out
+byte for byte as recorded.
+
+    SIGNOFF PASS ssw_engine: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS ssw_engine_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS ssw_engine_compact: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS ssw_engine_compact_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS ssw_engine_spare: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS ssw_engine_spare_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS ssw_engine_fast: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS ssw_engine_fast_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS ssw_engine_hc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS ssw_engine_hc_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS ssw_engine_b: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS ssw_engine_eco_b: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS ssw_engine_spare_eco_b: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+| Level | setup at slow, func (1.5) | hold (1.5) | shift and capture at slow | utilisation | placed cells | power | drop | mutants (all, control) | change: added / removed / moved |
+|---|---|---|---|---|---|---|---|---|---|
+| ssw_engine | +1.088 ns (+0.722) | +0.026 ns (+0.034) | +1.755 ns | 52.10% | 31,573 | 28.0 mW | 0.016% | 30/30, 20/20 | - |
+| ssw_engine_eco | +1.088 ns (+0.721) | +0.026 ns (+0.034) | +1.753 ns | 52.15% | 31,665 | 28.1 mW | 0.016% | 30/30, 20/20 | 135 / 43 / 0 |
+| ssw_engine_b | +1.088 ns (+0.725) | +0.026 ns (+0.034) | +1.755 ns | 52.10% | 31,573 | 28.0 mW | 0.016% | 30/30, 20/20 | - |
+| ssw_engine_eco_b | +1.088 ns (+0.723) | +0.026 ns (+0.034) | +1.753 ns | 52.15% | 31,665 | 28.1 mW | 0.016% | 30/30, 20/20 | - |
+| ssw_engine_compact | +0.684 ns (+0.964) | +0.032 ns (+0.032) | +0.682 ns | 67.99% | 32,126 | 28.4 mW | 0.018% | 30/30, 20/20 | - |
+| ssw_engine_compact_eco | +0.689 ns (+0.964) | +0.032 ns (+0.032) | +0.681 ns | 68.06% | 32,218 | 28.5 mW | 0.018% | 30/30, 20/20 | 133 / 41 / 0 |
+| ssw_engine_spare | +0.991 ns (+0.897) | +0.033 ns (+0.026) | +1.899 ns | 52.80% | 33,068 | 28.2 mW | 0.018% | 30/30, 20/20 | - |
+| ssw_engine_spare_eco | +0.988 ns (+0.897) | +0.033 ns (+0.026) | +1.896 ns | 52.80% | 33,068 | 28.3 mW | 0.019% | 30/30, 20/20 | 0 / 0 / 0 |
+| ssw_engine_spare_eco_b | +0.988 ns (+0.897) | +0.033 ns (+0.026) | +1.896 ns | 52.80% | 33,068 | 28.3 mW | 0.019% | 30/30, 20/20 | - |
+| ssw_engine_fast | +0.313 ns (+0.311) | +0.048 ns (+0.059) | +2.266 ns | 51.98% | 31,624 | 31.6 mW | 0.029% | 29/30, 20/20 | - |
+| ssw_engine_fast_eco | +0.313 ns (+0.311) | +0.049 ns (+0.059) | +2.254 ns | 52.03% | 31,715 | 31.7 mW | 0.029% | 29/30, 19/20 | 137 / 46 / 0 |
+| ssw_engine_hc | +0.710 ns (+0.859) | +0.049 ns (+0.062) | +1.373 ns | 51.92% | 31,423 | 28.8 mW | 0.018% | 29/30, 20/20 | - |
+| ssw_engine_hc_eco | +0.710 ns (+0.859) | +0.049 ns (+0.062) | +1.361 ns | 51.96% | 31,514 | 28.9 mW | 0.018% | 29/30, 20/20 | 148 / 57 / 0 |
+
+Setup is at each level's own period (7.5 ns for the speed grade, 8.51 ns for the others), hold is the
+worst of every mode and corner, and the figure in brackets is release 1.5's record. Sign-off counts a
+change against the parent's layout; release 1.5's names are their parents' layouts and have none.
+
+The release run is still to be made. Kept from release 1.5 and run at its commit e6e1e3c, outside the
+build and CI: eco/run_restart.patch (the fix as a patch of release 1.0's RTL, model and testbench), the
+differential run of release 1.0 against revision B (tests/restart_diff.mk, tests/restart_diff_tb.sv and
+scripts/restart_diff_sources.py; `make restart-diff`, `restart-diff-record`, `restart-diff-bad`), the
+ECO stage of the three names (`make b-eco-layout` and the like), the metal-only mapper's
+`--local-inverse` option, which only release 1.5's spare level used, and the room trial level
+levels/ssw_engine_spare_eco_b_room.mk (at commit 56cc8fe).
 
 ## Release 1.5
+
+Release 1.6 puts this fix into the RTL of every level, and the three names below are now signed off on
+their parents' layouts (section Release 1.6). This section describes release 1.5 as declared at commit
+e6e1e3c.
 
 Release 1.5 fixes design review finding T3 on three levels, as functional changes on released routed
 databases:
@@ -54,14 +140,12 @@ run for fewer than 4 cycles, so one AND term with run on the D input of the sche
 which samples R+3, is the whole change; no flop is added, and an assertion in the scheduler flags any
 stop shorter than 3 cycles. The fix is eco/run_restart.patch, with hunks for the RTL, the model (the
 rule as an option, off by default) and the testbench, applied with no fuzz after the head-skew patch
-where the level has one (`make check-patches`). The ten earlier levels keep the erratum; the
-integration notes' section Run-restart erratum lists them with the workaround (run held at 0 for at
-least 6 cycles), and the design review's section Run-restart fix gives F1 to F4.
+where the level has one (`make check-patches`). The ten earlier levels kept the erratum until release
+1.6, and the design review's section Run-restart fix gives F1 to F4.
 
-`make b-...`, `make eco-b-...` and `make spare-eco-b-...` (for example `b-eco-layout`, `b-revision-signoff`)
-build the three levels into build/b/, build/eco_b/ and build/spare/eco_b/ from their design descriptions
-(eco/b_design.json, eco/eco_b_design.json, eco/spare_eco_b_design.json). runs/13_restart.rst records
-them.
+At commit e6e1e3c, `make b-...`, `make eco-b-...` and `make spare-eco-b-...` (for example
+`b-eco-layout`) built the three levels into build/b/, build/eco_b/ and build/spare/eco_b/.
+runs/13_restart.rst records them.
 
 Record runs, with the kit's extra DRC rules, in the working checkout from commit 095726b (the
 metal-only level from c1d4554), each on its parent rebuilt as released (runs/13_restart.rst):
@@ -108,8 +192,7 @@ room mapping of the fix, and a trial script that now gives every net its wire pa
 release record, and touch eco/metal.mk's trial targets, flow/eco_metal_trial.tcl, a trial level file, the
 README and runs/; none changes what a level's build, sign-off or own checks read. Releases 1.0 to 1.4
 stay declared at 5fb5dbd, 232693c, bea7c9d, e9c446c and 77d3cf6, and the release run re-confirmed their
-levels in one piece. The ten earlier levels carry the run-restart erratum; the integration notes'
-section Run-restart erratum lists them with the workaround.
+levels in one piece.
 
 ## Release 1.4
 
@@ -357,97 +440,96 @@ with sign-off; the limits of what was checked are listed under Status.
 
 ## Targets and results
 
-Figures of release 1.0 from its release run at commit 5fb5dbd (runs/04_release.rst) and of release 1.1
-from its release run at commit 232693c (runs/06_release_1_1.rst), base revisions unless noted.
+Figures of release 1.6's record runs (runs/15_faults.rst), base revisions unless noted, for release 1.0's
+block and the compact derivative. The other levels' figures are in section Release 1.6.
 
-| Target | Specification | ssw_engine (1.0) | ssw_engine_compact (1.1) |
+| Target | Specification | ssw_engine | ssw_engine_compact |
 |---|---|---|---|
-| clk_core at slow (1.08 V, 125 C), setup | 8.51 ns, 0.26 ns uncertainty, 5% OCV | +0.722 ns (func); +1.473 ns (shift, capture at 20 ns) | +0.964 ns (func); +2.111 ns (shift, capture) |
-| hold at slow and fast | 0.05 ns uncertainty | +0.034 ns worst slack (fast) | +0.032 ns worst slack (fast) |
+| clk_core at slow (1.08 V, 125 C), setup | 8.51 ns, 0.26 ns uncertainty, 5% OCV | +1.088 ns (func); +1.755 ns (shift, capture at 20 ns) | +0.684 ns (func); +0.682 ns (shift, capture) |
+| hold at slow and fast | 0.05 ns uncertainty | +0.026 ns worst slack (fast) | +0.032 ns worst slack (fast) |
 | port budgets | inputs 3.8 / 3.4 ns, outputs 4.3 / 3.4 ns | met: sign-off sdc and slack checks pass | met: sign-off sdc and slack checks pass |
 | samples accepted | 8 every cycle | 8 per cycle (testbench workload) | 8 per cycle |
 | crossings in flight | 4 | 4 | 4 |
 | window end to phase-code change | at most 28 cycles, identical | 18 cycles on every crossing (min = max) | 18 cycles on every crossing |
 | wedge start to first NRZ byte | at most 7 cycles, fixed | 4 cycles on every wedge (min = max) | 4 cycles on every wedge |
-| utilisation, cells and macros over the core | 52% (1.0); 67.8% (1.1) | 52.05% (head-skew revision 52.10%) | 67.90% (head-skew revision 67.97%) |
+| utilisation, cells and macros over the core | 52% (1.0); 67.8% (1.1) | 52.10% (head-skew revision 52.15%) | 67.99% (head-skew revision 68.06%) |
 | outline | 1.0: at least 1,880 um wide, 2,460,000 to 2,464,100 um2; 1.1: at most 1,900,000 um2; aspect 1.4 to 1.6 | 1,922.88 x 1,281.42 um (1.50), 2,464,017 um2 | 1,686.72 x 1,126.44 um (1.50), 1,899,989 um2 |
-| static IR drop per rail | 3% | 0.016% (0.19 mV) at 28.1 mW, estimate for the macros | 0.022% (0.26 mV) at 28.2 mW, estimate for the macros |
-| cells | about 31,000 with four channels; synthesis at most 1.5 times that | 31,670 placed standard cells; 26,136 after synthesis | 31,872 placed standard cells; 26,136 after synthesis |
-| head-skew change | about 100 gates and 8 flops, at most 300 cells moved | 104 gates and 8 flops added, 46 dead gates removed; sign-off counts 130 cells added with ties and repair, 46 removed, 0 moved | 104 gates and 8 flops added, 44 dead gates removed; sign-off counts 129 added, 44 removed, 0 moved |
-| head-skew change | proved equal to the changed RTL, signed off at the same targets | equivalence proved with x kept as x; SIGNOFF PASS at +0.721 / +0.034 ns | equivalence proved with x kept as x; SIGNOFF PASS at +0.964 / +0.032 ns |
-| DRC, LVS, antennas | clean | 0 violations, LVS clean, both revisions | 0 violations, LVS clean, both revisions |
+| static IR drop per rail | 3% | 0.016% (0.19 mV) at 28.0 mW, estimate for the macros | 0.018% (0.21 mV) at 28.4 mW, estimate for the macros |
+| cells | about 31,000 with four channels; synthesis at most 1.5 times that | 31,573 placed standard cells; 26,008 after synthesis | 32,126 placed standard cells; 26,008 after synthesis |
+| head-skew change | about 100 gates and 8 flops, at most 300 cells moved | 108 gates and 8 flops added; sign-off counts 135 cells added with ties and repair, 43 removed, 0 moved | 109 gates and 8 flops added; sign-off counts 133 added, 41 removed, 0 moved |
+| head-skew change | proved equal to the changed RTL, signed off at the same targets | equivalence proved with x kept as x; SIGNOFF PASS at +1.088 / +0.026 ns | equivalence proved with x kept as x; SIGNOFF PASS at +0.689 / +0.032 ns |
+| DRC (with the kit's extra rules), LVS, antennas | clean | 0 violations, LVS clean, both revisions | 0 violations, LVS clean, both revisions |
 
 ## Status
 
-The thirteen levels of releases 1.0 to 1.5 are signed off and released; release 1.5's release run gave
-SIGNOFF PASS for all thirteen in one `make release` (runs/14_release_1_5.rst).
+The thirteen levels are signed off with release 1.6's mends in their record runs (runs/15_faults.rst);
+the release run is still to be made. Releases 1.0 to 1.5 stay declared at 5fb5dbd, 232693c, bea7c9d,
+e9c446c, 77d3cf6 and e6e1e3c with the faults above. The weak points of each level below were found on
+the layouts of its own release; where a figure was not measured again on release 1.6's layouts, it is
+marked with its release.
 
-The run-restart fix's own weak points:
+The fault mends' own weak points:
 
-- The ten earlier levels keep the erratum (design review T3). Firmware must hold run at 0 for at least
-  6 cycles on them; the integration notes list the levels.
-- The fix samples run once, in R+3. A stop of 1 or 2 cycles that ends before R+3 would still arm the
-  pair; the command stream cannot make one (at least 4 cycles), and the scheduler's assertion
-  stop_length flags it in simulation only. The gate-level netlist holds no such check.
-- The testbench's restart cases find the map read from wr_gate and the stop from wr_phase, at the pins.
-  The differential run reads the schedulers' internal decisions, so it is a project bench, outside
-  sign-off's.
+- The restart term samples run once, in R+3. A stop of 1 or 2 cycles that ends before R+3 would still
+  arm the pair; the command stream cannot make one (at least 4 cycles), and the scheduler's assertion
+  stop_length flags it in simulation only. The wedge generator's assertion prefetch_alone, which flags a
+  writer read on the prefetch's buffer in the deferred cycle, is likewise simulation only.
+- The locked testbench reaches none of the three faults, so each level's own bench does not test the
+  mends. The directed cases do (an extra bench of every level's sign-off, not counted at a release), and
+  so do the 42 restart cases, which only release 1.5's three names run in their bench.
+- The directed restart case makes one stop in R+1 to R+4, with stops after the decisions as controls;
+  the other offsets and lengths are covered by the restart cases on release 1.0's sources only.
+- The directed bench measures the delay from a CTRL header on the pins to run changing (7 cycles) and
+  the CROSSING word's exit (E+17 here, accepted to E+30), since the interface gives neither exactly.
+- The reference model sets the position-error overflow again only for a FLAGS word that it knows was
+  dropped; a FLAGS word offered while the status FIFO holds 6 or 7 words, which the model treats as maybe
+  dropped, is not modelled, and no run of the locked testbench makes one.
 - The three lines of the scheduler that push and pop a SKIPPED word in one cycle with two already
-  queued are reached by no bench (coverage 99.645% of lines on revision B's sources).
-- The locked testbench passes on revision B's RTL because none of its runs stops run for fewer than
-  300 cycles; it does not test the rule.
-- On ssw_engine_b and ssw_engine_eco_b the new NOR2 takes run's complement from an inverter about 750 um
-  away (0.55 ns slew at slow, flow); paths through that net keep +1.18 ns. The ECO script has no
-  counterpart of the metal-only mapper's --local-inverse.
-- ssw_engine_spare_eco_b takes a grid NOR2 and a grid inverter, not the head-skew room that the plan
-  expected. The room mapping, routed as the trial level ssw_engine_spare_eco_b_room, also closes
-  (pair_valid +5.430 ns setup at slow and +0.692 ns hold at fast against the released +5.702 / +0.372 ns,
-  flow), but was not signed off (runs/14_release_1_5.rst).
+  queued are reached by no bench.
+- The differential run of release 1.0 against revision B, which read the schedulers' internal
+  decisions, compares sources of release 1.5 and runs at its commit only.
 - Metal-only trials before commit 56cc8fe timed the unchanged nets without wire parasitics, since the
   global router routed only the changed nets; release 1.2's trial figures in runs/07_spare.rst are of
   that kind. runs/14_release_1_5.rst gives them again with the corrected script.
 
 The high-capacity derivative's own weak points:
 
-- Sign-off's mutant draw on the derivative's sources leaves one survivor of 30 (the bar is 26):
-  u_estimator.live[11] stuck at 1, which reloads the timing innovation register `it` every cycle. By
+- Sign-off's mutant draw on the derivative's sources leaves one survivor of 30 (the bar is 26), in
+  release 1.6's record run as before: u_estimator.live[11] stuck at 1, which reloads the timing innovation register `it` every cycle. By
   reasoning no stimulus can show it: the register's sources (t_meas, time_valid, tp and trro) hold from
   a crossing's edge 12 to edge 15, where `it` is read for the last time, and the next crossing loads it
   again at its own edge 12 before any read. Sign-off did not prove it equivalent, so it stays a miss of
   the derivative's testbench, which adds timing innovations saturated at both ends and did not catch it. A second draw
-  (`--seed 2`) catches 27 of 30 and 19 of 20; its survivors (the hold of a second SKIPPED word, two
+  (`--seed 2`, release 1.4) caught 27 of 30 and 19 of 20; its survivors (the hold of a second SKIPPED word, two
   registers without a reset and the scheduler's read_start) were not reached by the derivative's
   testbench. The differential bench (`make hc-diff`) reaches the hold and refuses a scheduler that drops
   the held word, but it runs outside sign-off's draw.
-- The scheduler's hold of a second SKIPPED word (hc/rtl/ssw_scheduler.v, lines 262 to 277) is never
-  reached by the derivative's testbench; coverage is 99.4% of lines and 98.4% of branches. The
+- The scheduler's hold of a second SKIPPED word (hc/rtl/ssw_scheduler.v) is never reached by the
+  derivative's testbench; coverage in release 1.6's record run is 99.4% of lines and 98.4% of branches. The
   differential bench reaches it (245 times in seeds 1 to 100), the same as release 1.0. A third word
   within two cycles, which legal rates never give, is reached by neither.
-- The derivative carries the run-restart erratum (design review T3), as release 1.0 does: when run
-  falls and rises again within the six cycles after a map read, the spiral can still be armed (233
-  times in the differential bench's seeds 1 to 100). The derivative's testbench does not test the
-  rule; release 1.5's levels do.
 - The stuck bit of the memory test is a wrong word loaded by command between the write and read sweeps,
   since sign-off's design check forbids reaching into the macro from the testbench.
-- u_map_odd, u_pat0, u_state and u_rro are clocked 0.98 to 1.01 ns ahead of the registers at their pins
-  at slow, more than the 0.45 ns needed, because the tree put them on its root net; their inputs keep
-  setup to spare, and the earlier clock halved the hold buffers at the SRAM inputs.
+- The seven macros are clocked 0.49 to 0.75 ns ahead of the registers at their pins at slow in release
+  1.6's record run (u_map_odd 0.71 ns and u_rro 0.75 ns), more than the 0.45 ns needed; their inputs
+  keep setup to spare.
 - The census and the views' own timing reports use the flow's nominal extraction (the views' worst
-  setup +0.842 ns against sign-off's +0.859 ns).
+  setup +0.707 ns against sign-off's +0.710 ns, release 1.6's record run).
 
 The speed grade's own weak points:
 
-- Sign-off's mutant draw on the grade's sources leaves one survivor of 30 (the bar is 26):
-  u_phase_acc.timer_next[12] stuck at 0. The locked testbench sets wedges of 170 to 300 cycles and one
+- Sign-off's mutant draw on the grade's sources leaves one survivor of 30 (the bar is 26), in release
+  1.6's record run as before: u_phase_acc.timer_next[12] stuck at 0. The locked testbench sets wedges of 170 to 300 cycles and one
   of 1,000, so the wedge timer never reaches 4,096, and no run of it can catch the mutant. It stays a
   miss of that testbench. The phase accumulator's proof against release 1.0's module covers it, and the
   project's own comparison of the two modules (`make fast-phase-acc-compare`) runs one long wedge and
   refuses it.
 - The path census uses the flow's nominal extraction and keeps only endpoints under 1 ns of slack.
 - scan_en and test_mode are held by case analysis in all three of sign-off's modes, so their paths into
-  the scan-enable and reset bypass trees are timed only in the flow's own mode (+0.921 ns at 7.5 ns).
-- u_state's clock leads its registers by 0.77 ns at slow, more than the 0.35 ns needed, because the
-  tree net above its buffer was full under the fanout limit; its inputs keep setup to spare.
+  the scan-enable and reset bypass trees are timed only in the flow's own mode (+0.921 ns at 7.5 ns,
+  release 1.3).
+- u_pat0, u_pat1 and u_rro are clocked 0.72 to 0.73 ns ahead of the registers at their pins at slow in
+  release 1.6's record run, more than the 0.35 ns needed; their inputs keep setup to spare.
 - The grade's base needs release 1.0's floorplan DEF, from which it takes every pin, so `make` builds
   release 1.0's floorplan first.
 
@@ -462,17 +544,19 @@ The spare levels' own weak points:
   same limit.
 - The spare flops that the change makes clock sinks are named one by one in the revision's frozen
   check (signoff/ssw_engine_spare_eco.toml). A different mapping needs that list renewed; sign-off's
-  frozen check fails until it is, as it did once in the record run.
-- At placement the spares are 5.14% of the cells placed so far. The clock tree and the timing repairs
-  then add 1,373 cells, and the finished base has 4.93%. The spare report judges the share on the
+  frozen check fails until it is, as it did in the record runs of releases 1.2 and 1.6.
+- At placement the spares were 5.14% of the cells placed so far at release 1.2. The clock tree and the
+  timing repairs then add cells, and the finished base of release 1.6's record run has 4.82% (1,593 of
+  33,068). The spare report judges the share on the
   routed base only; at the placed stage, as in CI, it prints the share as not judged.
-- The spare base's hold slack at fast is +0.026 ns, against +0.034 ns at release 1.0, on an SRAM
-  data input (u_state A_DIN[7]).
-- The revision's chains are 597 to 606 flops long: each new flop joins the nearest chain, and since
+- The spare base's hold slack at fast is +0.033 ns in release 1.6's record run (+0.026 ns at release
+  1.2, on an SRAM data input).
+- The revision's chains are 597 to 605 flops long in release 1.6's record run: each new flop joins the nearest chain, and since
   all eight sit in the room set, chain 2 takes all of them. The floorplan check's balance item is not run on head-skew revisions, as before.
 - A changed net that the held route leaves with an antenna fault takes the free spare diode nearest
   its worst pin, by wiring only, and is routed again with every other wire held (review finding R1).
-  The head-skew change has no such fault on its 311 rerouted nets, so its DEF stays as released. The
+  The head-skew change has no such fault on the 306 nets that its edits change (release 1.6's record
+  run), so no diode is taken. The
   step has run on trial faults only (`make spare-eco-antenna-trial`): two nets at antenna ratios of
   252.96 and 269.27 against 200, mended by spare diodes 10.3 and 72.7 um away (runs/07_spare.rst). The
   held route keeps the router's own antenna cure to metal bridges, so a fault that no bridge mends
@@ -487,13 +571,18 @@ The compact derivative's own weak points:
 - The status FIFO is placed in the pattern channel, near the four units that push into it, so its 34
   port nets run north to the sts_* pins round the east end of the macro stack, in the 10 um between
   the macros and the die edge. That strip is the most crowded area at global route (499 tracks over the
-  router's adjusted capacity, all on free tracks) and routes clean; holding the FIFO at its pins, as
+  router's adjusted capacity, all on free tracks, release 1.1) and routes clean; holding the FIFO at its pins, as
   the plan's review proposed, made global routing fail (runs/05_compact.rst).
-- The compact base has 799 hold buffers against release 1.0's 655. 376 of them drive an SRAM input
-  and 716 lie on chains that end at one (release 1.0: 361 and 604).
+- At release 1.1 the compact base had 799 hold buffers against release 1.0's 655; 376 of them drove an
+  SRAM input and 716 lay on chains that end at one (release 1.0: 361 and 604). They were not counted
+  again on release 1.6's layouts.
+- The compact base keeps its port buffers out of the repair after the clock tree and lets its routed
+  repair keep a round for any gain (section Release 1.6); the other levels do neither.
+- The compact base's worst shift and capture path in release 1.6's record run is rst_core_n into
+  u_pes_fifo.read_ptr[3] under the reset's 5.0 ns bound, +0.682 ns (+2.111 ns at release 1.1).
 - The floorplan check is run on the base revisions only, as at release 1.0: on a head-skew revision
   its scan balance item fails by design, since the eight new flops join the nearest chains (597 to 599
-  flops).
+  flops at release 1.1).
 - A die narrowed to the aspect floor of 1.4 (1,577.28 x 1,126.44 um) also routed clean in the flow,
   at 72.7% utilisation, so the derivative's outline is set by its 67.8% target rather than by routing
   or timing; it was not signed off (runs/05_compact.rst, floorplan C).
@@ -502,13 +591,13 @@ Release 1.0's figures differ from those of the earlier sign-off (runs/03_signoff
 storage access changed after RTL freeze (hand-off review V1), which gave a different synthesis of the
 whole block and a different layout: the worst setup slack fell from +0.943 to +0.722 ns (now on the
 phase accumulator's carry into the wedge timer) and the worst hold slack from +0.050 to +0.034 ns, both
-still met. runs/signoff.csv holds the new figures.
+still met.
 
 Known limits of what was checked, in every release:
 
 - The SRAMs are the kit's black boxes in DRC and LVS, and their abstract views hold no supply grid, so
   power and drop are estimates for the macros.
-- Sign-off's rtl check rests 21 of 16,003 compare points (u_estimator.p_meas) on 20,000 random cycles
+- Sign-off's rtl check rests 21 of 16,030 compare points (u_estimator.p_meas) on 20,000 random cycles
   rather than a proof; its equiv check and the project's equivalence runs are full proofs, with an x of
   the RTL kept as x.
 - Mode shift is not searched by sign-off's crossing check, and the reset's entry for the test modes is
@@ -524,13 +613,13 @@ Known limits of what was checked, in every release:
   is 14): the lost reset of g_channel[0].u_demod.beat_late. By reasoning no test can catch it: beat_late is
   read only when beat_valid is high, and beat_valid is reset and then set only by the same accepted
   beat that writes beat_late, so a stale value is always overwritten before it is read. Sign-off's proof of
-  that did not finish within its time limit, so it stays a survivor; the base revisions' draws have none.
-  In the record runs of release 1.5 the proof finished on ssw_engine_eco_b and not on
-  ssw_engine_spare_eco_b, whose sources are the same, so it survived there again. In release 1.5's
-  release run it finished on all three new levels and not on the head-skew revisions of releases 1.0 to
-  1.2.
-- The placed cell count is 2.2% (compact base 2.8%) above the plan's 31,000 with four channels; three
-  channels would miss the four crossings in flight that the specification requires.
+  that did not always finish within its time limit, so it can stay a survivor; the base revisions' draws
+  have none. In release 1.6's record runs it was drawn on every level, proved equivalent on all but
+  ssw_engine_fast_eco, and survived there (19 of 20 in control logic). The spare levels' record runs
+  are given in section Release 1.6.
+- The placed cell count is 1.8% (compact base 3.6%) above the plan's 31,000 with four channels, in
+  release 1.6's record runs; three channels would miss the four crossings in flight that the
+  specification requires.
 - The timing views delivered before release 1.0 held no wire delay (their parasitics were not read back)
   and counted the clock port's driver into every arc; those of release 1.0 are rebuilt without both
   faults.
@@ -550,16 +639,16 @@ sources, the proof and the cycle-by-cycle comparison of its phase accumulator ag
 their negative cases, and the pin places against release 1.0's floorplan with a pin one track off; for
 the high-capacity derivative also sign-off's design, bench, mutant and coverage checks on its own sources
 and testbench, the deep reads at their pins with a moved register, and the differential bench against
-release 1.0 with a scheduler that drops a SKIPPED word; for the run-restart fix every patch applied with
-no fuzz and a patch that needs fuzz refused, sign-off's design, bench, mutant and coverage checks on
-revision B's sources and the bench of its head-skew level, revision B's testbench on release 1.0's
-scheduler (exactly six cases must fail), the scheduler's stop assertion on a 2-cycle stop, the locked
-testbench on revision B's RTL, and the differential run of release 1.0 against revision B with two wrong
-fixes refused; and prints how many of these 51 steps passed. `make signoff` rebuilds all thirteen levels
+release 1.0 with a scheduler that drops a SKIPPED word; for release 1.5's three names every patch
+applied with no fuzz and a patch that needs fuzz refused, sign-off's design, bench, mutant and coverage
+checks on their sources and the bench of the head-skew name, the restart cases on the scheduler without
+the run term (exactly six cases must fail) and the scheduler's stop assertion on a 2-cycle stop; for
+release 1.6's mends the directed fault cases on three sets of sources and each case's failure with its
+mend taken back; and prints how many of these 50 steps passed. `make signoff` rebuilds all thirteen levels
 from the sources to GDS, runs the whole sign-off of each, the project's own checks with their negative
 cases and the hand-off views (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv); `make signoff-level`
 does one level's two revisions, and `make b-revision-signoff`, `eco-b-revision-signoff` and
-`spare-eco-b-revision-signoff` one revision of release 1.5 on its built parent. `make release` is the same run with sign-off's release bars, which
+`spare-eco-b-revision-signoff` one of release 1.5's names on its parent's layout. `make release` is the same run with sign-off's release bars, which
 compare the figures with runs/signoff.csv. `make finish` builds the base layout alone, `make eco-layout`
 the head-skew revision on it, and `make views` and `make eco-views` the hand-off views after a sign-off
 run; `make check-views-standalone` reads a revision's views in the static timer alone. Each of these
@@ -570,8 +659,7 @@ the high-capacity derivative's (`build/hc/`). `make spare-spare-report` writes t
 metal-only change's record, and `make spare-grid-eco-trial` the trial of the grid's reach. A metal-only
 level's `eco-trial`, `eco-grid-trial` and `eco-room-trial` time its change after global route on its own
 mapping, with the room set barred and with the grid barred (for example `make
-spare-eco-b-eco-room-trial`), and `make LEVEL=ssw_engine_spare_eco_b_room eco-layout eco-record` routes
-release 1.5's fix on the head-skew room as a trial level.
+spare-eco-room-trial`).
 `make spare-eco-antenna-trial` mends two antenna faults built on the routed spare base with spare diodes,
 and `make spare-eco-antenna-bad` checks that the diode step refuses them with a reach of 5 um. `make fast-census` times the speed grade's
 routed layout at 7.5 ns and sorts every endpoint by class, `make fast-census-release-1-0` does the same
@@ -580,15 +668,15 @@ its pins. `make hc-deep-reads` reports the distance and the cells between each d
 and its register, `make hc-macro-clock` each macro's clock lead at slow and fast, and `make hc-census` the
 derivative's routed census at 8.51 ns, and `make hc-diff` compares the derivative with release 1.0 cycle
 for cycle. `make check-patches` applies every revision's patches to fresh copies of their sources,
-`make restart-diff` (and `restart-diff-record`, seeds 1 to 100) compares release 1.0 with revision B
-cycle for cycle, `make restart-bench-bad` runs revision B's testbench on release 1.0's scheduler, and
-`make restart-locked-bench` the locked testbench on revision B's RTL. The prefixes `b-`, `eco-b-` and
-`spare-eco-b-` build release 1.5's levels into `build/b/`, `build/eco_b/` and `build/spare/eco_b/`, for
-example `make b-eco-layout` or `make spare-eco-b-eco-record`. `make congestion` sums the global router's
+`make restart-bench-bad` runs the restart cases on the scheduler without the run term, `make
+restart-locked-bench` the locked testbench on release 1.5's sources, and `make faults-bench` and
+`faults-bench-bad` the directed fault cases. The prefixes `b-`, `eco-b-` and `spare-eco-b-` name release
+1.5's levels, for example `make b-eco-src`. `make congestion` sums the global router's
 report over the level's judged areas.
 
-CI (.ci/run, which calls `make ci`) passed in a fresh clone at commit 0cd6908, after release 1.5's
-release run, with an empty HOME: `ci: 51 of 51 steps passed, 0 failed`, in 14 min 52 s. Before the
+CI (.ci/run, which calls `make ci`) passed in a fresh clone at commit 2fdef0e, with release 1.6's
+mends and an empty HOME: `ci: 50 of 50 steps passed, 0 failed`, in 12 min 20 s. After release 1.5's
+release run it had passed at 0cd6908 with 51 steps in 14 min 52 s. Before the
 release run it had passed at 84ab7a7 in 14 min 21 s and at 095726b in 15 min 5 s, with the same steps. After release 1.4's release run the
 suite had 40 steps and passed at 5b539a6 in 15 min 22 s; a run at 0b201f5 had failed the two
 differential bench steps (38 of 40), because the bench's source script refused a build folder inside
@@ -614,8 +702,8 @@ the testbench as sign-off does. Results go to `build/`, which may be a link to a
 | levels/ | each level's make settings and floorplan targets |
 | tools/ | synthesis script, make includes and tool notes |
 | signoff/ | sign-off configuration of the thirteen levels, locked limits, supply feed points |
-| eco/ | the revisions: head-skew patches (release 1.0's and the derivative's), the run-restart patch, design descriptions, make rules |
-| scripts/, tests/ | the project's own checks: floorplan and scan targets, four-state run, scan flush, differential benches |
+| eco/ | the revisions: head-skew patches (release 1.0's and the derivative's), release 1.5's run-restart patch (kept, not built), design descriptions, make rules |
+| scripts/, tests/ | the project's own checks: floorplan and scan targets, four-state run, scan flush, differential benches, directed fault cases and the mends taken back |
 | doc/ | specification, interface, integration notes, design review |
 | runs/ | run table and records |
 
@@ -626,4 +714,5 @@ was set then from that pass's routed cell area: 1,922.88 by 1,281.42 um, 52% uti
 1.5. Every later RTL change names its reason in its commit; the one change after freeze guards the
 stream FIFO's storage access against pointer values past its last word (hand-off review V1). The
 head-skew change is a patch in eco/ applied to a copy, so that the base sources rebuild the base
-database, and so is release 1.5's run-restart fix.
+database. Release 1.5's run-restart fix was such a patch too; release 1.6 puts it into the RTL of
+every level with the mends of the pattern prefetch and of a dropped FLAGS word (runs/15_faults.rst).
