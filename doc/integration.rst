@@ -238,14 +238,14 @@ keeping the spacing rules to the block's wires.
 Clock
 =====
 
-clk_core is the only clock port. In release 1.0 of the base revision, the
-clock arrives at the flip-flops 1.254 to 1.430 ns after the port edge at the
-slow corner (mean 1.373 ns, 0.176 ns spread) and 0.538 to 0.614 ns at the
-fast corner (mean 0.588 ns), the mean of early and late arrival at each pin.
-The tree reaches the seven SRAMs earlier: 1.094 to 1.136 ns at slow, 0.471
-to 0.491 ns at fast. The clock gates sit higher in the tree still, so the
-clock skew report, which also counts their enable checks, gives a worst
-setup skew of 1.07 ns at slow. Each views folder holds these figures for
+clk_core is the only clock port. In the base revision of release 1.6's
+record run, the clock arrives at the flip-flops 1.278 to 1.422 ns after the
+port edge at the slow corner (mean 1.365 ns, 0.145 ns spread) and 0.554 to
+0.618 ns at the fast corner (mean 0.587 ns), the mean of early and late
+arrival at each pin. The tree reaches the seven SRAMs earlier: 1.076 to
+1.120 ns at slow, 0.467 to 0.485 ns at fast. The clock gates sit higher in
+the tree still, so the clock skew report, which also counts their enable
+checks, gives a worst setup skew of 1.06 ns at slow. Each views folder holds these figures for
 its revision, every mode and both corners, in reports/MODE_CORNER.rpt.
 
 Reset
@@ -412,12 +412,12 @@ TopMetal2 straps keep their pitch and offsets (VDD every 100 um from
 y = 25 um, VSS every 100 um from y = 75 um), which gives the 605 VDD and 616
 VSS feed points at which sign-off of the compact levels feeds the grid.
 
-In the compact base, the clock arrives at the flip-flops 1.284 to 1.428 ns
-after the port edge at the slow corner (mean 1.352 ns, 0.145 ns spread) and
-0.567 to 0.622 ns at the fast corner (mean 0.595 ns), the mean of early and
-late arrival at each pin. The seven SRAMs are reached at 1.080 to 1.184 ns at
-slow and 0.486 to 0.530 ns at fast. These figures come from the views of the
-release 1.1 release run; each views folder holds them for its revision in
+In the compact base, the clock arrives at the flip-flops 1.357 to 1.514 ns
+after the port edge at the slow corner (mean 1.444 ns, 0.157 ns spread) and
+0.595 to 0.668 ns at the fast corner (mean 0.633 ns), the mean of early and
+late arrival at each pin. The seven SRAMs are reached at 1.169 to 1.260 ns at
+slow and 0.521 to 0.560 ns at fast. These figures come from the views of
+release 1.6's record run; each views folder holds them for its revision in
 reports/MODE_CORNER.rpt.
 
 The scan chains hold 597 or 598 flops, as in release 1.0, and their order is
@@ -563,7 +563,8 @@ check compares every signal pin's layer and box with release 1.0's
 floorplan, and all 212 match. The function is release 1.0's cycle for cycle,
 so the firmware and the SoC's logic are the same for both grades.
 
-What differs from release 1.0:
+What differs from release 1.0, with the layouts' figures from release 1.6's
+record runs:
 
 .. list-table::
    :header-rows: 1
@@ -581,18 +582,18 @@ What differs from release 1.0:
        the same registers, a carry-save and parallel-prefix phase sum,
        proved equal to release 1.0's module
    * - SRAM clocks
-     - with the registers at the macro pins (0.13 to 0.25 ns ahead at slow)
-     - 0.41 to 0.77 ns ahead of those registers at slow, 0.17 to 0.33 ns at
+     - with the registers at the macro pins (0.19 to 0.26 ns ahead at slow)
+     - 0.43 to 0.73 ns ahead of those registers at slow, 0.18 to 0.31 ns at
        fast
    * - clock arrival at the flip-flops (sign-off, mean)
-     - 1.373 ns at slow, 0.588 ns at fast
-     - 1.426 ns at slow, 0.620 ns at fast
+     - 1.439 ns at slow, 0.598 ns at fast
+     - 1.520 ns at slow, 0.628 ns at fast
    * - hold buffers
-     - 655 (361 on an SRAM input)
-     - 405 (249 on an SRAM input)
+     - 699 (363 on an SRAM input)
+     - 366 (222 on an SRAM input)
    * - power on the workload run (typical corner)
-     - 28.1 mW at 117.5 MHz
-     - 32.2 mW at 133.3 MHz
+     - 28.0 mW at 117.5 MHz
+     - 31.6 mW at 133.3 MHz
    * - placement
      - placer's choice
      - the phase accumulator, its configuration registers and the wedge
@@ -736,11 +737,12 @@ points at which sign-off feeds the grid.
 The read registers of the four 1,024-word macros stand at the macros' pin
 edges, each read bit straight into its register. The tree clocks those
 macros ahead of the registers at their pins, because their read data comes
-up to 7.96 ns after the clock at slow with the derate. In the routed base
-the lead is 0.66 to 1.00 ns at slow and 0.28 to 0.48 ns at fast, and the
-clock reaches the flip-flops 1.643 ns after the port edge at slow and
-0.734 ns at fast (means, sign-off). The base has 152 hold buffers, 55 of them
-on an SRAM input. The 8 scan chains hold 602 or 603 flops.
+up to 7.96 ns after the clock at slow with the derate. In the routed base of
+release 1.6's record run the lead is 0.50 to 0.75 ns at slow and 0.21 to
+0.31 ns at fast, and the clock reaches the flip-flops 1.604 ns after the port
+edge at slow and 0.657 ns at fast (means, sign-off). The base has 357 hold
+buffers, 230 of them on an SRAM input. The 8 scan chains hold 602 or 603
+flops.
 
 ``make hc-views`` and ``make hc-eco-views`` write the views of section Views,
 with the same file names, into build/hc/views/ and build/hc/eco/views/.
