@@ -345,6 +345,12 @@ nets from spares (20 room and 5 grid NOR2 among them) with no cell added,
 removed, moved or resized; its worst setup through the new logic is +1.779 ns
 at slow and its worst hold +0.191 ns at fast (flow).
 
+The extra bench counts in these runs' coverage and mutants, and a release
+run leaves it out. By each level's own bench alone, as the runs' notes give
+it, coverage is 99.4% to 99.6% of lines and 97.1% to 98.2% of branches, and
+the mutant draws catch 96.7% to 100% of all and 95% to 100% of control
+mutants, above the release bars of 90%, 85% and 70%.
+
 Runs that failed first
 ----------------------
 
